@@ -1,0 +1,565 @@
+.. ===========================================================================
+.. specification.rst : FDC block specification
+.. ===========================================================================
+
+=====================================================
+Olbiane-FDC frequency-domain diversity combiner
+=====================================================
+
+1 Design
+========
+
+The FDC block combines the four diversity branches of a troposcatter modem
+in the frequency domain. Every block period it takes 128 new samples per
+branch, forms a 256-point overlap-save window per branch, transforms the four
+windows, tracks the channel of every branch and bin with a scalar Kalman
+filter, weights and sums the four spectra, and returns the last 128 samples
+of the inverse transform to the demodulator.
+
+The block is one flat level named ``fdc`` in sky130hd, with eight
+sky130_sram_2kbyte_1rw1r_32x512_8 macros. One branch sample arrives every 40
+core cycles, so one 128-sample block takes 5,120 core cycles: 66.56 us at the
+base period of 13.0 ns and 64.0 us at 12.5 ns (2.0 Msps per branch).
+
+The main figures are listed in the table below.
+
+=====================================  ============================
+Figure                                 Value
+=====================================  ============================
+Core clock period (base revision)      13.0 ns
+Core clock period (ECO revision)       12.5 ns
+Front-end clock                        32 MHz (31.25 ns)
+Branches                               4
+Transform length                       256 (overlap-save, 128 new)
+Butterfly units (NUM_BUTTERFLIES)      2
+Block period                           5,120 core cycles
+Processing per block                   about 3,930 core cycles
+=====================================  ============================
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+``clk_core`` clocks all eight macros, the datapath, the parser and the
+output. ``clk_fe`` clocks only the front-end capture and the write side of
+the input FIFO. The two clocks are asynchronous. The FIFO (eight words of 97
+bits, Gray-coded pointers) is the only logic that both domains share.
+
+2.2 Resets
+----------
+
+``rst_core_n`` and ``rst_fe_n`` are active low. Each is asserted
+asynchronously and released synchronously to its own clock by a reset
+synchronizer. The minimum assertion length of either reset is 125 ns (four
+cycles of ``clk_fe``). This length clears every pipeline and handshake that
+the reset must clear, including the two-stage synchronizers into the other
+domain.
+
+A core reset clears all ``clk_core`` state, including the sticky status
+flags and the active configuration, which returns to its reset values. It is
+also synchronized into ``clk_fe`` (asserted asynchronously, released after
+two ``clk_fe`` edges), where it holds the FIFO write side empty. Words that
+arrive on ``fe_data`` during that time are discarded and do not set the
+overflow flag. The contents of the tracker-state macros are not cleared.
+Instead the tracker replaces them by the initial state (section 8.3) until
+the first pilot update after the reset has written every bin.
+
+A front-end reset clears the FIFO write side at once. In ``clk_core`` the
+level of ``rst_fe_n`` passes through a two-stage synchronizer and acts as a
+synchronous clear. While the clear is active the FIFO read side is held
+empty with its read pointer at zero, and no word is read. The partial block
+in the input buffers is abandoned, the next block starts with zeros as its
+previous half, and the parser waits for a sample word before it accepts a
+header. The write pointer reaches ``clk_core`` through four stages, two more
+than the clear, so the clear is always seen before the pointer jumps to zero.
+Processing of a block that was complete before the reset continues, and the
+output is not affected.
+
+The first block after either reset uses zeros for the previous half of its
+window. No pilot update is made after a core reset until a synchronization
+packet has been received.
+
+2.3 Modes
+---------
+
+The two sign-off modes are listed below.
+
+=======  ==============================  =====================================
+Mode     Case analysis                   Clocks
+=======  ==============================  =====================================
+func     ``scan_en`` = 0, ``scan_mode`` = 0   ``clk_core`` 13.0 ns, ``clk_fe`` 31.25 ns
+shift    ``scan_en`` = 1, ``scan_mode`` = 1   both 40 ns (25 MHz)
+=======  ==============================  =====================================
+
+Scan capture uses the functional clocks and is timed in ``func``. Eight scan
+chains are stitched after placement: chains 0 to 6 on ``clk_core`` and chain
+7 on ``clk_fe``. In ``scan_mode`` the reset synchronizers pass the reset
+ports straight through, and every clock gate is forced on by ``scan_en``.
+
+3 Ports
+=======
+
+The ports, their timing and their behaviour are given in the interface
+document (FDC interface, sections 1 to 4). Each interface has one edge of the
+outline: the front-end stream south, the demodulator stream north, the status
+flags east, and clocks, resets and scan west.
+
+4 Number formats
+================
+
+All arithmetic is two's complement integer arithmetic. Two operators are
+used throughout.
+
+* rnd(x, s) = floor((x + 2^(s-1)) / 2^s) for s >= 1, and rnd(x, 0) = x.
+  This is round half up, done as an addition and an arithmetic right shift.
+* sat_n(x) clamps x to the n-bit signed range [-2^(n-1), 2^(n-1) - 1].
+
+The formats are listed in the table below. A complex word holds I in its
+upper half and Q in its lower half.
+
+==========================  =========================  ==================================
+Quantity                    Format                     Notes
+==========================  =========================  ==================================
+Front-end sample            12-bit signed I and Q      full scale -2048 to 2047
+Input-buffer word           {8'b0, I[11:0], Q[11:0]}   as received
+Bank word (spectrum, time)  {I[15:0], Q[15:0]}         signed
+Loaded sample               I << 4, Q << 4             from the 12-bit sample
+Twiddle                     16-bit signed, 14 fraction bits   1.0 = 16384
+Estimate h                  11-bit signed I and Q      sat_11
+Covariance P, q, r, P0, s   10-bit float (section 4.1) unsigned
+Coefficient a, c            16-bit unsigned, 15 fraction bits   1.0 = 32768, at most 32768
+Block sum Q                 40-bit unsigned, 16 fraction bits   saturating
+Gain K (fixed)              16-bit unsigned, 15 fraction bits   at most 32768
+Output sample               {I[15:0], Q[15:0]}         bank word as stored
+==========================  =========================  ==================================
+
+4.1 The 10-bit float
+--------------------
+
+A 10-bit float holds a 5-bit exponent e in bits [9:5] and a 5-bit fraction
+f in bits [4:0]. Its value is (32 + f) / 32 * 2^(e - 15) for e >= 1, and 0
+for e = 0. The result of every operation is either 0 (all bits zero) or has
+e >= 1. The largest value, 0x3FF, is 1.96875 * 2^16. There are no
+infinities and no NaNs. A result above the range saturates to 0x3FF, and a
+result below 2^-14 is flushed to 0. Rounding is round half up on the
+mantissa.
+
+The operations follow the alignment and normalization of the floating-point
+adder and multiplier of the reference documents (Floating-Point Adder in
+VHDL; Half-Precision Float Multiply in VHDL), reduced to this width. For
+operands x = (ex, fx) and y = (ey, fy), with mantissas mx = 32 + fx and
+my = 32 + fy:
+
+* mul(x, y): 0 if either operand is 0. Otherwise p = mx * my (1,024 to
+  3,969) and e = ex + ey - 15. If p >= 2048 the mantissa is m = rnd(p, 6)
+  and e = e + 1, else m = rnd(p, 5). If m = 64, m = 32 and e = e + 1.
+  Then e >= 32 gives 0x3FF, e <= 0 gives 0, and otherwise the result is
+  (e, m - 32).
+* add(x, y): if one operand is 0 the result is the other. Otherwise the
+  operands are ordered so that ex >= ey, d = ex - ey, and
+  s = (mx << 8) + ((my << 8) >> d), where the shift drops the bits that
+  fall off (a shift of 14 or more gives 0). If s >= 2^14 then
+  m = rnd(s, 9) and e = ex + 1, else m = rnd(s, 8) and e = ex. If m = 64,
+  m = 32 and e = e + 1. Then e >= 32 gives 0x3FF.
+* recip(x): 0x3FF for x = 0. For f = 0 the result is (30 - e, 0). For
+  f >= 1 it is (29 - e, T(f)), where T(f) = floor((4128 + f) / (64 + 2f)) - 32
+  is 2048 / (32 + f) rounded half up, less 32. An exponent of 0 or below
+  gives 0. The 31 values of T form a table.
+* tofix(x), the gain in 15 fraction bits: 0 for e = 0, otherwise
+  min(32768, v) with v = (32 + f) << (e - 5) for e >= 5 and
+  v = rnd(32 + f, 5 - e) for e < 5.
+* Block sum to float, from a 40-bit unsigned Q with 16 fraction bits: 0 for
+  Q = 0. Otherwise L is the position of the leading one, e = L - 1, and the
+  mantissa is m = rnd(Q, L - 5) for L >= 5 or Q << (5 - L) for L < 5. If
+  m = 64, m = 32 and e = e + 1. e <= 0 gives 0 and e >= 32 gives 0x3FF.
+* Coefficient to float, from a 16-bit unsigned value v with 15 fraction
+  bits: the same rule with e = L (the value has 15 fraction bits, so the
+  bias cancels).
+* Float to block sum, qfix(x): 0 for e = 0, (32 + f) << (e - 4) for
+  e >= 4, and rnd(32 + f, 4 - e) otherwise.
+* Float to integer, sint(x), for the noise term: 0 for e = 0,
+  (32 + f) << (e - 20) for e >= 20, and rnd(32 + f, 20 - e) otherwise.
+
+Examples: 1.0 is 0x1E0, 0.5 is 0x1C0, 3.0 is 0x210, and the default initial
+covariance 0x3FF is 129,024.
+
+5 Memories
+==========
+
+All eight memories are the kit's 512 x 32 1rw1r macro behind the wrapper
+``fdc_sram``. Port 0 is used only for writes and port 1 only for reads. A
+read request presented in cycle t returns its word in cycle t + 2, from a
+register placed at the macro's port 1 pins. A write request presented in
+cycle t is registered in the wrapper and written at the rising edge that
+ends cycle t + 1. A read of the same address must therefore be requested in
+cycle t + 2 or later. The block never reads and writes one address at the
+same edge.
+
+The contents and address maps are listed below.
+
+================  =======================================  ==============================
+Instance          Contents                                 Address
+================  =======================================  ==============================
+``u_ib0``         input buffer, branches 0 and 1           {branch bit, slot[7:0]}
+``u_ib1``         input buffer, branches 2 and 3           {branch bit, slot[7:0]}
+``u_bank0`` to 3  transform banks                          {half, branch[1:0], n[7:2]}
+``u_ts0``         tracker state, branches 0 and 1          {branch bit, n[7:0]}
+``u_ts1``         tracker state, branches 2 and 3          {branch bit, n[7:0]}
+================  =======================================  ==============================
+
+5.1 Input buffers
+-----------------
+
+Sample j (0 to 127) of a block is written to slot {in_half, j[6:0]}, where
+in_half alternates from block to block. The window of a block is the 128
+slots of the other half (the previous block, oldest) followed by its own 128
+slots.
+
+5.2 Transform banks
+-------------------
+
+Each half holds the four branch spectra of one block. The half used by a
+block is the parity of the number of blocks processed since reset. Element n
+(0 to 255) of branch r is stored in bank (f(n) + r) mod 4 at word
+{half, r, n[7:2]}, where the bank index is
+
+    f(n) = 2 * n[0] + (n[7] ^ n[6] ^ ... ^ n[0]).
+
+For a fixed bank and branch, f(n) fixes n[0] and the parity of n, so
+n[7:2] names the element uniquely. The parity term differs between the two
+operands of every radix-2 butterfly. Two butterflies issued together are
+chosen so that n[0] differs between them when the span is above 1, and n[1]
+differs when the span is 1, so their four operands lie in four different
+banks. The rotation by r places element n of the four branches in four
+different banks, so the combiner reads one bin of every branch in one cycle.
+
+5.3 Tracker state
+-----------------
+
+The state word of one branch and bin is {h_I[10:0], h_Q[10:0], P[9:0]}:
+bits 31:21, 20:10 and 9:0. The bin address n is the storage position in the
+banks (bin k = bitrev8(n)).
+
+6 Block schedule
+================
+
+A block starts when its 128th sample has been written to the input buffers.
+If the previous block is still being processed at that moment, the new block
+is dropped (it produces no output) and ``st_block_drop`` is set. At the
+stated input rate this cannot happen. At the start of a block, a
+configuration completed before it becomes active (section 10), the block
+scalars of section 8.2 are computed, and the pilot flag of the block is
+fixed (section 10.3).
+
+The phases of one block are listed below with their lengths at two
+butterfly units.
+
+=============================================  =========================  ============
+Phase                                          Ports                      Cycles
+=============================================  =========================  ============
+Load four windows                              ib port 1, bank port 0     512 + 4
+Forward transforms, branch 0 to 3, 8 passes    all bank ports             4 x 8 x 72
+Track, weigh and combine, 2 cycles per bin     ts ports, bank ports       512 + 24
+Inverse transform, 8 passes                    all bank ports             8 x 72
+Total                                                                     3,932
+=============================================  =========================  ============
+
+The output of the block is read from its half after the inverse transform
+(section 11), in cycles when no other unit reads the banks.
+
+6.1 Loading
+-----------
+
+The loader reads both input buffers in step, in the order {window index,
+branch bit}: in cycle 2i + b it reads slot i of the window of branch b from
+``u_ib0`` and of branch 2 + b from ``u_ib1`` (i = 0 to 255, oldest first).
+Window index i < 128 is the previous half, i >= 128 the block's own half.
+The loaded value is {I << 4, Q << 4}, or zero where i < 128 and the
+previous half is not valid (first block after a reset or a
+synchronization). Element n = i of branch r is written to the banks as in
+section 5.2. Old slot i is read by cycle 2i + 1 of the load, while the
+writer of the next block reaches it about 40(i + 1) cycles after the block
+start.
+
+7 Transform engine
+==================
+
+7.1 Twiddles
+------------
+
+For m = 0 to 127, C(m) = round(16384 cos(2 pi m / 256)) and
+S(m) = round(16384 sin(2 pi m / 256)), where round(x) = floor(x + 0.5)
+(no value lies on a half). The forward twiddle is W^m = C(m) - j S(m) and
+the inverse twiddle is C(m) + j S(m). The table is generated with the
+model.
+
+7.2 Forward transform
+---------------------
+
+The forward transform is a radix-2 decimation in frequency over the
+natural-order window, in place, with bit-reversed output: after it, element
+n holds bin bitrev8(n). Pass p (0 to 7) has span L = 128 >> p and pairs the
+elements n and n + L for every n with n & L = 0. The twiddle index is
+m = (n mod L) << p. With A and B the elements at n and n + L, v = A - B:
+
+* X = sat_16(rnd(A + B, 1)), each component;
+* Y_I = sat_16(rnd(v_I C(m) + v_Q S(m), 15)),
+  Y_Q = sat_16(rnd(v_Q C(m) - v_I S(m), 15)).
+
+X is written to n and Y to n + L. Every pass halves the signal, so the
+stored spectrum is the transform of the loaded window divided by 256.
+
+7.3 Inverse transform
+---------------------
+
+The inverse transform is a radix-2 decimation in time over the bit-reversed
+combined spectrum of branch 0, in place, with natural-order output. Pass p
+(0 to 7) has span L = 1 << p and pairs n and n + L for n & L = 0, with
+m = (n mod L) << (7 - p). With t_I = B_I C(m) - B_Q S(m) and
+t_Q = B_Q C(m) + B_I S(m):
+
+* X = sat_16(rnd(A * 16384 + t, 15)), each component, written to n;
+* Y = sat_16(rnd(A * 16384 - t, 15)), written to n + L.
+
+Element n (0 to 255) then holds output sample n of the window. Samples 128
+to 255 are the block's output. The first half is discarded.
+
+7.4 Schedule and loop
+---------------------
+
+Each pass issues two butterflies per cycle for 64 cycles, then waits 8
+cycles for the last write before the next pass reads, so a pass takes 72
+cycles. The order of butterflies within a pass is free, because no two
+butterflies of a pass share an element. From the rising edge that latches a
+butterfly's read address into the macros to the edge that writes its
+results is at most 8 cycles.
+
+8 Channel tracking
+==================
+
+8.1 Pilot
+---------
+
+The pilot spectrum is X_k = j^s(k) for bins k = 0 to 255, where s(k) comes
+from a 9-bit shift register x, loaded with 0x1FF. For k = 0 to 255 in turn,
+s(k) = x[1:0], and then x is shifted twice, each time as
+x = {x[7:0], x[8] ^ x[4]}. The transmitted pilot is the 256-sample time
+sequence whose transform is proportional to X. It is sent over three
+consecutive blocks: its second half (a cyclic prefix), then all 256
+samples. The third block is the pilot block. Its window holds exactly the
+256 pilot samples, and the prefix absorbs path delays of up to 128 samples.
+
+For a bin at storage position n, with k = bitrev8(n) and Y the stored
+spectrum of the branch, the pilot observation is z = Y conj(X_k), each
+component then rounded as rnd(., 2). No multiplier is needed:
+s = 0 gives (Y_I, Y_Q), s = 1 gives (Y_Q, -Y_I), s = 2 gives (-Y_I, -Y_Q)
+and s = 3 gives (-Y_Q, Y_I).
+
+8.2 Block scalars
+-----------------
+
+The stored state of each branch and bin is its estimate after the last
+pilot update. Every block predicts from it with two scalars that are kept
+at full precision: c = a^m and Q = q (1 + a^2 + ... + a^(2m-2)), where m is
+the number of blocks since the last pilot update (or since the core reset).
+They are computed once per block, at its start, from registers c_prev
+(reset 32768) and Q_prev (reset 0) with the active a and q:
+
+* c = rnd(c_prev * a, 15);
+* a2 = rnd(a * a, 15);
+* Q = min(2^40 - 1, qfix(q) + rnd(a2 * Q_prev, 15)).
+
+After a pilot block c_prev = 32768 and Q_prev = 0; after any other block
+c_prev = c and Q_prev = Q. The tracker uses C2 = the float of
+rnd(c * c, 15) (coefficient to float) and QF = the float of Q (block sum to
+float).
+
+8.3 Predict and update
+----------------------
+
+For each branch and bin the tracker reads the state word. Until the first
+pilot update after a core reset has written every bin, the read word is
+replaced by h = 0 and P = P0 (the active configuration's). Then:
+
+* h' = rnd(c * h, 15), each component;
+* P' = add(mul(C2, P), QF).
+
+On a block that is not a pilot block, h' is the estimate used by the
+weights and nothing is written back. On a pilot block:
+
+* e = z - h', each component (15 bits);
+* S = add(P', r), R = recip(S), K = mul(P', R) and Kf = tofix(K);
+* h = sat_11(h' + rnd(Kf * e, 15)), each component;
+* P = mul(K, r);
+
+and {h, P} is written back and used by the weights. P = K r equals
+(1 - K) P' and keeps its precision when K rounds to 1. From the edge that
+latches a state read address into the macro to the edge that writes the
+updated word is at most 10 cycles.
+
+9 Weights and combining
+=======================
+
+The weights are conj(h_b) g with g = 1 / (sum over b of |h_b|^2 + s), where
+s is 0 for maximal-ratio combining and sint(noise term) for MMSE. They are
+applied as one scaled sum. For each bin:
+
+* A = sum over b of conj(h_b) Y_b, exactly (conj(h) Y has the components
+  h_I Y_I + h_Q Y_Q and h_I Y_Q - h_Q Y_I);
+* S = min(2^24 - 1, sum over b of (h_I^2 + h_Q^2) + s);
+* if S = 0, the combined bin is 0;
+* otherwise L is the position of the leading one of S, the 9-bit mantissa
+  is M = S >> (L - 8) for L >= 8 or S << (8 - L) for L < 8, and
+  G = floor((2^18 + M) / (2 M)), which is 2^17 / M rounded half up
+  (257 to 512);
+* each component of the combined bin is
+  limit(rnd(A G, L - 2)) for L >= 2 and limit(A G << (2 - L)) for L < 2,
+  where limit clamps to [-23170, 23170];
+* the combined bin is multiplied by (-j)^k, k = bitrev8(n): k mod 4 = 0
+  gives (C_I, C_Q), 1 gives (C_Q, -C_I), 2 gives (-C_I, -C_Q) and 3 gives
+  (-C_Q, C_I).
+
+The result overwrites branch 0's element n. The limit keeps the inverse
+transform from wrapping. The factor (-j)^k delays the combined signal by 64
+samples. Matched weights are anti-causal (conj(H) advances a delayed path),
+so without the delay the last samples of every output block would wrap
+around the window. With it, combined responses from -64 to +64 samples are
+kept correct.
+
+With the pilot at per-bin magnitude c in the stored spectrum, the combined
+bin is 8192 D / c for a transmitted bin D, so data at the pilot's level
+gives combined bins of about 8192 and output samples of about 512 rms.
+
+10 Configuration
+================
+
+10.1 Packets
+------------
+
+A configuration packet is a header word, its payload words and a check
+word, all sent as tagged words (``fe_data[96]`` = 1). The fields are listed
+below. Bits not listed are reserved, should be zero, and are covered by the
+check word.
+
+=============  ================  ============================================
+Word           Bits              Field
+=============  ================  ============================================
+header         95:88             type: 0x01 configuration, 0x02 synchronization
+header         87:80             payload length in words: 1 for 0x01, 0 for 0x02
+payload        95:88             pilot period in blocks (3 to 255)
+payload        87:72             a, 15 fraction bits (at most 32768)
+payload        71:62             q (10-bit float)
+payload        61:52             r (10-bit float)
+payload        51:42             P0 (10-bit float)
+payload        41:32             noise term s for MMSE (10-bit float)
+payload        31                mode: 0 maximal-ratio, 1 MMSE
+check          95:0              bitwise inverse of the XOR of all earlier words
+=============  ================  ============================================
+
+A packet is malformed if its type is unknown, its length does not match its
+type, its check word is wrong, its pilot period is below 3, its a is above
+32768, or a sample word arrives before its check word. A malformed packet
+is dropped whole and sets ``st_cfg_error``. The parser then ignores tagged
+words until a sample word arrives. A sample word that interrupts a packet
+is still written as a sample. After either reset the parser also waits for
+a sample word before it accepts a header.
+
+10.2 Active configuration
+-------------------------
+
+A configuration packet that completes is held as pending and becomes active
+at the next block start, so a block never mixes configurations. Of two
+packets completed before one block start, the later one is applied. The
+reset values are listed below.
+
+==============  ===============  ==================
+Field           Reset value      Meaning
+==============  ===============  ==================
+pilot period    16               blocks
+a               0x8000           1.0
+q               0x000            0
+r               0x1E0            1.0
+P0              0x3FF            129,024 (largest)
+noise term      0x1E0            1.0
+mode            0                maximal-ratio
+==============  ===============  ==================
+
+10.3 Synchronization and the pilot phase
+----------------------------------------
+
+A synchronization packet makes the next sample word sample 0 of a new block
+and the first sample of a pilot. A partial block in progress is dropped
+without output, and the new block has no valid previous half. A pilot
+countdown is set to 2 for the new block. At each block start, the block is
+a pilot block if the countdown is 0, and the countdown is then reloaded
+with the active pilot period minus 1; otherwise it is decremented. Before
+the first synchronization packet after a core reset, no block is a pilot
+block. A front-end reset does not clear the countdown.
+
+11 Output
+=========
+
+The output of a block is its samples 128 to 255 (section 7.3), read from
+branch 0 of its half in order, sent on ``dm_data`` with ``dm_last`` on the
+128th. The output reads the banks only in cycles when no other unit reads
+them (the load phase, the gaps of the combine phase, the drain cycles of
+each pass, and the idle time). It keeps an eight-word FIFO ahead of the
+port. Blocks are sent in order.
+
+The demodulator must take the whole block before the load of the block
+after next begins, since that load overwrites the same half. If it has not,
+the samples of the block that have not yet been read from the banks are
+sent as zeros, so ``dm_last`` still ends the block after 128 samples, and
+``st_overrun`` is set. Samples already in the FIFO are sent as read.
+
+12 Units
+========
+
+The RTL has one module per file. The units, and the interfaces between
+them, are listed below.
+
+=====================  ===============================================================
+Module                 Function
+=====================  ===============================================================
+``fdc``                top level, macros and clock gates
+``fdc_fe_fifo``        eight-word asynchronous FIFO with Gray pointers
+``fdc_input``          sample writes to ``u_ib*``, block and pilot countdown
+``fdc_parser``         configuration packets, pending and active configuration
+``fdc_loader``         windows from ``u_ib*`` to the banks
+``fdc_fft_seq``        pass and butterfly addressing, bank mapping, twiddles
+``fdc_bfly``           radix-2 butterfly (NUM_BUTTERFLIES copies)
+``fdc_xbar``           bank port crossbar and arbitration
+``fdc_coef``           block scalars c, C2 and QF
+``fdc_fp10``           10-bit float multiply, add, reciprocal and conversions
+``fdc_tracker``        predict and update of one branch and bin per cycle (2 lanes)
+``fdc_weights``        per-bin power sum and reciprocal
+``fdc_combiner``       bin sequencing, complex multiply-accumulate, write-back
+``fdc_output``         output reads, FIFO and ``dm_*`` handshake
+``fdc_ctrl``           block schedule, status flags, clock-gate enables
+``fdc_sram``           macro wrapper with read and write registers
+``fdc_cg``             clock gate (sky130 sdlclkp) with test enable
+``fdc_sync``           two-stage synchronizer
+``fdc_rst_sync``       reset synchronizer with scan bypass
+=====================  ===============================================================
+
+12.1 Bank requests
+------------------
+
+Every unit that uses the banks presents its requests per bank to
+``fdc_xbar``, which drives the four wrappers. In any cycle each bank takes
+at most one read and one write. The schedule keeps the loader, the
+transform engine and the combiner apart in time. The output unit is granted
+a read only in a cycle in which neither the transform engine nor the
+combiner requests one. Read data is returned to every unit from the
+wrappers' registers two cycles after the request.
+
+12.2 Schedule handshakes
+------------------------
+
+``fdc_ctrl`` starts each phase with a one-cycle start pulse and waits for a
+one-cycle done pulse. The transform engine takes a branch number and a
+direction with its start. The clock gates of the butterfly units, tracker
+lanes, combiner, loader and output stage are enabled from the cycle before
+their phase starts until their done pulse.
