@@ -1,0 +1,187 @@
+.. ===========================================================================
+.. design_review.rst : review findings and the tests that cover them
+.. ===========================================================================
+
+=====================
+FDC design review
+=====================
+
+The plan was reviewed against the requirements by readers who worked
+concrete cases through it. Each finding that held is listed below with its
+failing case, its severity, the fix now in the FDC specification and the
+test or run that covers it. The result column gives the state at the
+commit that last changed this file.
+
+1 Findings
+==========
+
+The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - R1
+     - The loader read branch 0's whole window before branch 1's. The
+       writer of the next block reaches slot i at about cycle 40(i + 1),
+       so slots 0 to 5 of branches 1 and 3 were overwritten before they
+       were read, in every block.
+     - serious
+     - Both input buffers are read in step in {window index, branch bit}
+       order, oldest half first (specification 6.1).
+     - Bench run workload at the full rate against the model; assertion
+       in ``fdc_input`` that no slot is written before the loader has
+       read it.
+     - open
+   * - R2
+     - A pilot inside one 128-sample block leaves the previous block's data
+       in the first half of the pilot block's window, so Y is not H X.
+     - serious
+     - The pilot spans several blocks and the pilot block's window holds
+       only pilot (specification 8.1, extended by R16).
+     - Model check of convergence to a known channel; bench runs
+       workload and delay.
+     - open
+   * - R3
+     - A pilot phase taken from the block count slips after a core reset
+       drops samples, and at every wrap of the counter.
+     - serious
+     - A synchronization packet reloads a pilot countdown; no update after
+       a core reset until one arrives (specification 10.3).
+     - Bench runs reset_core (reset, then resynchronization) and mmse
+       (period change mid-stream).
+     - open
+   * - R4
+     - A state cleared to P = 0 gives K of about 0.01 at the first pilot
+       and weights 100 times too large; with q = 0 the filter never moves;
+       a zero power sum divides by zero.
+     - serious
+     - Initial state h = 0, P = P0 (default the largest float); g = 0 where
+       the sum is 0; P = K r (specification 8.3, 9).
+     - Model check that the first estimate is close to z; bench runs
+       workload (zero output before the first pilot) and q0.
+     - open
+   * - R5
+     - A front-end reset after a header and one payload word left the
+       parser waiting, so the next packet's words completed the old one.
+     - serious
+     - Both resets return the parser to a state that accepts a header only
+       after a sample word; the check word covers the whole packet
+       (specification 10.1).
+     - Bench runs reset_fe and reset_core, and the stress run with resets
+       inside packets.
+     - open
+   * - R6
+     - The tracker's update and predict stages needed about 15.7 and 24 ns
+       against about 10.5 ns per stage, and the stages summed to 9, not 10.
+     - serious
+     - Stages reallocated over all 10 cycles: P' and P' + r in parallel,
+       a 31-entry reciprocal table, P = K r.
+     - Placed timing at the slow corner with no tracker path failing;
+       RTL assertion that the state write-back comes at most 10 cycles
+       after its read.
+     - open
+   * - R7
+     - 80 mW fed from the short ends through three 3 um met5 straps per
+       rail drops about 3.4% at mid-length.
+     - serious
+     - Denser met5 over the central channel and sized met4 straps in the
+       gaps, sized by the project's own drop estimate.
+     - The project's drop estimate; signoff ir with sources only at the
+       west and east ends of the met5 straps.
+     - open
+   * - R8
+     - With a 5-bit fraction, P + q returns P whenever q is below P / 64,
+       so a prediction written back every block loses q.
+     - minor
+     - The stored state is the post-update estimate; each block predicts
+       with c and Q kept at full precision (specification 8.2).
+     - Model check over many blocks with a small q.
+     - open
+   * - R9
+     - After an overrun the dropped remainder left a 196-sample block
+       between two ``dm_last`` markers.
+     - minor
+     - The rest of a late block is sent as zeros (specification 11).
+     - Bench run overrun.
+     - open
+   * - R10
+     - With 1/2 scaling per pass, a combined bin of 32767 + 32767j wraps
+       in the inverse transform.
+     - minor
+     - Butterfly outputs saturate; the combiner limits each component to
+       +/-23,170.
+     - Bench run fullscale.
+     - open
+   * - R11
+     - Not all port 1 pins face the channel: addr1[7:8] are on the bottom
+       edge and addr1[2:6] low on the right edge.
+     - minor
+     - The read address of each macro also routes through the gap east of
+       it.
+     - Routed timing of the read-address nets.
+     - open
+   * - R12
+     - The butterfly had only a post-multiply adder, which suits the
+       inverse (decimation in time) but not the forward transforms.
+     - minor
+     - A pre-adder with a bypass in the crossbar stage.
+     - Bench runs against the model, forward and inverse.
+     - open
+   * - R13
+     - Matched weights conj(H) advance a delayed path, so the inverse
+       transform's last output samples wrap around to the oldest window
+       samples (3 wrong samples per block for a 3-sample delay). A model
+       written from the same plan repeats the error.
+     - serious
+     - The combined bin k is multiplied by (-j)^k, a 64-sample delay, so
+       responses from -64 to +64 samples are correct (specification 9).
+     - Model check against a time-domain reference with delays of +3
+       and -3 samples; bench run delay.
+     - open
+   * - R14
+     - A synchronization packet sent mid-block marked the next sample as a
+       pilot start without restarting the block, so every pilot block's
+       window was offset.
+     - serious
+     - A synchronization packet makes the next sample word sample 0 of a
+       new block; the partial block is dropped (specification 10.3).
+     - Bench run config (synchronization inside a block).
+     - open
+   * - R15
+     - An asynchronously asserted front-end reset changed core registers
+       and the FIFO read side inside their setup window, and the read side
+       could see the jumped write pointer before the clear.
+     - serious
+     - The front-end reset reaches ``clk_core`` as a two-stage
+       synchronized level acting as a synchronous clear; the write pointer
+       takes four stages, so the clear comes first (specification 2.2).
+     - Bench runs reset_fe and reset_both, and the stress run with resets
+       in each cycle of a transfer.
+     - open
+   * - R16
+     - Without a cyclic prefix, the first samples of a delayed path's
+       pilot window are data, which leaks into the estimate (about -16 dB
+       for a 3-sample delay).
+     - serious
+     - The pilot is sent over three blocks, its second half first as a
+       cyclic prefix; the third block is the pilot block; the minimum
+       pilot period is 3 (specification 8.1, 10.1).
+     - Model check with delayed channels; bench run delay.
+     - open
+   * - R17
+     - P0 was written to the state macros only after a core reset, when
+       the configuration has its reset value, so a configured P0 never
+       took effect.
+     - serious
+     - The macros are not cleared. Until the first pilot update after a
+       core reset has written every bin, the tracker uses h = 0 and the
+       active P0 in place of the read word (specification 8.3).
+     - Bench run q0 (P0 = r, first gain 1/2).
+     - open
