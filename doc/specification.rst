@@ -163,10 +163,15 @@ my = 32 + fy:
   fall off (a shift of 14 or more gives 0). If s >= 2^14 then
   m = rnd(s, 9) and e = ex + 1, else m = rnd(s, 8) and e = ex. If m = 64,
   m = 32 and e = e + 1. Then e >= 32 gives 0x3FF.
-* recip(x): 0x3FF for x = 0. For f = 0 the result is (30 - e, 0). For
-  f >= 1 it is (29 - e, T(f)), where T(f) = floor((4128 + f) / (64 + 2f)) - 32
-  is 2048 / (32 + f) rounded half up, less 32. An exponent of 0 or below
-  gives 0. The 31 values of T form a table.
+* gain(p, s), the Kalman gain p / s for 0 < p <= s: the reciprocal of
+  s = (es, fs) is taken first, with an exponent that is not limited:
+  (er, mr) = (30 - es, 32) for fs = 0, and (29 - es, 32 + T(fs)) for
+  fs >= 1, where T(f) = floor((4128 + f) / (64 + 2f)) - 32 is 2048 / (32 + f)
+  rounded half up, less 32 (a table of 31 values). The product is then
+  formed as in mul, with p = mp * mr and e = ep + er - 15. The gain is 0
+  for p = 0, and it never exceeds 1.0 for p <= s. Because the reciprocal's
+  exponent is kept, the gain stays correct for every s, also for the
+  largest float, whose reciprocal lies below the float's range.
 * tofix(x), the gain in 15 fraction bits: 0 for e = 0, otherwise
   min(32768, v) with v = (32 + f) << (e - 5) for e >= 5 and
   v = rnd(32 + f, 5 - e) for e < 5.
@@ -350,6 +355,11 @@ sequence whose transform is proportional to X. It is sent over three
 consecutive blocks: its second half (a cyclic prefix), then all 256
 samples. The third block is the pilot block. Its window holds exactly the
 256 pilot samples, and the prefix absorbs path delays of up to 128 samples.
+The estimate is exact for paths that arrive 0 to 128 samples after the
+pilot reference. The front end places the synchronization so that the
+earliest path arrives at or after it; for a path that arrives d samples
+early it must repeat the first d pilot samples after the pilot (a cyclic
+suffix).
 
 For a bin at storage position n, with k = bitrev8(n) and Y the stored
 spectrum of the branch, the pilot observation is z = Y conj(X_k), each
@@ -390,7 +400,7 @@ On a block that is not a pilot block, h' is the estimate used by the
 weights and nothing is written back. On a pilot block:
 
 * e = z - h', each component (15 bits);
-* S = add(P', r), R = recip(S), K = mul(P', R) and Kf = tofix(K);
+* S = add(P', r), K = gain(P', S) and Kf = tofix(K);
 * h = sat_11(h' + rnd(Kf * e, 15)), each component;
 * P = mul(K, r);
 
@@ -463,14 +473,18 @@ type, its check word is wrong, its pilot period is below 3, its a is above
 32768, or a sample word arrives before its check word. A malformed packet
 is dropped whole and sets ``st_cfg_error``. The parser then ignores tagged
 words until a sample word arrives. A sample word that interrupts a packet
-is still written as a sample. After either reset the parser also waits for
-a sample word before it accepts a header.
+is still written as a sample, and it also ends the wait, so the next tagged
+word is taken as a header. After either reset the parser also waits for a
+sample word before it accepts a header. A packet cut by a reset does not
+set ``st_cfg_error``. Reserved bits are not checked.
 
 10.2 Active configuration
 -------------------------
 
 A configuration packet that completes is held as pending and becomes active
-at the next block start, so a block never mixes configurations. Of two
+at the next block start, so a block never mixes configurations. Stream order
+decides: a packet whose check word comes before a block's 128th sample word
+applies to that block. A front-end reset keeps a pending configuration. Of two
 packets completed before one block start, the later one is applied. The
 reset values are listed below.
 
