@@ -235,9 +235,9 @@ block is the parity of the number of blocks processed since reset. Element n
 For a fixed bank and branch, f(n) fixes n[0] and the parity of n, so
 n[7:2] names the element uniquely. The parity term differs between the two
 operands of every radix-2 butterfly. Two butterflies issued together are
-chosen so that n[0] differs between them when the span is above 1, and n[1]
-differs when the span is 1, so their four operands lie in four different
-banks. The rotation by r places element n of the four branches in four
+chosen so that their first operands differ in n[0] only when the span is
+above 1, and in n[1] only when the span is 1, so their four operands lie in
+four different banks. The rotation by r places element n of the four branches in four
 different banks, so the combiner reads one bin of every branch in one cycle.
 
 5.3 Tracker state
@@ -265,10 +265,10 @@ butterfly units.
 Phase                                          Ports                      Cycles
 =============================================  =========================  ============
 Load four windows                              ib port 1, bank port 0     512 + 4
-Forward transforms, branch 0 to 3, 8 passes    all bank ports             4 x 8 x 72
+Forward transforms, branch 0 to 3, 8 passes    all bank ports             4 x (3 + 8 x 72)
 Track, weigh and combine, 2 cycles per bin     ts ports, bank ports       512 + 24
-Inverse transform, 8 passes                    all bank ports             8 x 72
-Total                                                                     3,932
+Inverse transform, 8 passes                    all bank ports             3 + 8 x 72
+Total                                                                     about 3,950
 =============================================  =========================  ============
 
 The output of the block is read from its half after the inverse transform
@@ -339,7 +339,22 @@ cycles for the last write before the next pass reads, so a pass takes 72
 cycles. The order of butterflies within a pass is free, because no two
 butterflies of a pass share an element. From the rising edge that latches a
 butterfly's read address into the macros to the edge that writes its
-results is at most 8 cycles.
+results is at most 8 cycles. The stages are listed below, by the edge that
+ends each cycle after the one in which the read is requested (t).
+
+=====  ===============================================================
+Edge   Stage
+=====  ===============================================================
+t      macro latches the read address
+t + 1  read register at the macro's port 1 pins
+t + 2  operand crossbar register with the forward pre-adder
+t + 3  partial products of the twiddle multiply
+t + 4  product sums with the rounding offset
+t + 5  inverse post-adder, scaling and saturation
+t + 6  write crossbar register
+t + 7  write register at the macro
+t + 8  macro write
+=====  ===============================================================
 
 8 Channel tracking
 ==================
@@ -566,7 +581,9 @@ Every unit that uses the banks presents its requests per bank to
 at most one read and one write. The schedule keeps the loader, the
 transform engine and the combiner apart in time. The output unit is granted
 a read only in a cycle in which neither the transform engine nor the
-combiner requests one. Read data is returned to every unit from the
+combiner requests one. The transform engine and the combiner drive their
+read requests from registers, so the grant has no combinational path from
+the output unit's own request. Read data is returned to every unit from the
 wrappers' registers two cycles after the request.
 
 12.2 Schedule handshakes
