@@ -1,0 +1,63 @@
+# ===================================================================
+# tools.mk : commands of the synthesis, layout and equivalence tools
+# ===================================================================
+
+ifndef TOOLS_MK_INCLUDED
+TOOLS_MK_INCLUDED := 1
+
+THREADS ?= 8
+
+# ===================================================================
+# Synthesis
+# ===================================================================
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# A constraint that synthesis could not apply is only a warning there, so
+# the log is searched for it.
+SYNTH_LOG_CHECK = ! grep -H "SDC-002"
+
+# ===================================================================
+# Layout
+# ===================================================================
+# OpenROAD scripts; laypnr takes them as they are.
+LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+# ===================================================================
+# Equivalence
+# ===================================================================
+SRAM_LIB_FILE = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SLOW_LIB_FILE = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# $(1) folder (a real path, not through a link), $(2) RTL files,
+# $(3) netlist with the scan outputs removed, $(4) synthesis stages
+# The netlist drives scan_out from the chains while the RTL ties it low, so
+# both lose the port. scan_en is held low, and with two clocks the rule on
+# control pulses is off, so crossings and glitches are left unchecked.
+define equivalence_setup
+	rm -rf $(1)/in && mkdir -p $(1)/in
+	gatesyn ref --top fdc --lib $(SLOW_LIB_FILE) --lib $(SRAM_LIB_FILE) \
+	    --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(2)
+	cp $(3) $(1)/in/net.v
+	cp -r $(4) $(1)/in/stages
+	printf '%s\n' \
+	    'input_paths: [in/ref.v, in/net.v]' \
+	    'verilog_design1_top: fdc' \
+	    'verilog_design2_top: fdc' \
+	    'liberty_files: [$(SLOW_LIB_FILE), $(SRAM_LIB_FILE)]' \
+	    'mode: replace' \
+	    'golden_x: free' \
+	    'coarse_cells: true' \
+	    'clock: [clk_core, clk_fe]' \
+	    'constants: {scan_en: 0}' \
+	    'control_rule: off' \
+	    'hints: [in/stages]' \
+	    'report_json: report.json' \
+	    'log_file: equivalence.log' \
+	    'threads: $(THREADS)' \
+	    'budget_wall_s: 3600' > $(1)/job.yaml
+endef
+
+# Run in the job's folder; only exit 0 is a pass
+EQUIV_CHECK = eqcheck --config job.yaml
+
+endif
