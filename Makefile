@@ -1,0 +1,28 @@
+# ===========================================================================
+# Makefile : FDC block build, checks and sign-off
+# ===========================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+
+include model/model.mk
+include flow/flow.mk
+
+.PHONY: all ci function lint
+
+all: place
+
+# ===========================================================================
+# Function
+# ===========================================================================
+function:
+	$(SIGNOFF) run signoff/fdc.toml --only lock,design,bench
+
+# ===========================================================================
+# Continuous integration
+# ===========================================================================
+# Function sign-off, the model's checks, the flow through placement, the
+# placed netlist against the RTL, the early sign-off and the floorplan
+# targets, each check also seen to fail on a bad input
+ci: function model-test place equiv early check-floorplan check-floorplan-bad

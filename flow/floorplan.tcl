@@ -1,0 +1,211 @@
+# ===================================================================
+# floorplan.tcl : outline, macro rows, taps, scan flops and pins
+# ===================================================================
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
+
+set block   [ord::get_db_block]
+set dbu     [$block getDefUnits]
+set out_dir $::env(FDC_STAGE_DIR)
+
+# ===================================================================
+# Sizes
+# ===================================================================
+set utilization  0.46
+set aspect       3.0
+set strip        150.0
+set strip_least  100.0
+set channel      330.0
+set gap          150.0
+set halo         10.0
+set die_margin   10.0
+set tap_distance 14.0
+set tap_master   sky130_fd_sc_hd__tapvpwrvgnd_1
+
+set site {}
+foreach lib [[ord::get_db] getLibs] {
+    if {[set found [$lib findSite unithd]] ne "NULL"} { set site $found }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+# Macros and standard cells as synthesized
+set macros {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+}
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width  [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
+set macro_area   [expr {[llength $macros] * $macro_width * $macro_height}]
+
+# The core area follows from the utilization target. Taps take a fixed
+# share of the rows (one tap cell per two tap distances in each row), so
+# they are counted against the area that is not macro.
+set tap       [[ord::get_db] findMaster $tap_master]
+set tap_share [expr {[$tap getWidth] / double($dbu) / (2.0 * $tap_distance)}]
+set core_area [expr {($macro_area * (1.0 - $tap_share) + $cell_area) / ($utilization - $tap_share)}]
+
+# Rows from the bottom of the core: south strip, south macro row, central
+# channel, north macro row, north strip. The channel keeps its width, and
+# the outer strips give way (down to their least width) so that the
+# outline comes near 3:1. Macros start on row boundaries.
+set strip [expr {min($strip, max($strip_least, (sqrt($core_area / $aspect) - 2 * $macro_height - $channel) / 2.0))}]
+proc rows_of {length row_height} { expr {int(round($length / $row_height))} }
+set south_y     [expr {[rows_of $strip $row_height] * $row_height}]
+set north_y     [expr {[rows_of [expr {$south_y + $macro_height + $channel}] $row_height] * $row_height}]
+set core_height [expr {ceil(($north_y + $macro_height + $strip) / $row_height) * $row_height}]
+set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+if {[info exists ::env(CORE_WIDTH)]} {
+    set core_width $::env(CORE_WIDTH)
+}
+set macro_pitch [expr {ceil(($macro_width + $gap) / $site_width) * $site_width}]
+set row_span    [expr {3 * $macro_pitch + $macro_width}]
+set end_span [expr {floor(($core_width - $row_span) / 2.0 / $site_width) * $site_width}]
+if {$end_span < $gap} {
+    error "floorplan: core width $core_width um leaves no room beside the macro rows"
+}
+
+# ===================================================================
+# Outline
+# ===================================================================
+set margin_x   [expr {ceil($die_margin / $site_width) * $site_width}]
+set margin_y   [expr {ceil($die_margin / $row_height) * $row_height}]
+set die_width  [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
+    -site      [$site getName]
+source $platform/make_tracks.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+
+# ===================================================================
+# Macro rows
+# ===================================================================
+# North row: transform banks, mirrored so that port 1 faces the channel.
+# South row: input buffers, then tracker state, upright.
+proc macros_named {macros pattern} {
+    set found {}
+    foreach inst $macros {
+        if {[string match $pattern [$inst getName]]} { dict set found [$inst getName] $inst }
+    }
+    lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }
+}
+set north_row [macros_named $macros u_bank*]
+set south_row [concat [macros_named $macros u_ib*] [macros_named $macros u_ts*]]
+if {[llength $north_row] != 4 || [llength $south_row] != 4} {
+    error "floorplan: expected four macros in each row, found [llength $north_row] and [llength $south_row]"
+}
+
+foreach row [list $south_row $north_row] y [list $south_y $north_y] orient {R0 MX} {
+    set x [expr {$core_x + $end_span}]
+    foreach inst $row {
+        place_macro -macro_name [$inst getName] -location [list $x [expr {$core_y + $y}]] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + $macro_pitch}]
+    }
+}
+
+# ===================================================================
+# Rows, taps and scan flops
+# ===================================================================
+tapcell \
+    -distance       $tap_distance \
+    -tapcell_master $tap_master \
+    -halo_width_x   $halo \
+    -halo_width_y   $halo \
+    -row_min_width  15.0
+
+scan_replace_flops
+
+# ===================================================================
+# Pins
+# ===================================================================
+# Streams face their neighbours: the front end below the input buffers,
+# the demodulator above the middle of the bank row. Clocks, resets and
+# scan enter on the west edge at channel height, status leaves east.
+# Each group is spread evenly over its stretch of edge, in bit order.
+proc extent {insts} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set boxes [lmap inst $insts { $inst getBBox }]
+    list [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] / double($dbu)}] \
+         [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] / double($dbu)}] \
+         [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] / double($dbu)}] \
+         [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] / double($dbu)}]
+}
+
+proc spread_pins {patterns edge from to} {
+    set names {}
+    foreach pattern $patterns {
+        lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]]
+    }
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDefUnits]
+    set step [expr {($to - $from) / double([llength $names])}]
+    set position [expr {$from + $step / 2.0}]
+    foreach name $names {
+        switch $edge {
+            bottom { set location [list $position [expr {[$die yMin] / double($dbu)}]]; set layer met2 }
+            top    { set location [list $position [expr {[$die yMax] / double($dbu)}]]; set layer met2 }
+            left   { set location [list [expr {[$die xMin] / double($dbu)}] $position]; set layer met3 }
+            right  { set location [list [expr {[$die xMax] / double($dbu)}] $position]; set layer met3 }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        set position [expr {$position + $step}]
+    }
+}
+
+lassign [extent [macros_named $macros u_ib*]] fe_x0 - fe_x1 -
+lassign [extent $north_row] bank_x0 channel_y1 bank_x1 -
+lassign [extent $south_row] - - - channel_y0
+set bank_middle [expr {($bank_x0 + $bank_x1) / 2.0}]
+
+spread_pins {fe_data* fe_valid} bottom $fe_x0 $fe_x1
+spread_pins {dm_data* dm_valid dm_last dm_ready} top \
+    [expr {$bank_middle - $macro_width / 2.0}] [expr {$bank_middle + $macro_width / 2.0}]
+spread_pins {st_*} right $channel_y0 $channel_y1
+spread_pins {clk_core rst_core_n clk_fe rst_fe_n scan_en scan_mode scan_in* scan_out*} left $channel_y0 $channel_y1
+
+# ===================================================================
+# Power grid
+# ===================================================================
+source [file dirname [info script]]/pdn.tcl
+
+# ===================================================================
+# Results
+# ===================================================================
+set tap_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master} {
+        set tap_area [expr {$tap_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu) / $dbu}]
+    }
+}
+set report [open $out_dir/floorplan.rpt w]
+puts $report [format "%-28s %12.1f um" "die width"          $die_width]
+puts $report [format "%-28s %12.1f um" "die height"         $die_height]
+puts $report [format "%-28s %12.1f um" "core width"         $core_width]
+puts $report [format "%-28s %12.1f um" "core height"        $core_height]
+puts $report [format "%-28s %12.2f"    "aspect ratio"       [expr {$die_width / $die_height}]]
+puts $report [format "%-28s %12.1f um" "central channel"    [expr {$channel_y1 - $channel_y0}]]
+puts $report [format "%-28s %12.1f um" "outer strips"       $south_y]
+puts $report [format "%-28s %12.1f um" "end of macro rows"  $end_span]
+puts $report [format "%-28s %12.0f um2" "synthesized cell area" $cell_area]
+puts $report [format "%-28s %12.0f um2" "macro area"        $macro_area]
+puts $report [format "%-28s %12.0f um2" "tap area"          $tap_area]
+puts $report [format "%-28s %12.1f %%" "utilization"        [expr {100.0 * ($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]]
+close $report
+
+write_db  $out_dir/fdc.odb
+write_def $out_dir/fdc.def

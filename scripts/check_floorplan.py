@@ -1,0 +1,327 @@
+#!/usr/bin/env python3
+# ===================================================================
+# check_floorplan.py : placed design against floorplan and scan targets
+# ===================================================================
+
+import argparse
+import collections
+import os
+import re
+import sys
+
+UTILIZATION = (45.0, 47.0)
+ASPECT = (2.7, 3.3)
+STRIP = (100.0, 165.0)
+CHANNEL = (300.0, 360.0)
+GAP = (135.0, 165.0)
+HALO = 10.0
+ROW_MIN = 15.0
+CHAINS = 8
+SCAN_ENABLE_FANOUT = 32
+SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+TAP = "sky130_fd_sc_hd__tapvpwrvgnd_1"
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+FLOP = re.compile(r"sky130_fd_sc_hd__s?e?df\w+$")
+SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s(e)?df\w+$")
+CELL_LEF = "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
+
+failures = []
+
+
+def check(condition, item, detail):
+    print(f"{'PASS' if condition else 'FAIL'}  {item}: {detail}")
+    if not condition:
+        failures.append(item)
+
+
+def read(path):
+    try:
+        with open(path) as source:
+            return source.read()
+    except OSError as error:
+        sys.exit(f"check_floorplan: cannot read {path}: {error}")
+
+
+def lef_sizes(path):
+    sizes = {}
+    for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", read(path), re.S):
+        sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def section(text, name):
+    found = re.search(rf"^{name}\b.*?$(.*?)^END {name}\b", text, re.S | re.M)
+    if not found:
+        sys.exit(f"check_floorplan: DEF has no {name} section")
+    return found.group(1)
+
+
+def parse_def(path):
+    text = read(path)
+    unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / unit for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = [(float(x) / unit, float(y) / unit, int(count), float(step) / unit)
+            for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+
+    components = {}
+    for entry in section(text, "COMPONENTS").split(";"):
+        found = re.match(r"\s*- (\S+) (\S+)(.*)", entry, re.S)
+        if not found:
+            continue
+        name, cell, rest = found.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        location = (float(place.group(2)) / unit, float(place.group(3)) / unit, place.group(4)) if place else None
+        components[name] = (cell, location)
+
+    pins = {}
+    for entry in section(text, "PINS").split(";"):
+        found = re.match(r"\s*- (\S+) \+ NET (\S+)", entry)
+        if not found:
+            continue
+        places = []
+        for layer, x, y in re.findall(r"\+ LAYER (\w+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", entry, re.S):
+            places.append((layer, float(x) / unit, float(y) / unit))
+        pins[found.group(1)] = places
+
+    nets = {}
+    for entry in section(text, "NETS").split(";"):
+        found = re.match(r"\s*- (\S+)(.*)", entry, re.S)
+        if found:
+            nets[found.group(1)] = re.findall(r"\( (\S+) (\S+) \)", found.group(2))
+
+    specials = section(text, "SPECIALNETS")
+    met4_straps = []
+    for width, x0, y0, x1, y1 in re.findall(r"(?:ROUTED|NEW) met4 ([1-9]\d*) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", specials):
+        x1 = x0 if x1 == "*" else x1
+        y1 = y0 if y1 == "*" else y1
+        half = float(width) / unit / 2.0
+        met4_straps.append((float(x0) / unit - half, float(y0) / unit, float(x1) / unit + half, float(y1) / unit))
+    special_layers = set(re.findall(r"\b(?:ROUTED|NEW)\s+(\w+)\s+[1-9]\d*\s+\+\s+SHAPE\s+(?:STRIPE|FOLLOWPIN)", specials))
+    return die, rows, components, pins, nets, special_layers, met4_straps
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def trace_chains(components, nets):
+    """Follow each chain from scan_in[i] through SCD pins and buffers to scan_out[i]."""
+    net_of = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            net_of[(instance, pin)] = net
+
+    # Loads of a net, seen through buffers and inverters, with the number
+    # of inversions on the way
+    def reach(net):
+        found = []
+        frontier = [(net, 0)]
+        seen = set()
+        while frontier:
+            current, inversions = frontier.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in nets[current]:
+                cell = components.get(instance, ("", None))[0]
+                if instance == "PIN" or (pin == "SCD" and SCAN_FLOP.match(cell)):
+                    found.append((instance, pin, inversions))
+                elif pin == "A" and BUFFER.match(cell):
+                    frontier.append((net_of.get((instance, "X")), inversions))
+                elif pin == "A" and INVERTER.match(cell):
+                    frontier.append((net_of.get((instance, "Y")), inversions + 1))
+        return found
+
+    chains = {}
+    for index in range(CHAINS):
+        net = net_of.get(("PIN", f"scan_in[{index}]"))
+        flops = []
+        while net is not None:
+            loads = [load for load in reach(net) if load[:2] != ("PIN", f"scan_in[{index}]")]
+            if any(load[:2] == ("PIN", f"scan_out[{index}]") and load[2] % 2 == 0 for load in loads):
+                break
+            successors = [(instance, inversions) for instance, pin, inversions in loads if pin == "SCD"]
+            if len(successors) != 1 or successors[0][1] % 2 or successors[0][0] in flops:
+                flops = None
+                break
+            flops.append(successors[0][0])
+            net = net_of.get((successors[0][0], "Q"))
+        chains[index] = flops if net is not None else None
+    return chains
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the cell area at RTL freeze")
+    parser.add_argument("--sram-lef", required=True)
+    parser.add_argument("--cell-lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), CELL_LEF))
+    parser.add_argument("--setup", required=True, help="flow setup script")
+    parser.add_argument("--pdn", required=True, help="power grid script")
+    parser.add_argument("--chains", required=True, help="scan chain report of the placement")
+    args = parser.parse_args()
+
+    sizes = lef_sizes(args.cell_lef)
+    sizes.update(lef_sizes(args.sram_lef))
+    die, rows, components, pins, nets, special_layers, met4_straps = parse_def(args.def_file)
+    if not rows or not components or not pins:
+        sys.exit("check_floorplan: DEF has no rows, components or pins")
+
+    # Outline and utilization
+    core = (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[0] + row[2] * row[3] for row in rows), max(row[1] for row in rows) + sizes[TAP][1])
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    synthesized = 0.0
+    for cell in re.findall(r"^\s*(sky130_fd_sc_hd__\w+)\s+\S+\s*\(", read(args.netlist), re.M):
+        if cell not in sizes:
+            sys.exit(f"check_floorplan: no LEF size for {cell}")
+        synthesized += sizes[cell][0] * sizes[cell][1]
+    if synthesized == 0.0:
+        sys.exit("check_floorplan: no cells in the synthesized netlist")
+    macros = {name: place for name, (cell, place) in components.items() if cell == SRAM}
+    taps = sum(1 for cell, place in components.values() if cell == TAP)
+    macro_width, macro_height = sizes[SRAM]
+    utilization = 100.0 * (synthesized + taps * sizes[TAP][0] * sizes[TAP][1] + len(macros) * macro_width * macro_height) / core_area
+    check(UTILIZATION[0] <= utilization <= UTILIZATION[1], "utilization",
+          f"{utilization:.1f}% of the core at RTL freeze (cells, taps and macros), target 46%")
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    check(ASPECT[0] <= aspect <= ASPECT[1], "outline", f"{die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, aspect {aspect:.2f}")
+
+    # Macro rows
+    check(len(macros) == 8, "macros", f"{len(macros)} SRAM instances")
+    boxes = {}
+    for name, place in macros.items():
+        if place is None:
+            check(False, f"macro {name}", "not placed")
+            continue
+        boxes[name] = (place[0], place[1], place[0] + macro_width, place[1] + macro_height)
+    north = sorted((name for name in boxes if re.match(r"u_bank\d\.", name)), key=lambda name: boxes[name][0])
+    south = sorted((name for name in boxes if re.match(r"u_(ib|ts)\d\.", name)), key=lambda name: boxes[name][0])
+    check(north == [f"u_bank{index}.u_macro" for index in range(4)], "north row", "u_bank0 to u_bank3 from west to east: " + " ".join(north))
+    check(south == ["u_ib0.u_macro", "u_ib1.u_macro", "u_ts0.u_macro", "u_ts1.u_macro"], "south row",
+          "u_ib0, u_ib1, u_ts0, u_ts1 from west to east: " + " ".join(south))
+    for name in north:
+        check(macros[name][2] == "FS", f"orientation {name}", f"{macros[name][2]}, MX (FS) puts port 1 on the channel")
+    for name in south:
+        check(macros[name][2] == "N", f"orientation {name}", f"{macros[name][2]}, R0 (N) puts port 1 on the channel")
+    if north and south:
+        check(len({boxes[name][1] for name in north}) == 1 and len({boxes[name][1] for name in south}) == 1,
+              "row alignment", "each row on one line")
+        channel = min(boxes[name][1] for name in north) - max(boxes[name][3] for name in south)
+        check(CHANNEL[0] <= channel <= CHANNEL[1], "central channel", f"{channel:.1f} um")
+        south_strip = min(boxes[name][1] for name in south) - core[1]
+        north_strip = core[3] - max(boxes[name][3] for name in north)
+        check(STRIP[0] <= south_strip <= STRIP[1] and STRIP[0] <= north_strip <= STRIP[1], "outer strips",
+              f"south {south_strip:.1f} um, north {north_strip:.1f} um")
+        gaps = [boxes[right][0] - boxes[left][2] for row in (north, south) for left, right in zip(row, row[1:])]
+        check(all(GAP[0] <= gap <= GAP[1] for gap in gaps), "gaps", " ".join(f"{gap:.1f}" for gap in gaps) + " um")
+    site_width = rows[0][3]
+    row_height = sizes[TAP][1]
+    for name, box in boxes.items():
+        sites = (box[0] - core[0]) / site_width
+        rows_up = (box[1] - core[1]) / row_height
+        on_grid = abs(sites - round(sites)) < 1e-6 and abs(rows_up - round(rows_up)) < 1e-6
+        check(on_grid, f"grid {name}", f"at ({box[0]:.3f}, {box[1]:.3f}) on the placement grid")
+
+    # Halos and rows
+    halos = {name: (box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO) for name, box in boxes.items()}
+    intruders = []
+    for name, (cell, place) in components.items():
+        if cell == SRAM or place is None or cell not in sizes:
+            continue
+        box = (place[0], place[1], place[0] + sizes[cell][0], place[1] + sizes[cell][1])
+        intruders += [name for halo in halos.values() if overlaps(box, halo)]
+    check(not intruders, "halos", f"{len(intruders)} cells within {HALO:.0f} um of a macro" + (f", first {intruders[0]}" if intruders else ""))
+    short = [row for row in rows if row[2] * row[3] < ROW_MIN]
+    check(not short, "rows", f"{len(short)} row pieces under {ROW_MIN:.0f} um")
+    in_halo = [row for row in rows for halo in halos.values()
+               if overlaps((row[0], row[1], row[0] + row[2] * row[3], row[1] + row_height), halo)]
+    check(not in_halo, "row cut", f"{len(in_halo)} rows inside a macro halo")
+
+    # Pin sides
+    def side(layer, x, y):
+        edges = {"west": abs(x - die[0]), "east": abs(x - die[2]), "south": abs(y - die[1]), "north": abs(y - die[3])}
+        return min(edges, key=edges.get)
+
+    expected = [(r"fe_", "south", [boxes.get("u_ib0.u_macro"), boxes.get("u_ib1.u_macro")]),
+                (r"dm_", "north", [boxes.get(name) for name in north]),
+                (r"st_", "east", None),
+                (r"(clk_|rst_|scan_)", "west", None)]
+    for prefix, edge, span in expected:
+        names = [name for name in pins if re.match(prefix, name)]
+        wrong = []
+        for name in names:
+            layer, x, y = pins[name][0] if pins[name] else ("", float("nan"), float("nan"))
+            inside = True
+            if span and all(span):
+                inside = min(box[0] for box in span) <= x <= max(box[2] for box in span)
+            if side(layer, x, y) != edge or not inside or layer not in ("met2", "met3"):
+                wrong.append(name)
+        check(names and not wrong, f"pins {prefix.strip('()')}", f"{len(names)} on the {edge} edge" +
+              (f", misplaced: {' '.join(sorted(wrong)[:6])}" if wrong else ""))
+
+    # Routing layers and supplies
+    setup = read(args.setup)
+    check(re.search(r"set_routing_layers\s+-signal\s+met1-met4\b", setup) is not None, "signal layers",
+          "set_routing_layers -signal met1-met4 in the flow setup")
+    check(special_layers <= {"met1", "met4", "met5"} and {"met1", "met4", "met5"} <= special_layers,
+          "supply layers", "grid on " + " ".join(sorted(special_layers)))
+    supply_pins = [(name, place) for name in ("VPWR", "VGND") for place in pins.get(name, [])]
+    at_ends = all(layer == "met5" and side(layer, x, y) in ("west", "east") for name, (layer, x, y) in supply_pins)
+    check(supply_pins and at_ends, "supply pins", f"{len(supply_pins)} met5 pins at the west and east ends")
+    check(re.search(r"add_pdn_stripe[^\n]*-layer met4", read(args.pdn)) is not None, "met4 straps", "met4 straps in the grid script")
+    over = [strap for strap in met4_straps for box in boxes.values() if overlaps(strap, box)]
+    check(met4_straps and not over, "met4 keep-out", f"{len(met4_straps)} met4 strap pieces, {len(over)} over a macro")
+
+    # Scan chains
+    flops = {name for name, (cell, place) in components.items() if FLOP.match(cell)}
+    plain = sorted(name for name in flops if not SCAN_FLOP.match(components[name][0]))
+    check(not plain, "scan flops", f"{len(flops)} flops, {len(plain)} without scan" + (f", first {plain[0]}" if plain else ""))
+    chains = trace_chains(components, nets)
+    broken = [index for index, chain in chains.items() if chain is None]
+    check(not broken, "chain count", f"{CHAINS - len(broken)} of {CHAINS} chains run from scan_in to scan_out")
+    stitched = [flop for chain in chains.values() if chain for flop in chain]
+    check(len(stitched) == len(set(stitched)) == len(flops), "chain cover",
+          f"{len(stitched)} flops in chains, {len(set(stitched))} distinct, {len(flops)} in the design")
+    core_lengths = [len(chains[index]) for index in range(CHAINS - 1) if chains[index]]
+    if core_lengths:
+        check(max(core_lengths) - min(core_lengths) <= 1, "chain balance",
+              "clk_core chains " + " ".join(str(length) for length in core_lengths))
+    reported = collections.OrderedDict()
+    for index, domain, count in re.findall(r"^chain (\d)\s+(\S+)\s+(\d+) flops", read(args.chains), re.M):
+        reported[int(index)] = (domain, int(count))
+    expected_domains = {index: "clk_core" for index in range(CHAINS - 1)}
+    expected_domains[CHAINS - 1] = "clk_fe"
+    check(all(reported.get(index, ("", 0))[0] == domain for index, domain in expected_domains.items()),
+          "chain domains", "chains 0 to 6 on clk_core, chain 7 on clk_fe")
+    check(all(chains[index] is not None and reported.get(index, ("", -1))[1] == len(chains[index]) for index in range(CHAINS)),
+          "chain report", "traced lengths equal the stitching report")
+
+    # scan_en tree
+    net_of = {(instance, pin): net for net, connections in nets.items() for instance, pin in connections}
+    frontier = ["scan_en"]
+    widest = 0
+    enables = 0
+    while frontier:
+        net = frontier.pop()
+        loads = [(instance, pin) for instance, pin in nets.get(net, []) if instance != "PIN" and pin not in ("X", "Y", "Q")]
+        widest = max(widest, len(loads))
+        for instance, pin in loads:
+            cell = components.get(instance, ("", None))[0]
+            if pin == "A" and BUFFER.match(cell):
+                frontier.append(net_of.get((instance, "X")))
+            elif pin == "A" and INVERTER.match(cell):
+                frontier.append(net_of.get((instance, "Y")))
+            elif pin == "SCE":
+                enables += 1
+    gates = sum(1 for cell, place in components.values() if cell.startswith("sky130_fd_sc_hd__sdlclkp"))
+    check(widest <= SCAN_ENABLE_FANOUT and enables == len(flops) + gates, "scan_en tree",
+          f"{enables} scan enables ({len(flops)} flops, {gates} clock gates), at most {widest} loads a net")
+
+    print(f"check_floorplan: {len(failures)} failed" + (f": {' '.join(failures)}" if failures else ""))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
