@@ -594,3 +594,110 @@ one-cycle done pulse. The transform engine takes a branch number and a
 direction with its start. The clock gates of the butterfly units, tracker
 lanes, combiner, loader and output stage are enabled from the cycle before
 their phase starts until their done pulse.
+
+13 Floorplan
+============
+
+The outline is about 3:1, with the long edges facing the front end (south)
+and the demodulator (north). The core is sized for 46% utilization
+(macros, cells and taps over the core area). The first synthesis gave
+0.384 mm2 of cells, against the 0.55 mm2 first assumed, so the outline is
+smaller than the first estimate of 4,400 x 1,470 um. The sizes below come
+from the first placement (commit 6c84c7b) and are derived by the floorplan
+script from the synthesized cell area.
+
+==================================  ================
+Size                                Value
+==================================  ================
+Die                                 4,234.3 x 1,425.3 um
+Core                                4,214.1 x 1,403.5 um
+Aspect ratio                        2.97
+Central channel                     328.7 um
+Outer strips (north and south)      119.7 um
+Gaps between macros                 150.4 um
+Free core beyond each macro row     515.2 um
+Macro area (8 x 683.1 x 416.5 um)   2.276 mm2
+Tap area                            0.058 mm2
+Utilization                         46.0%
+==================================  ================
+
+The central channel keeps its planned width. The outer strips give way so
+that the outline stays near 3:1, down to a least width of 100 um, and are
+about 120 um rather than the 150 um first planned.
+
+The macros stand in two rows of four along the length. Every macro faces
+its read port (port 1) towards the central channel, because the
+half-period read path must end in a register right at those pins.
+
+=====  ===============================================  ===========  ===============
+Row    Macros, west to east                             Orientation  Port 1 faces
+=====  ===============================================  ===========  ===============
+North  ``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3``  MX           south
+South  ``u_ib0``, ``u_ib1``, ``u_ts0``, ``u_ts1``          R0           north
+=====  ===============================================  ===========  ===============
+
+Macros sit on the placement grid with a 10 um halo, and no row beside a
+macro is shorter than 15 um. The front-end pins are spread along the south
+edge under ``u_ib0`` and ``u_ib1``, the demodulator pins along the north
+edge above the middle of the bank row, the status pins on the east edge,
+and the clock, reset and scan pins on the west edge. Signals are routed on
+met1 to met4, and the supplies use met4 and met5.
+
+14 Power and clock
+==================
+
+Standard cells use met1 rails, joined to vertical met4 straps (1.6 um every
+50 um) where no macro blocks met4. Horizontal met5 straps run the full
+length: 5 um every 100 um over the macro rows and 10 um every 50 um over
+the central channel, where most of the logic stands. The macros' supply
+pins join the met5 straps. The supplies enter at the west and east ends of
+the met5 straps, which are the block's supply pins.
+
+The grid is sized by the project's own static estimate, which spreads the
+power of 5 mW per macro and 40 mW of logic over the placed cells and feeds
+each rail only from the two ends. It gives a worst drop of 1.05% per rail
+on the first placement, against the 3% limit. The logic power will be
+replaced by the figure of the power run.
+
+``clk_core`` enters on the west edge at the height of the central channel.
+Its tree is built with a trunk along the channel and branches through the
+gaps to the macros. The macros' port 1 clock pins and the registers that
+capture their read data are balanced as one group, because that skew comes
+out of the half-period read budget. The clock gates (``fdc_cg``) switch the
+butterfly units, the tracker lanes, the combiner with the weights, the
+loader and the output stage, each with its test enable on ``scan_en``. The
+gate enables are high during a core reset, so that every gated register
+sees clock edges while its reset is asserted. ``clk_fe`` has its own small
+tree for the FIFO write side.
+
+15 Timing budgets
+=================
+
+At the slow corner (ss, 1.60 V, 100 C) with 5% OCV, a 3% setup uncertainty
+and a 50 ps hold uncertainty, every pipeline stage has about 12.1 ns at the
+base period and 11.6 ns at 12.5 ns. The RTL is pipelined for 12.5 ns, so
+that the ECO revision needs only sizing and buffering. The macros have only
+a typical timing view, so their paths are derated by 10%, and every figure
+that rests on them is an estimate.
+
+=========================================  ===========================================
+Path                                       Budget
+=========================================  ===========================================
+Macro read data to the read register       half a period, less the macro delay, setup and uncertainty
+Front-end inputs                           12 ns input delay at 31.25 ns
+``dm_ready``                               45% of the core period input delay
+``dm_*`` and ``st_*`` outputs              40% of the core period output delay
+Gray pointers, FIFO words, synchronizers   set_max_delay of at most 12.5 ns, no hold check
+Reset inputs                               set_max_delay of at most 12.5 ns to the synchronizers
+=========================================  ===========================================
+
+16 Verification and sign-off
+============================
+
+The model (written from this specification) writes the stimulus and the
+expected output of every testbench case. The testbench, written from the
+interface and this specification, compares every output word, checks the
+stream protocol, the resets and the status flags, and measures
+``block_cycles`` in its workload run. Sign-off is the installed command
+``signoff`` with the configuration of the block's base revision. The ECO
+revision at 12.5 ns has its own configuration with the same limits.
