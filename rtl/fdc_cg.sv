@@ -1,0 +1,19 @@
+// ===========================================================================
+// fdc_cg.sv : latch-based clock gate with scan enable
+// ===========================================================================
+
+module fdc_cg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic clk_gated
+);
+
+  sky130_fd_sc_hd__sdlclkp_2 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (clk_gated)
+  );
+
+endmodule
