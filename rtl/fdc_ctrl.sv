@@ -99,11 +99,13 @@ module fdc_ctrl (
       comb_start      <= 1'b0;
       out_block_ready <= 1'b0;
       out_block_half  <= 1'b0;
-      cg_en_bfly      <= 1'b0;
-      cg_en_track     <= 1'b0;
-      cg_en_comb      <= 1'b0;
-      cg_en_load      <= 1'b0;
-      cg_en_out       <= 1'b0;
+      // Gated clocks run during reset, so that every gated register sees
+      // edges while its asynchronous reset is asserted, whatever its start
+      cg_en_bfly      <= 1'b1;
+      cg_en_track     <= 1'b1;
+      cg_en_comb      <= 1'b1;
+      cg_en_load      <= 1'b1;
+      cg_en_out       <= 1'b1;
     end else begin
       cfg_apply       <= 1'b0;
       blk_start       <= 1'b0;
@@ -128,6 +130,11 @@ module fdc_ctrl (
             load_bank_half  <= block_parity;
             block_parity    <= ~block_parity;
             cg_en_load      <= 1'b1;
+          end else begin
+            cg_en_bfly      <= 1'b0;
+            cg_en_track     <= 1'b0;
+            cg_en_comb      <= 1'b0;
+            cg_en_load      <= 1'b0;
           end
         end
 

@@ -1041,8 +1041,8 @@ module fdc_tb;
     real fe_release;
     real core_release;
 
-    rst_core_n  = 1'b0;
-    rst_fe_n    = 1'b0;
+    rst_core_n  = 1'b1;
+    rst_fe_n    = 1'b1;
     drive_valid = 1'b0;
     drive_data  = '0;
     idle_data   = '0;
@@ -1079,6 +1079,12 @@ module fdc_tb;
     read_settings();
     load_case(case_name);
     settings_done = 1'b1;
+
+    // Assert both resets just after time zero, so that every asynchronous
+    // reset sees a falling edge whatever the start state
+    #0.001;
+    rst_core_n = 1'b0;
+    rst_fe_n   = 1'b0;
 
     // both resets from time zero, released at random phases
     fe_release   = reset_length + random_fraction(main_random, 0.0, 2.0 * FE_PERIOD);
