@@ -124,7 +124,8 @@ Reset           Clears                                                        Ke
 
 No port accepts a transfer while the logic behind it is in reset.
 ``fe_data`` words are discarded while either reset holds the FIFO write
-side. ``dm_valid`` is low during a core reset and in the first cycle after
+side, and are accepted again from the third ``clk_fe`` edge after the
+release of the reset that held it. ``dm_valid`` is low during a core reset and in the first cycle after
 it. The first sample word after a reset starts a block whose previous half
 is zero. After a core reset, the output is zero until the first pilot block
 after a synchronization packet.
@@ -138,9 +139,9 @@ below.
 =================================================  ============================================================
 Case                                               Outcome
 =================================================  ============================================================
-Sample write to an input-buffer slot that the      Cannot happen at the stated input rate: the loader reads old
-loader has not read yet                            slot i by load cycle 2i + 1, the writer reaches it about
-                                                   40(i + 1) cycles after the block start.
+Sample write to an input-buffer slot that the      Cannot happen at any front-end rate: the loader reads old
+loader has not read yet                            slot i by load cycle 2i + 1 from the block start, the writer
+                                                   needs two cycles for each sample word.
 Block complete while the previous block is         The new block is dropped, ``st_block_drop`` is set.
 still processed
 Two bank requests on one port in one cycle         Never issued by the schedule. The output is granted a read

@@ -264,7 +264,7 @@ butterfly units.
 =============================================  =========================  ============
 Phase                                          Ports                      Cycles
 =============================================  =========================  ============
-Load four windows                              ib port 1, bank port 0     512 + 4
+Load four windows                              ib port 1, bank port 0     516
 Forward transforms, branch 0 to 3, 8 passes    all bank ports             4 x (3 + 8 x 72)
 Track, weigh and combine, 2 cycles per bin     ts ports, bank ports       512 + 24
 Inverse transform, 8 passes                    all bank ports             3 + 8 x 72
@@ -284,9 +284,11 @@ Window index i < 128 is the previous half, i >= 128 the block's own half.
 The loaded value is {I << 4, Q << 4}, or zero where i < 128 and the
 previous half is not valid (first block after a reset or a
 synchronization). Element n = i of branch r is written to the banks as in
-section 5.2. Old slot i is read by cycle 2i + 1 of the load, while the
-writer of the next block reaches it about 40(i + 1) cycles after the block
-start.
+section 5.2. The load starts in the cycle in which the block is accepted,
+and old slot i is read by cycle 2i + 1 of the load. The writer of the next
+block needs two cycles for each sample word, so it cannot overtake the
+loader at any front-end rate (at the stated rate it reaches old slot i
+about 40(i + 1) cycles after the block start).
 
 7 Transform engine
 ==================
@@ -523,9 +525,12 @@ and the first sample of a pilot. A partial block in progress is dropped
 without output, and the new block has no valid previous half. A pilot
 countdown is set to 2 for the new block. At each block start, the block is
 a pilot block if the countdown is 0, and the countdown is then reloaded
-with the active pilot period minus 1; otherwise it is decremented. Before
-the first synchronization packet after a core reset, no block is a pilot
-block. A front-end reset does not clear the countdown.
+with the active pilot period minus 1; otherwise it is decremented. The
+countdown steps at every completed block, also one that is dropped
+because the previous block is still processed, and a reload uses the period
+that takes effect at that block start. Before the first synchronization
+packet after a core reset, no block is a pilot block. A front-end reset
+does not clear the countdown.
 
 11 Output
 =========
@@ -541,7 +546,9 @@ The demodulator must take the whole block before the load of the block
 after next begins, since that load overwrites the same half. If it has not,
 the samples of the block that have not yet been read from the banks are
 sent as zeros, so ``dm_last`` still ends the block after 128 samples, and
-``st_overrun`` is set. Samples already in the FIFO are sent as read.
+``st_overrun`` is set when the first such zero is sent. Samples already in
+the FIFO are sent as read. Up to 255 finished blocks can wait for the
+output; every block older than the two newest is sent as zeros.
 
 12 Units
 ========
