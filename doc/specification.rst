@@ -435,7 +435,7 @@ applied as one scaled sum. For each bin:
 
 * A = sum over b of conj(h_b) Y_b, exactly (conj(h) Y has the components
   h_I Y_I + h_Q Y_Q and h_I Y_Q - h_Q Y_I);
-* S = min(2^24 - 1, sum over b of (h_I^2 + h_Q^2) + s);
+* S = sum over b of (h_I^2 + h_Q^2) + s, which is below 2^24;
 * if S = 0, the combined bin is 0;
 * otherwise L is the position of the leading one of S, the 9-bit mantissa
   is M = S >> (L - 8) for L >= 8 or S << (8 - L) for L < 8, and
@@ -599,8 +599,10 @@ wrappers' registers two cycles after the request.
 ``fdc_ctrl`` starts each phase with a one-cycle start pulse and waits for a
 one-cycle done pulse. The transform engine takes a branch number and a
 direction with its start. The clock gates of the butterfly units, tracker
-lanes, combiner, loader and output stage are enabled from the cycle before
-their phase starts until their done pulse.
+lanes, combiner, loader and output stage are enabled from the edge that
+starts their phase until the edge that ends their done cycle, because a
+done pulse must also fall on a clock edge. They are also enabled while the
+core reset is asserted (section 14).
 
 13 Floorplan
 ============

@@ -156,23 +156,21 @@ module fdc_tracker (
     // =======================================================================
     // Stage 4: reciprocal and the product of K
     // =======================================================================
-    logic [9:0]        reciprocal;
+    logic signed [6:0] reciprocal_exponent;
+    logic [4:0]        reciprocal_fraction;
     logic              gain_zero;
     logic signed [6:0] gain_exponent;
     logic [11:0]       gain_product;
 
     fdc_fp10_recip u_recip (
-        .x      (s3_s),
-        .result (reciprocal)
+        .x        (s3_s),
+        .exponent (reciprocal_exponent),
+        .fraction (reciprocal_fraction)
     );
 
-    fdc_fp10_mulp u_gain_product (
-        .x        (s3_p),
-        .y        (reciprocal),
-        .zero     (gain_zero),
-        .exponent (gain_exponent),
-        .product  (gain_product)
-    );
+    assign gain_zero     = (s3_p[9:5] == 5'd0);
+    assign gain_exponent = $signed({2'b00, s3_p[9:5]}) + reciprocal_exponent - 7'sd15;
+    assign gain_product  = {6'd0, 1'b1, s3_p[4:0]} * {6'd0, 1'b1, reciprocal_fraction};
 
     logic               s4_zero;
     logic signed [6:0]  s4_exponent;

@@ -71,13 +71,14 @@ module fdc_weights (
     // Power sum
     // =======================================================================
     // The sum of two branches is held over one cycle and the other two are
-    // added to it, with the noise term entering with the first pair.
-    logic [24:0] power_next;
+    // added to it, with the noise term entering with the first pair. The
+    // sum stays below 2^24 (four branches of 2^21 and the noise term).
+    logic [23:0] power_next;
     logic        power_ready;
     logic [23:0] power;
 
-    assign power_next = (square_first ? 25'(noise) : 25'(power))
-                      + 25'(square[0]) + 25'(square[1]) + 25'(square[2]) + 25'(square[3]);
+    assign power_next = (square_first ? 24'(noise) : power)
+                      + 24'(square[0]) + 24'(square[1]) + 24'(square[2]) + 24'(square[3]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -88,7 +89,7 @@ module fdc_weights (
     end
 
     always_ff @(posedge clk) begin
-        power <= power_next[24] ? 24'hffffff : power_next[23:0];
+        power <= power_next;
     end
 
     // =======================================================================
