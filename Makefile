@@ -17,12 +17,13 @@ all: place
 # Function
 # ===========================================================================
 function:
-	$(SIGNOFF) run signoff/fdc.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/fdc.toml --only lock,design,bench,coverage,mutants
 
 # ===========================================================================
 # Continuous integration
 # ===========================================================================
-# Function sign-off, the model's checks, the flow through placement, the
+# Function sign-off with coverage and mutants, the model's checks, the flow
+# through placement, the
 # placed netlist against the RTL, the early sign-off and the floorplan
 # targets, each check also seen to fail on a bad input
 ci: function model-test place equiv early check-floorplan check-floorplan-bad
