@@ -9,8 +9,8 @@ FDC design review
 The plan was reviewed against the requirements by readers who worked
 concrete cases through it. Each finding that held is listed below with its
 failing case, its severity, the fix now in the FDC specification and the
-test or run that covers it. The result column gives the state at the
-commit that last changed this file.
+test or run that covers it. The result column names the run or commit
+whose result it gives.
 
 1 Findings
 ==========
@@ -38,7 +38,7 @@ The findings are listed in the table below.
      - Bench run workload at the full rate against the model; assertion
        in ``fdc_input`` that no slot is written before the loader has
        read it.
-     - open
+     - passed (bench, commit 8a114c9)
    * - R2
      - A pilot inside one 128-sample block leaves the previous block's data
        in the first half of the pilot block's window, so Y is not H X.
@@ -47,7 +47,7 @@ The findings are listed in the table below.
        only pilot (specification 8.1, extended by R16).
      - Model check of convergence to a known channel; bench runs
        workload and delay.
-     - open
+     - passed (model checks and bench, commit 8a114c9)
    * - R3
      - A pilot phase taken from the block count slips after a core reset
        drops samples, and at every wrap of the counter.
@@ -56,7 +56,7 @@ The findings are listed in the table below.
        a core reset until one arrives (specification 10.3).
      - Bench runs reset_core (reset, then resynchronization) and mmse
        (period change mid-stream).
-     - open
+     - passed (bench, commit 8a114c9)
    * - R4
      - A state cleared to P = 0 gives K of about 0.01 at the first pilot
        and weights 100 times too large; with q = 0 the filter never moves;
@@ -66,7 +66,7 @@ The findings are listed in the table below.
        the sum is 0; P = K r (specification 8.3, 9).
      - Model check that the first estimate is close to z; bench runs
        workload (zero output before the first pilot) and q0.
-     - open
+     - passed (model checks and bench, commit 8a114c9)
    * - R5
      - A front-end reset after a header and one payload word left the
        parser waiting, so the next packet's words completed the old one.
@@ -76,7 +76,7 @@ The findings are listed in the table below.
        (specification 10.1).
      - Bench runs reset_fe and reset_core, and the stress run with resets
        inside packets.
-     - open
+     - passed (bench, commit 8a114c9)
    * - R6
      - The tracker's update and predict stages needed about 15.7 and 24 ns
        against about 10.5 ns per stage, and the stages summed to 9, not 10.
@@ -86,7 +86,7 @@ The findings are listed in the table below.
      - Placed timing at the slow corner with no tracker path failing;
        RTL assertion that the state write-back comes at most 10 cycles
        after its read.
-     - open
+     - placed with ideal clocks: passed (run 001); routed: open
    * - R7
      - 80 mW fed from the short ends through three 3 um met5 straps per
        rail drops about 3.4% at mid-length.
@@ -95,7 +95,7 @@ The findings are listed in the table below.
        gaps, sized by the project's own drop estimate.
      - The project's drop estimate; signoff ir with sources only at the
        west and east ends of the met5 straps.
-     - open
+     - own estimate 1.05% (run 001); signoff ir: open
    * - R8
      - With a 5-bit fraction, P + q returns P whenever q is below P / 64,
        so a prediction written back every block loses q.
@@ -103,14 +103,14 @@ The findings are listed in the table below.
      - The stored state is the post-update estimate; each block predicts
        with c and Q kept at full precision (specification 8.2).
      - Model check over many blocks with a small q.
-     - open
+     - passed (model checks, commit 8a114c9)
    * - R9
      - After an overrun the dropped remainder left a 196-sample block
        between two ``dm_last`` markers.
      - minor
      - The rest of a late block is sent as zeros (specification 11).
      - Bench run overrun.
-     - open
+     - passed (bench, commit 8a114c9)
    * - R10
      - With 1/2 scaling per pass, a combined bin of 32767 + 32767j wraps
        in the inverse transform.
@@ -118,7 +118,7 @@ The findings are listed in the table below.
      - Butterfly outputs saturate; the combiner limits each component to
        +/-23,170.
      - Bench run fullscale.
-     - open
+     - passed (bench, commit 8a114c9)
    * - R11
      - Not all port 1 pins face the channel: addr1[7:8] are on the bottom
        edge and addr1[2:6] low on the right edge.
@@ -133,7 +133,7 @@ The findings are listed in the table below.
      - minor
      - A pre-adder with a bypass in the crossbar stage.
      - Bench runs against the model, forward and inverse.
-     - open
+     - passed (bench, commit 8a114c9)
    * - R13
      - Matched weights conj(H) advance a delayed path, so the inverse
        transform's last output samples wrap around to the oldest window
@@ -144,7 +144,7 @@ The findings are listed in the table below.
        responses from -64 to +64 samples are correct (specification 9).
      - Model check against a time-domain reference with delays of +3
        and -3 samples; bench run delay.
-     - open
+     - passed (model checks and bench, commit 8a114c9)
    * - R14
      - A synchronization packet sent mid-block marked the next sample as a
        pilot start without restarting the block, so every pilot block's
@@ -153,7 +153,7 @@ The findings are listed in the table below.
      - A synchronization packet makes the next sample word sample 0 of a
        new block; the partial block is dropped (specification 10.3).
      - Bench run config (synchronization inside a block).
-     - open
+     - passed (bench, commit 8a114c9)
    * - R15
      - An asynchronously asserted front-end reset changed core registers
        and the FIFO read side inside their setup window, and the read side
@@ -164,7 +164,7 @@ The findings are listed in the table below.
        takes four stages, so the clear comes first (specification 2.2).
      - Bench runs reset_fe and reset_both, and the stress run with resets
        in each cycle of a transfer.
-     - open
+     - passed (bench, commit 8a114c9)
    * - R16
      - Without a cyclic prefix, the first samples of a delayed path's
        pilot window are data, which leaks into the estimate (about -16 dB
@@ -174,7 +174,7 @@ The findings are listed in the table below.
        cyclic prefix; the third block is the pilot block; the minimum
        pilot period is 3 (specification 8.1, 10.1).
      - Model check with delayed channels; bench run delay.
-     - open
+     - passed (model checks and bench, commit 8a114c9)
    * - R17
      - P0 was written to the state macros only after a core reset, when
        the configuration has its reset value, so a configured P0 never
@@ -184,4 +184,4 @@ The findings are listed in the table below.
        core reset has written every bin, the tracker uses h = 0 and the
        active P0 in place of the read word (specification 8.3).
      - Bench run q0 (P0 = r, first gain 1/2).
-     - open
+     - passed (bench, commit 8a114c9)
