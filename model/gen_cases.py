@@ -347,6 +347,11 @@ def case_mmse():
     scenario.samples(60)
     scenario.packet(config_packet(tracking_config(period=4, a=32768, mode=0)), gap=1)
     scenario.blocks(4)
+
+    # MMSE again with a noise term of 24, which converts by rounding
+    scenario.samples(20)
+    scenario.packet(config_packet(tracking_config(period=4, a=32768, mode=1, noise=fp(24))))
+    scenario.blocks(3)
     return scenario
 
 
@@ -417,6 +422,13 @@ def case_config():
     scenario.samples(70)
     scenario.packet(sync_packet())
     scenario.blocks(3)
+
+    # A good packet, then a malformed one with another pilot period before
+    # the block start. The good one applies and sets the next pilot spacing.
+    scenario.samples(40)
+    scenario.packet(config_packet(tracking_config(period=5, a=32768)))
+    scenario.packet(config_packet(tracking_config(period=3, a=32768), check_flip=1 << 90))
+    scenario.blocks(9)
     return scenario
 
 
@@ -435,6 +447,13 @@ def case_q0():
     scenario.set_channels(SHORT_CHANNELS)
     scenario.start(tracking_config(period=3, a=32768, q=0, r=fp(64), p0=fp(64)))
     scenario.blocks(9)
+
+    # r at the smallest float. The next update gives P = r, and the one
+    # after it a gain of 1/2 and a P below the range.
+    scenario.samples(20)
+    scenario.packet(config_packet(tracking_config(period=3, a=32768, q=0, r=fp(2.0 ** -14),
+                                                  p0=fp(64))))
+    scenario.blocks(7)
     return scenario
 
 
@@ -456,14 +475,23 @@ def case_reset_core():
     scenario.samples(64)
     scenario.reset(fdc.KIND_CORE_RESET)
 
-    # A packet before the first sample word is ignored
+    # A packet before the first sample word is ignored. No configuration
+    # follows, so the reset values apply, with pilots 16 blocks apart.
     scenario.packet(sync_packet())
     scenario.samples(1)
-    scenario.packet(config_packet(tracking_config(a=32768)))
     scenario.blocks(3)
     scenario.samples(50)
     scenario.packet(sync_packet())
-    scenario.blocks(3)
+    scenario.blocks(20)
+
+    # Second core reset, then a = 0.25, so that c^2 is 2^-12 at the first
+    # update
+    scenario.samples(60)
+    scenario.reset(fdc.KIND_CORE_RESET)
+    scenario.samples(1)
+    scenario.packet(config_packet(tracking_config(period=3, a=8192, q=0, r=fp(1), p0=fp(1024))))
+    scenario.packet(sync_packet())
+    scenario.blocks(4)
     return scenario
 
 
