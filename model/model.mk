@@ -13,3 +13,22 @@ cases:
 
 model-test:
 	$(MODEL_PYTHON) $(MODEL_DIR)/test_model.py --cases $(CASES_DIR)
+
+# ===========================================================================
+# Generated RTL tables
+# ===========================================================================
+# The twiddle table, the reciprocal tables and the pilot symbols are
+# written by their generators; tables-check fails if the committed files
+# differ from a fresh generation.
+.PHONY: tables tables-check
+
+tables:
+	$(MODEL_PYTHON) $(MODEL_DIR)/gen_twiddle.py rtl/fdc_twiddle.svh
+	$(MODEL_PYTHON) $(MODEL_DIR)/gen_tables_track.py rtl
+
+tables-check:
+	rm -rf build/tables && mkdir -p build/tables
+	$(MODEL_PYTHON) $(MODEL_DIR)/gen_twiddle.py build/tables/fdc_twiddle.svh
+	$(MODEL_PYTHON) $(MODEL_DIR)/gen_tables_track.py build/tables
+	for file in build/tables/*; do cmp $$file rtl/$$(basename $$file) || exit 1; done
+	@echo "tables-check: generated tables equal the committed ones"
