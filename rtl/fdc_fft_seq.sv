@@ -125,10 +125,10 @@ module fdc_fft_seq #(
   localparam int BANK_STAGE  = 2;
   localparam int WRITE_STAGE = WRITE_MAP_CYCLE;
 
-  logic [CYCLE_BITS-1:0] cycle_pipe [0:WRITE_STAGE];
-  logic [2:0]            span_pipe  [0:WRITE_STAGE];
-  logic                  valid_pipe [0:WRITE_STAGE];
-  logic                  last_pipe  [0:WRITE_STAGE];
+  logic [CYCLE_BITS-1:0] cycle_pipe [WRITE_STAGE:0];
+  logic [2:0]            span_pipe  [WRITE_STAGE:0];
+  logic                  valid_pipe [WRITE_STAGE:0];
+  logic                  last_pipe  [WRITE_STAGE:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

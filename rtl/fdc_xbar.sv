@@ -65,7 +65,7 @@ module fdc_xbar #(
   // Each operand takes the read data of its bank. The register behind
   // it, with the forward pre-adder, is the butterfly's first stage.
 
-  logic [31:0] read_word [0:3];
+  logic [31:0] read_word [3:0];
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_read_word
     assign read_word[bank] = bank_rd_data[32*bank+:32];
@@ -81,7 +81,7 @@ module fdc_xbar #(
   // =========================================================================
   // Result o is X of butterfly o/2 for even o and Y for odd o.
 
-  logic [31:0] result_word [0:3];
+  logic [31:0] result_word [3:0];
 
   for (genvar o = 0; o < 4; o++) begin : g_result
     if (o < OPERANDS) begin : g_used
