@@ -23,6 +23,16 @@ SYNTH_LOG_CHECK = ! grep -H "SDC-002"
 LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 # ===================================================================
+# Gate-level simulation
+# ===================================================================
+# Four-state runs of a netlist with the kit's functional cell models. A
+# flop's model switches one time unit after its clock edge while clock
+# buffers switch at once, so a netlist with a built clock tree runs
+# without races. The run exits 1 on $error or $fatal.
+UNIT_DELAY := \#1
+NETLIST_SIM = poppy sim -DFUNCTIONAL -DUNIT_DELAY=$(UNIT_DELAY) --timescale 1ns/1ps
+
+# ===================================================================
 # Equivalence
 # ===================================================================
 SRAM_LIB_FILE = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
