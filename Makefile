@@ -8,6 +8,7 @@ SIGNOFF ?= signoff
 
 include model/model.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tests/unit/unit.mk
 
 .PHONY: all ci function lint

@@ -5,6 +5,7 @@
 include tools/tools.mk
 
 PYTHON      ?= python3
+PYTHON_EXE  ?= $(PYTHON)
 SIGNOFF     ?= signoff
 DESIGN_JSON ?= design.json
 CORE_PERIOD ?= 13.0
@@ -19,14 +20,21 @@ SYNTH_NETLIST = $(FDC_BUILD)/synth/fdc.v
 FLOORPLAN_DB  = $(FDC_BUILD)/floorplan/fdc.odb
 PLACED_DB     = $(FDC_BUILD)/place/fdc.odb
 PLACED_DEF    = $(FDC_BUILD)/place/fdc.def
+CTS_DB        = $(FDC_BUILD)/cts/fdc.odb
+ROUTED_DB     = $(FDC_BUILD)/route/fdc.odb
+ROUTED_DEF    = $(FDC_BUILD)/route/fdc.def
+FINAL_GDS     = $(FDC_BUILD)/gds/fdc.gds
 
 export FDC_BUILD FDC_SDC CORE_PERIOD
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-bad equiv equiv-bad ir-estimate ir-estimate-bad layout-image FORCE
+.PHONY: synth floorplan place cts route gds equiv-routed equiv-routed-bad check-floorplan check-floorplan-bad equiv equiv-bad ir-estimate ir-estimate-bad layout-image route-image FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place:     $(PLACED_DB)
+cts:       $(CTS_DB)
+route:     $(ROUTED_DB)
+gds:       $(FINAL_GDS)
 
 # ===================================================================
 # Stage keys
@@ -46,6 +54,9 @@ FORCE:
 $(eval $(call stage_key,synth,$(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) tools/synth.tcl $(FDC_SDC) scripts/unit_cells.py,period $(CORE_PERIOD)))
 $(eval $(call stage_key,floorplan,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(FDC_SDC),period $(CORE_PERIOD) width $(CORE_WIDTH)))
 $(eval $(call stage_key,place,$(FLOORPLAN_DB) flow/setup.tcl flow/place.tcl flow/scan.tcl $(FDC_SDC),period $(CORE_PERIOD)))
+$(eval $(call stage_key,cts,$(PLACED_DB) flow/corners.tcl flow/cts.tcl flow/clock_report.tcl $(FDC_SDC),period $(CORE_PERIOD)))
+$(eval $(call stage_key,route,$(CTS_DB) flow/corners.tcl flow/route.tcl flow/clock_report.tcl $(FDC_SDC),period $(CORE_PERIOD)))
+$(eval $(call stage_key,gds,$(ROUTED_DEF) flow/gds.py $(SRAM_LEF),gds))
 
 # ===================================================================
 # Synthesis
@@ -75,12 +86,40 @@ $(PLACED_DB): $(FDC_BUILD)/place.key
 
 $(PLACED_DEF): $(PLACED_DB)
 
-# Picture of the placed block
-layout-image: $(FDC_BUILD)/place/fdc.png
-$(FDC_BUILD)/place/fdc.png: $(PLACED_DEF) flow/image.tcl
-	FDC_SRAM_LEF=$(SRAM_LEF) FDC_IMAGE_DEF=$(PLACED_DEF) FDC_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init -no_splash flow/image.tcl > $(FDC_BUILD)/place/image.log 2>&1
-	test -s $@
+$(CTS_DB): $(FDC_BUILD)/cts.key
+	rm -rf $(@D) && mkdir -p $(@D)
+	FDC_STAGE_INPUT=$(PLACED_DB) FDC_STAGE_DIR=$(@D) \
+	    $(LAYOUT_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	cat $(@D)/slack.rpt $(@D)/clock_pins.rpt
+
+$(ROUTED_DB): $(FDC_BUILD)/route.key
+	rm -rf $(@D) && mkdir -p $(@D)
+	FDC_STAGE_INPUT=$(CTS_DB) FDC_STAGE_DIR=$(@D) \
+	    $(LAYOUT_RUN) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	cat $(@D)/slack.rpt $(@D)/clock_pins.rpt
+	test ! -s $(@D)/route_drc.rpt || { echo "route: violations left in $(@D)/route_drc.rpt"; exit 1; }
+
+$(ROUTED_DEF): $(ROUTED_DB)
+
+# ===================================================================
+# GDS and picture
+# ===================================================================
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+KIT_GDS      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+               $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+$(FINAL_GDS): $(FDC_BUILD)/gds.key
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(PYTHON_EXE) flow/gds.py --def $(ROUTED_DEF) --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	    --lef $(SRAM_LEF) $(addprefix --gds ,$(KIT_GDS)) --out $@ > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }
+	cat $(@D)/gds.log
+
+# Small picture of the routed block
+route-image: $(FDC_BUILD)/gds/fdc.png
+$(FDC_BUILD)/gds/fdc.png: $(FINAL_GDS) flow/picture.py
+	$(PYTHON_EXE) flow/picture.py --gds $(FINAL_GDS) --layers $(PLATFORM_DIR)/sky130hd.lyp --out $@
 
 # ===================================================================
 # Checks
@@ -128,6 +167,27 @@ equiv: $(PLACED_DB)
 	$(call equivalence_setup,$$(realpath $(FDC_BUILD))/equiv,$(RTL_FILES),$(FDC_BUILD)/equiv/placed.v,$(FDC_BUILD)/synth/stages)
 	cd $$(realpath $(FDC_BUILD))/equiv && $(EQUIV_CHECK)
 
+# Routed netlist against the RTL; the antenna diodes go with the taps
+equiv-routed: $(ROUTED_DB)
+	mkdir -p $(FDC_BUILD)/equiv_routed
+	$(PYTHON) scripts/strip_netlist.py $(FINAL_NETLIST) $(FDC_BUILD)/equiv_routed/routed.v \
+	    --port scan_out --cell sky130_fd_sc_hd__tapvpwrvgnd_1 --cell sky130_fd_sc_hd__diode_2
+	$(call equivalence_setup,$$(realpath $(FDC_BUILD))/equiv_routed,$(RTL_FILES),$(FDC_BUILD)/equiv_routed/routed.v,$(FDC_BUILD)/synth/stages)
+	cd $$(realpath $(FDC_BUILD))/equiv_routed && $(EQUIV_CHECK)
+
+# The same with the output buffer of dm_data[0] an inverter, which must
+# fail
+equiv-routed-bad: $(ROUTED_DB)
+	mkdir -p $(FDC_BUILD)/equiv_routed_bad
+	$(PYTHON) scripts/strip_netlist.py $(FINAL_NETLIST) $(FDC_BUILD)/equiv_routed_bad/routed.v \
+	    --port scan_out --cell sky130_fd_sc_hd__tapvpwrvgnd_1 --cell sky130_fd_sc_hd__diode_2
+	perl -0pi -e 's/sky130_fd_sc_hd__buf_(\d+)( \S+ \(\.A\(\S+\),\s*)\.X\(dm_data\[0\]\)/sky130_fd_sc_hd__inv_$$1$$2.Y(dm_data[0])/' \
+	    $(FDC_BUILD)/equiv_routed_bad/routed.v
+	! cmp -s $(FDC_BUILD)/equiv_routed/routed.v $(FDC_BUILD)/equiv_routed_bad/routed.v
+	$(call equivalence_setup,$$(realpath $(FDC_BUILD))/equiv_routed_bad,$(RTL_FILES),$(FDC_BUILD)/equiv_routed_bad/routed.v,$(FDC_BUILD)/synth/stages)
+	if ( cd $$(realpath $(FDC_BUILD))/equiv_routed_bad && $(EQUIV_CHECK) ); then \
+	    echo "equiv-routed passed a netlist with an inverted output"; exit 1; fi
+
 # The proof must fail once the output buffer of dm_data[0] becomes an
 # inverter
 equiv-bad: $(PLACED_DB)
@@ -140,3 +200,124 @@ equiv-bad: $(PLACED_DB)
 	$(call equivalence_setup,$$(realpath $(FDC_BUILD))/equiv_bad,$(RTL_FILES),$(FDC_BUILD)/equiv_bad/placed.v,$(FDC_BUILD)/synth/stages)
 	if ( cd $$(realpath $(FDC_BUILD))/equiv_bad && $(EQUIV_CHECK) ); then \
 	    echo "equiv passed a netlist with an inverted output"; exit 1; fi
+
+# ===================================================================
+# Sign-off
+# ===================================================================
+# The command judges the routed layout. Its verdict and the own checks
+# below all run, and the target fails if any of them failed.
+SIGNOFF_CHECKS = check-scan check-scan-bad check-reset-known check-reset-known-bad \
+    check-clock-slew check-clock-slew-bad check-floorplan-routed check-floorplan-routed-bad \
+    equiv-routed equiv-routed-bad
+
+.PHONY: signoff signoff-run $(SIGNOFF_CHECKS)
+
+signoff-run: $(FINAL_GDS)
+	$(SIGNOFF) run signoff/fdc.toml
+
+signoff: $(FINAL_GDS)
+	status=0; \
+	$(SIGNOFF) run signoff/fdc.toml || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
+
+# ===================================================================
+# Own checks on the final netlist and layout
+# ===================================================================
+FINAL_NETLIST = $(FDC_BUILD)/route/fdc.v
+CHECK_DIR     = $(FDC_BUILD)/check
+ROUTED_CONNECTIONS = $(CHECK_DIR)/routed_connections.def
+CELL_MODELS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+                $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+                $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+CHAIN_LENGTHS = awk '/^chain/ { printf "+length%s=%s ", $$2, $$4 }' $(FDC_BUILD)/place/scan_chains.rpt
+
+# Scan shift through all eight chains
+SCAN_SIM = $(NETLIST_SIM) $(CELL_MODELS) $(1) tests/netlist/scan_shift_tb.sv --top scan_shift_tb $$($(CHAIN_LENGTHS))
+
+check-scan: $(ROUTED_DB)
+	mkdir -p $(CHECK_DIR)
+	$(call SCAN_SIM,$(FINAL_NETLIST)) > $(CHECK_DIR)/scan.log 2>&1 || { grep '^scan' $(CHECK_DIR)/scan.log; exit 1; }
+	grep '^scan' $(CHECK_DIR)/scan.log
+	grep -q '^scan: done' $(CHECK_DIR)/scan.log
+
+# The shift must fail once the first scan flop's enable is tied low
+check-scan-bad: $(ROUTED_DB)
+	mkdir -p $(CHECK_DIR)
+	perl -0pe "s/(sky130_fd_sc_hd__sdf\w+ [^;]*?\.SCE\()[^)]*\)/\$${1}1'b0)/" $(FINAL_NETLIST) > $(CHECK_DIR)/scan_bad.v
+	! cmp -s $(FINAL_NETLIST) $(CHECK_DIR)/scan_bad.v
+	if $(call SCAN_SIM,$(CHECK_DIR)/scan_bad.v) > $(CHECK_DIR)/scan_bad.log 2>&1; then \
+	    echo "check-scan passed a broken chain"; exit 1; fi
+	grep -q 'scan: chain [0-7] failed' $(CHECK_DIR)/scan_bad.log
+	grep 'failed' $(CHECK_DIR)/scan_bad.log
+
+# Control outputs known after reset, four-state from X
+RESET_SIM = $(NETLIST_SIM) $(CELL_MODELS) $(1) tests/netlist/reset_known_tb.sv --top reset_known_tb
+
+check-reset-known: $(ROUTED_DB)
+	mkdir -p $(CHECK_DIR)
+	$(call RESET_SIM,$(FINAL_NETLIST)) > $(CHECK_DIR)/reset.log 2>&1 || { grep '^reset' $(CHECK_DIR)/reset.log; exit 1; }
+	grep '^reset' $(CHECK_DIR)/reset.log
+
+# The run must fail once the output buffer of dm_valid reads X
+check-reset-known-bad: $(ROUTED_DB)
+	mkdir -p $(CHECK_DIR)
+	perl -0pe "s/\.A\([^)]*\),(\s*)\.X\(dm_valid\)/.A(1'bx),\$${1}.X(dm_valid)/" $(FINAL_NETLIST) > $(CHECK_DIR)/reset_bad.v
+	! cmp -s $(FINAL_NETLIST) $(CHECK_DIR)/reset_bad.v
+	if $(call RESET_SIM,$(CHECK_DIR)/reset_bad.v) > $(CHECK_DIR)/reset_bad.log 2>&1; then \
+	    echo "check-reset-known passed an unknown dm_valid"; exit 1; fi
+	grep -q 'control outputs unknown' $(CHECK_DIR)/reset_bad.log
+	grep '^reset' $(CHECK_DIR)/reset_bad.log
+
+# Clock slew at every tree pin, each corner and mode
+SLEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SRAM_LIB     = $(FDC_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SLEW_RUN = SLEW_CORNER=$(2) SLEW_DEF=$(1) SLEW_SRAM_LEF=$(SRAM_LEF) SLEW_SRAM_LIB=$(SRAM_LIB) SLEW_SDC=$(FDC_SDC) \
+    SLEW_REPORT=$(3) openroad -exit -no_init -no_splash -threads 4 scripts/clock_slew.tcl
+
+check-clock-slew: $(ROUTED_DB)
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	for corner in $(SLEW_CORNERS); do \
+	    rm -f $(CHECK_DIR)/clock_slew_$$corner.rpt; \
+	    $(call SLEW_RUN,$(ROUTED_DEF),$$corner,$(CHECK_DIR)/clock_slew_$$corner.rpt) > $(CHECK_DIR)/clock_slew_$$corner.log 2>&1 || status=1; \
+	    cat $(CHECK_DIR)/clock_slew_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
+
+# The check must fail once the leaf buffers of clk_core are the smallest
+# ones. The bad layout has its wiring taken out, because wires that end
+# off the new cells' pins cannot be extracted.
+check-clock-slew-bad: $(ROUTED_CONNECTIONS)
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/clock_slew_bad.rpt
+	sed -E 's/^ *- (clkbuf_leaf_[0-9]+_clk_core) sky130_fd_sc_hd__clkbuf_[0-9]+ /    - \1 sky130_fd_sc_hd__clkbuf_1 /' \
+	    $(ROUTED_CONNECTIONS) > $(CHECK_DIR)/clock_slew_bad.def
+	! cmp -s $(ROUTED_CONNECTIONS) $(CHECK_DIR)/clock_slew_bad.def
+	if $(call SLEW_RUN,$(CHECK_DIR)/clock_slew_bad.def,ss_100C_1v60,$(CHECK_DIR)/clock_slew_bad.rpt) \
+	    > $(CHECK_DIR)/clock_slew_bad.log 2>&1; then echo "check-clock-slew passed weak leaf buffers"; exit 1; fi
+	grep -q '^FAIL' $(CHECK_DIR)/clock_slew_bad.rpt
+	grep -m3 '^FAIL' $(CHECK_DIR)/clock_slew_bad.rpt
+
+# Floorplan and scan targets on the routed layout. The check reads
+# connections only, so its copy of the DEF has the wiring taken out.
+
+$(ROUTED_CONNECTIONS): $(ROUTED_DEF)
+	mkdir -p $(@D)
+	awk '/^NETS/ { nets = 1 } /^END NETS/ { nets = 0 } \
+	    nets && /^ *(\+ ROUTED|NEW) / { wiring = 1 } \
+	    wiring { if (/; *$$/) { print "      ;"; wiring = 0 } next } { print }' $< > $@
+
+check-floorplan-routed: $(ROUTED_CONNECTIONS)
+	$(FLOORPLAN_CHECK) --def $(ROUTED_CONNECTIONS)
+
+check-floorplan-routed-bad: $(ROUTED_CONNECTIONS)
+	sed -e '/^ *- u_bank0\.u_macro /s/ FS ;/ N ;/' \
+	    -e '/^ *- fe_valid /,/;/s/\(PLACED\|FIXED\) ( [0-9]* \([0-9]*\) ) N/\1 ( 5000 \2 ) N/' \
+	    $(ROUTED_CONNECTIONS) > $(CHECK_DIR)/routed_bad.def
+	! cmp -s $(ROUTED_CONNECTIONS) $(CHECK_DIR)/routed_bad.def
+	if $(FLOORPLAN_CHECK) --def $(CHECK_DIR)/routed_bad.def > $(CHECK_DIR)/routed_bad.log 2>&1; then \
+	    cat $(CHECK_DIR)/routed_bad.log; echo "check-floorplan-routed passed a bad layout"; exit 1; fi
+	grep -q "FAIL  orientation u_bank0.u_macro" $(CHECK_DIR)/routed_bad.log
+	grep -q "FAIL  pins fe_.*fe_valid" $(CHECK_DIR)/routed_bad.log
+	grep FAIL $(CHECK_DIR)/routed_bad.log

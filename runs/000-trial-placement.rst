@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. 001-trial-placement.rst : first placement of the full RTL
+.. 000-trial-placement.rst : first placement of the full RTL
 .. ===========================================================================
 
 =====================================
-Run 001: trial placement at 13.0 ns
+Run 000: trial placement at 13.0 ns
 =====================================
 
 The full RTL at commit e7e4311 was synthesized at the slow corner and

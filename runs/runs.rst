@@ -9,9 +9,28 @@ FDC runs
 Each run that decided something is listed below, with a record of its own
 in this folder. Timing is at ss, 1.60 V, 100 C with 5% OCV and the
 specification's uncertainty; before the clock tree, clocks are ideal.
+From run 002 on, "router" marks the router's own timing (slow corner for
+setup, fast corner for hold) and "sign-off" the worst of ``signoff run``
+over both modes and all three corners, from its own extraction. Global
+routing stops the flow on overflow, so every routed run had none. A run
+marked "working" was made on a working tree ahead of the last commit.
 
-=====  ===========  ==========  ==========  ========  ==========  ==========  ==========  =====================
-Run    Commit       Stage       WNS (ns)    TNS (ns)  Hold (ns)   Overflow    DRC         Cell area (um2)
-=====  ===========  ==========  ==========  ========  ==========  ==========  ==========  =====================
-001    e7e4311      placement   +0.742      0.000     not timed   not run     not run     387,992 synthesized
-=====  ===========  ==========  ==========  ========  ==========  ==========  ==========  =====================
+====  =======  ===============  ===============  ========  =========  ========  ========  =====================
+Run   Commit   Stage            WNS (ns)         TNS (ns)  Hold (ns)  Overflow  DRC       Cell area (um2)
+====  =======  ===============  ===============  ========  =========  ========  ========  =====================
+001   e7e4311  placement        +0.742           0.000     not timed  not run   not run   387,992 synthesized
+002a  working  clock tree       +1.101 router    0.000     +0.107     not run   not run   491,468
+002b  working  clock tree       +2.047 router    0.000     +0.107     not run   not run   489,952
+002c  working  clock tree       +3.500 router    0.000     +0.107     not run   not run   497,780
+003   working  routed, GDS      +1.320 router    0.000     +0.117     0         0 router  492,833
+004a  working  timing sign-off  +1.173 sign-off  0.000     +0.100     0         not run   not measured
+004b  working  timing sign-off  +0.124 sign-off  0.000     +0.095     0         not run   505,042
+005   working  layout sign-off  not run          not run   not run    0         9         505,042
+006   working  whole sign-off   +1.161 sign-off  0.000     +0.062     0         0         511,548
+007a  working  routed           +2.358 router    0.000     +0.147     0         0 router  511,648
+007b  working  routed           +2.539 router    0.000     +0.137     0         0 router  508,222
+007c  working  routed           +3.508 router    0.000     +0.166     0         0 router  518,183
+007d  working  routed           +3.643 router    0.000     +0.159     0         0 router  498,019
+008   working  whole sign-off   +1.304 sign-off  0.000     +0.094     0         0         518,183
+009   working  whole sign-off   +1.304 sign-off  0.000     +0.094     0         0         518,183
+====  =======  ===============  ===============  ========  =========  ========  ========  =====================

@@ -9,9 +9,12 @@ patience = 3
 # ===========================================================================
 # Built files
 # ===========================================================================
+# The router's database format is its own, so the layout is given as the
+# routed DEF, which every check reads, and the GDS streamed from it.
 [files]
 synth = "build/fdc/synth/fdc.v"
-def   = "build/fdc/place/fdc.def"
+def   = "build/fdc/route/fdc.def"
+gds   = "build/fdc/gds/fdc.gds"
 
 # ===========================================================================
 # Modes
@@ -57,3 +60,55 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after placement; the RTL ties scan_out low"
+
+# ===========================================================================
+# Clock-domain crossings
+# ===========================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fe_fifo.wr_gray*"]
+stages = 4
+reason = "Gray write pointer of the input FIFO into clk_core, four stages so that the front-end clear is seen first"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fe_fifo.rd_gray*"]
+reason = "Gray read pointer of the input FIFO into clk_fe"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fe_fifo.overflow_fe*"]
+reason = "sticky overflow flag of the FIFO write side, a level, into clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fe_fifo.entry*"]
+reason = "FIFO words, read in clk_core through the read pointer only after the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_fe_n"]
+to     = ["u_fe_fifo.u_fe_rst_sync.*"]
+modes  = ["func"]
+reason = "level of the front-end reset, synchronized into clk_core where it acts as a synchronous clear of the FIFO read side"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_fe_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through an fdc_rst_sync in each clock that it clears"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_fe_n"]
+modes  = ["shift"]
+reason = "scan_mode passes the reset ports around the reset synchronizers, so that the tester holds every reset pin; the ports are static during shift"
+
+# ===========================================================================
+# Power
+# ===========================================================================
+# The supplies are fed over the block pins, which the power grid script
+# places only at the west and east ends of the met5 straps, where the
+# chip's grid joins the block. No other feed point is given.
+[power]
+workload = "+test=workload +seed=1"

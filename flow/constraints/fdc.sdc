@@ -77,6 +77,14 @@ set_timing_derate -late  1.10 -cell_delay $sram
 set_timing_derate -late  1.10 -cell_check $sram
 
 # ===================================================================
+# Clock tree
+# ===================================================================
+# The tree is built for 0.18 ns at the slow corner. This limit holds
+# every clock pin to it with some room, and keeps the typical corner
+# under the 150 ps that sign-off allows at register clock pins.
+set_max_transition -clock_path 0.30 [all_clocks]
+
+# ===================================================================
 # Port electrical environment
 # ===================================================================
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
@@ -141,15 +149,49 @@ set resets [get_ports {rst_core_n rst_fe_n}]
 set_max_delay 12.5 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# The two clocks are asynchronous. Every path between them is a Gray
-# pointer or reset into an fdc_sync or fdc_rst_sync first stage, or a FIFO
-# word qualified by a synchronized pointer. Each keeps a bound of one ECO
-# core period, so that the pointer bits arrive within one destination
-# cycle, and no hold check.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_fe]   -to [get_clocks clk_core]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
-set_false_path -hold -from [get_clocks clk_fe]   -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]
+# The two clocks are asynchronous, and four sets of registers cross
+# between them. Each crossing keeps a bound of one ECO core period, so
+# that the bits of a Gray pointer arrive within one destination cycle,
+# and no hold check.
+#   Gray write pointer into its four-stage fdc_sync in clk_core
+#   Gray read pointer into its two-stage fdc_sync in clk_fe
+#   Overflow flag into its two-stage fdc_sync in clk_core
+#   FIFO words, read in clk_core through the read pointer only after the
+#   synchronized write pointer shows them written
+#
+# Synthesis keeps the hierarchy (u_fe_fifo/wr_gray), the layout is flat
+# with the path in the cell name (u_fe_fifo.wr_gray).
+set sep .
+if {![llength [get_cells -quiet u_fe_fifo.*]]} {
+    set sep /
+}
+set wr_gray       [get_cells u_fe_fifo${sep}wr_gray*]
+set rd_gray       [get_cells u_fe_fifo${sep}rd_gray*]
+set overflow_fe   [get_cells u_fe_fifo${sep}overflow_fe*]
+set fifo_words    [get_cells u_fe_fifo${sep}entry*]
+set wr_gray_sync  [get_cells u_fe_fifo${sep}u_wr_gray_sync${sep}stage\[0\]*]
+set rd_gray_sync  [get_cells u_fe_fifo${sep}u_rd_gray_sync${sep}stage\[0\]*]
+set overflow_sync [get_cells u_fe_fifo${sep}u_overflow_sync${sep}stage\[0\]*]
+
+# Gray write pointer into clk_core
+set_max_delay 12.5 -ignore_clock_latency -from $wr_gray -to $wr_gray_sync
+# Gray write pointer, no hold check across the clocks
+set_false_path -hold -from $wr_gray -to $wr_gray_sync
+
+# Gray read pointer into clk_fe
+set_max_delay 12.5 -ignore_clock_latency -from $rd_gray -to $rd_gray_sync
+# Gray read pointer, no hold check across the clocks
+set_false_path -hold -from $rd_gray -to $rd_gray_sync
+
+# Overflow flag into clk_core
+set_max_delay 12.5 -ignore_clock_latency -from $overflow_fe -to $overflow_sync
+# Overflow flag, no hold check across the clocks
+set_false_path -hold -from $overflow_fe -to $overflow_sync
+
+# FIFO words read in clk_core
+set_max_delay 12.5 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
+# FIFO words, no hold check across the clocks
+set_false_path -hold -from $fifo_words -to [get_clocks clk_core]
 
 # Timed as a constant in both sign-off modes
 if {$mode eq "layout"} {

@@ -1,0 +1,215 @@
+# ===================================================================
+# handoff.tcl : hand-off views of the routed block
+# ===================================================================
+
+set cell_lib  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_lib  $::env(FDC_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+set view      $::env(HANDOFF_VIEW)
+set output    $::env(HANDOFF_OUTPUT)
+
+# ===================================================================
+# Timing views
+# ===================================================================
+# One corner a session. With several loaded, a view written for the
+# fast corner takes the slow clock-to-output.
+if {$view in {model sdc}} {
+    set corner $::env(HANDOFF_CORNER)
+    read_liberty $cell_lib/sky130_fd_sc_hd__${corner}.lib
+    read_liberty $sram_lib
+}
+
+read_db $::env(HANDOFF_DB)
+
+# ===================================================================
+# Abstract
+# ===================================================================
+# Cover of a layer less the given holes, as rectangles in slabs
+proc cover_minus {cover holes} {
+    lassign $cover x0 y0 x1 y1
+    set edges [list $y0 $y1]
+    foreach hole $holes {
+        lassign $hole hx0 hy0 hx1 hy1
+        if {$hy0 > $y0 && $hy0 < $y1} { lappend edges $hy0 }
+        if {$hy1 > $y0 && $hy1 < $y1} { lappend edges $hy1 }
+    }
+    set edges [lsort -integer -unique $edges]
+    set rects {}
+    foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+        set spans {}
+        foreach hole $holes {
+            lassign $hole hx0 hy0 hx1 hy1
+            if {$hy0 <= $bottom && $hy1 >= $top && $hx1 > $x0 && $hx0 < $x1} {
+                lappend spans [list $hx0 $hx1]
+            }
+        }
+        set left $x0
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span hx0 hx1
+            if {$hx0 > $left} { lappend rects [list $left $bottom $hx0 $top] }
+            if {$hx1 > $left} { set left $hx1 }
+        }
+        if {$left < $x1} { lappend rects [list $left $bottom $x1 $top] }
+    }
+    return $rects
+}
+
+proc box_coords {box} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+if {$view eq "abstract"} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set dbu   [$tech getDbUnitsPerMicron]
+    set die   [box_coords [$block getDieArea]]
+
+    # Pin shapes by layer
+    array set pins {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend pins([[$box getTechLayer] getName]) [box_coords $box]
+            }
+        }
+    }
+
+    # Signal layers are closed over the whole block. Each pin is cut out
+    # of the cover with one minimum spacing around it, so that a chip
+    # wire can land on it from outside the block.
+    set obstructions {}
+    foreach layer {li1 met1 met2 met3 met4} {
+        set spacing [[$tech findLayer $layer] getSpacing]
+        set holes {}
+        if {[info exists pins($layer)]} {
+            foreach pin $pins($layer) {
+                lassign $pin px0 py0 px1 py1
+                lappend holes [list [expr {$px0 - $spacing}] [expr {$py0 - $spacing}] \
+                                    [expr {$px1 + $spacing}] [expr {$py1 + $spacing}]]
+            }
+        }
+        lappend obstructions $layer [cover_minus $die $holes]
+    }
+
+    # The met5 straps are obstructions but for their west and east ends,
+    # which are the supply pins where the chip grid joins the block. The
+    # end is left open across the strap's full width.
+    set straps {}
+    foreach net_name {VPWR VGND} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "met5"} {
+                    continue
+                }
+                set strap [box_coords $sbox]
+                lassign $strap sx0 sy0 sx1 sy1
+                set holes {}
+                foreach pin $pins(met5) {
+                    lassign $pin px0 py0 px1 py1
+                    if {$px1 > $sx0 && $px0 < $sx1 && $py1 > $sy0 && $py0 < $sy1} {
+                        lappend holes [list $px0 $sy0 $px1 $sy1]
+                    }
+                }
+                if {[llength $holes] != 2} {
+                    error "handoff: met5 strap of $net_name at y [expr {$sy0 / double($dbu)}] has [llength $holes] pin ends, not 2"
+                }
+                lappend straps {*}[cover_minus $strap $holes]
+            }
+        }
+    }
+    lappend obstructions met5 $straps
+
+    set obs_text "  OBS\n"
+    foreach {layer rects} $obstructions {
+        append obs_text "    LAYER $layer ;\n"
+        foreach rect $rects {
+            append obs_text "      RECT"
+            foreach coord $rect {
+                append obs_text [format " %.3f" [expr {$coord / double($dbu)}]]
+            }
+            append obs_text " ;\n"
+        }
+    }
+    append obs_text "  END\n"
+
+    # Pins and their antenna data come from the writer, and its own
+    # obstruction section, which closes met5 whole, is replaced.
+    write_abstract_lef -bloat_occupied_layers $output.tmp
+    set channel [open $output.tmp]
+    set text [read $channel]
+    close $channel
+    if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obs_text" text]} {
+        error "handoff: no obstruction section in the written abstract"
+    }
+    set channel [open $output.tmp w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $output.tmp $output
+    puts "handoff: [llength $straps] met5 obstructions, pins on [lsort [array names pins]]"
+}
+
+# ===================================================================
+# Netlists
+# ===================================================================
+# Fill cells hold no devices and leave both netlists. Taps stay in the
+# one with supplies, where LVS sees them.
+if {$view eq "netlist"} {
+    set fill {sky130_fd_sc_hd__fill_*}
+    write_verilog -remove_cells [list $fill sky130_fd_sc_hd__tapvpwrvgnd_1] $output
+    write_verilog -include_pwr_gnd -remove_cells [list $fill] $::env(HANDOFF_OUTPUT_PG)
+}
+
+# ===================================================================
+# Parasitics
+# ===================================================================
+if {$view eq "spef"} {
+    set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$::env(HANDOFF_RC).calibre
+    # Without a readable file the extraction would fall back to the LEF
+    if {![file readable $rc_rules]} {
+        error "handoff: no extraction rules $rc_rules"
+    }
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $output
+}
+
+# ===================================================================
+# Constraints of a mode
+# ===================================================================
+# The slow parasitics are read first, because the port budgets take
+# their reference pin from the clock arrivals.
+if {$view eq "sdc"} {
+    read_spef $::env(HANDOFF_SPEF)
+    set SIGNOFF_MODE $::env(HANDOFF_MODE)
+    set ::clock_tree_built 1
+    read_sdc $::env(FDC_SDC)
+    write_sdc $output
+}
+
+# ===================================================================
+# Timing model of a corner
+# ===================================================================
+# The model is of the functional mode. Its SDC is the design's without
+# set_driving_cell, which write_timing_model would count into every arc.
+# A load set after the SPEF is timed wrongly until the SPEF is read
+# again, so it is read on both sides of the SDC.
+if {$view eq "model"} {
+    set channel [open $::env(FDC_SDC)]
+    set text [read $channel]
+    close $channel
+    regsub -all -line {^\s*set_driving_cell\M.*$} $text "" text
+    if {[string match "*set_driving_cell*" $text]} {
+        error "handoff: a set_driving_cell line is left in the model's SDC"
+    }
+    set model_sdc $::env(HANDOFF_WORK)/model_$corner.sdc
+    set channel [open $model_sdc w]
+    puts -nonewline $channel $text
+    close $channel
+
+    read_spef $::env(HANDOFF_SPEF)
+    set SIGNOFF_MODE func
+    set ::clock_tree_built 1
+    read_sdc $model_sdc
+    read_spef $::env(HANDOFF_SPEF)
+    report_checks -path_delay min_max -format summary
+
+    write_timing_model -library_name fdc_$corner -cell_name fdc $output
+}
