@@ -86,7 +86,7 @@ The findings are listed in the table below.
      - Placed timing at the slow corner with no tracker path failing;
        RTL assertion that the state write-back comes at most 10 cycles
        after its read.
-     - placed with ideal clocks: passed (run 001); routed: open
+     - passed (placed, run 000; routed sign-off, run 009: setup +1.304 ns)
    * - R7
      - 80 mW fed from the short ends through three 3 um met5 straps per
        rail drops about 3.4% at mid-length.
@@ -95,7 +95,7 @@ The findings are listed in the table below.
        gaps, sized by the project's own drop estimate.
      - The project's drop estimate; signoff ir with sources only at the
        west and east ends of the met5 straps.
-     - own estimate 1.05% (run 001); signoff ir: open
+     - passed (own estimate 1.05%, run 000; signoff ir 0.69%, run 009)
    * - R8
      - With a 5-bit fraction, P + q returns P whenever q is below P / 64,
        so a prediction written back every block loses q.
@@ -126,7 +126,7 @@ The findings are listed in the table below.
      - The read address of each macro also routes through the gap east of
        it.
      - Routed timing of the read-address nets.
-     - open
+     - passed (routed sign-off, run 009)
    * - R12
      - The butterfly had only a post-multiply adder, which suits the
        inverse (decimation in time) but not the forward transforms.

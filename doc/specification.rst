@@ -710,3 +710,16 @@ stream protocol, the resets and the status flags, and measures
 ``block_cycles`` in its workload run. Sign-off is the installed command
 ``signoff`` with the configuration of the block's base revision. The ECO
 revision at 12.5 ns has its own configuration with the same limits.
+
+17 RTL freeze
+=============
+
+The RTL is frozen at commit 506076b. Later changes need a reason from a
+sign-off report, a review finding or a failing test. At the freeze the
+routed block (run 009) holds 518,183 um2 of placed cells and 58,109 um2 of
+taps (576,292 um2 without fill), and 2,276,308 um2 of macros. A core of
+6.201 mm2 gives 46.0% utilization with these areas, counted as sign-off
+counts it. At 3:1 that is a core of 4,313 x 1,438 um and a die of about
+4,333 x 1,458 um with its 10 um margin. The layout of run 009 still uses
+the core of the first placement (4,213.6 x 1,403.5 um), so its
+utilization is 48.2%.

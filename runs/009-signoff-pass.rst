@@ -41,3 +41,43 @@ Check                       Result on the layout of run 008               Bad in
 ``equiv-routed``            equivalent to the RTL                         dm_data[0] inverted: not
                                                                           equivalent
 ==========================  ============================================  ===============================
+
+2 Report excerpt
+================
+
+The check lines of the run's report (report.json, verdict PASS) are::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  size         2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  crossings    9 of 9 items passed
+    N/A   frozen       0 of 0 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    N/A   rebuilt      0 of 0 items passed
+    N/A   levels       0 of 0 items passed
+    PASS  goals        1 of 1 items passed
+    N/A   faults       0 of 0 items passed
+    PASS  record       16 of 16 items passed
