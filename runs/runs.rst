@@ -18,7 +18,7 @@ marked "working" was made on a working tree ahead of the last commit.
 ====  =======  ===============  ===============  ========  =========  ========  ========  =====================
 Run   Commit   Stage            WNS (ns)         TNS (ns)  Hold (ns)  Overflow  DRC       Cell area (um2)
 ====  =======  ===============  ===============  ========  =========  ========  ========  =====================
-001   e7e4311  placement        +0.742           0.000     not timed  not run   not run   387,992 synthesized
+000   e7e4311  placement        +0.742           0.000     not timed  not run   not run   387,992 synthesized
 002a  working  clock tree       +1.101 router    0.000     +0.107     not run   not run   491,468
 002b  working  clock tree       +2.047 router    0.000     +0.107     not run   not run   489,952
 002c  working  clock tree       +3.500 router    0.000     +0.107     not run   not run   497,780
@@ -32,5 +32,5 @@ Run   Commit   Stage            WNS (ns)         TNS (ns)  Hold (ns)  Overflow  
 007c  working  routed           +3.508 router    0.000     +0.166     0         0 router  518,183
 007d  working  routed           +3.643 router    0.000     +0.159     0         0 router  498,019
 008   working  whole sign-off   +1.304 sign-off  0.000     +0.094     0         0         518,183
-009   working  whole sign-off   +1.304 sign-off  0.000     +0.094     0         0         518,183
+009   e5b11fc  whole sign-off   +1.304 sign-off  0.000     +0.094     0         0         518,183
 ====  =======  ===============  ===============  ========  =========  ========  ========  =====================
