@@ -70,4 +70,13 @@ endef
 # Run in the job's folder; only exit 0 is a pass
 EQUIV_CHECK = eqcheck --config job.yaml
 
+# ===================================================================
+# Tools present
+# ===================================================================
+.PHONY: tools-present
+tools-present:
+	@for tool in signoff gatesyn laypnr eqcheck poppy verilator openroad; do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
 endif
