@@ -6,6 +6,8 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
+.DEFAULT_GOAL := all
+
 include model/model.mk
 include flow/flow.mk
 include flow/handoff.mk

@@ -43,7 +43,7 @@ as a small case showed::
 
 Synthesis names each register by its index (``valid_pipe[1]`` is fed by
 ``valid_pipe[0]`` in the netlist), so the check pairs the pipeline
-registers in reverse. eqcheck, with registers not paired by name, proves
+registers in reverse. The equivalence checker, with registers not paired by name, proves
 the routed netlist equal to the RTL (``make equiv-routed``), and the same
 proof fails on the routed netlist with the output buffer of
 ``dm_data[0]`` changed to an inverter (``make equiv-routed-bad``). A

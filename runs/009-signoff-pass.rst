@@ -17,7 +17,7 @@ the check ``record`` passed too (16 of 16 items). Its timing, area, power
 and IR figures are those of run 008. The check ``rtl`` rests on 20,000
 random cycles for 1,219 of its 21,717 compare points (the multiplier and
 adder registers of the butterflies, trackers and combiner), as its note
-says; eqcheck proves the same routed netlist equal to the RTL
+says; the equivalence checker proves the same routed netlist equal to the RTL
 (``make equiv-routed``).
 
 1 Own checks
