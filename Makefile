@@ -11,6 +11,7 @@ SIGNOFF ?= signoff
 include model/model.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/eco.mk
 include tests/unit/unit.mk
 
 .PHONY: all ci function lint

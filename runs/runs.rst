@@ -33,4 +33,5 @@ Run   Commit   Stage            WNS (ns)         TNS (ns)  Hold (ns)  Overflow  
 007d  working  routed           +3.643 router    0.000     +0.159     0         0 router  498,019
 008   working  whole sign-off   +1.304 sign-off  0.000     +0.094     0         0         518,183
 009   e5b11fc  whole sign-off   +1.304 sign-off  0.000     +0.094     0         0         518,183
+010   working  ECO, timing      +0.977 sign-off  0.000     +0.094     not run   0         518,183
 ====  =======  ===============  ===============  ========  =========  ========  ========  =====================

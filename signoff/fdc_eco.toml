@@ -1,0 +1,133 @@
+# ===========================================================================
+# fdc_eco.toml : sign-off configuration of the FDC block, ECO revision
+# ===========================================================================
+
+include  = "signoff/fdc.limits.toml"
+name     = "fdc-eco"
+design   = "designs/fdc_eco.json"
+patience = 3
+
+# ===========================================================================
+# Built files
+# ===========================================================================
+# The ECO changes no logic, so the synthesized netlist is the base
+# revision's. The layout is the ECO's routed DEF and the GDS streamed
+# from it.
+[files]
+synth = "build/fdc/synth/fdc.v"
+def   = "build/fdc_eco/eco/fdc.def"
+gds   = "build/fdc_eco/gds/fdc.gds"
+
+# ===========================================================================
+# Modes
+# ===========================================================================
+# One SDC serves both modes; SIGNOFF_MODE selects the case analysis and
+# CORE_PERIOD raises the core clock. The shift mode keeps its own period.
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/fdc.sdc", "flow/constraints/fdc_eco.sdc"]
+vars = { CORE_PERIOD = "12.5" }
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/fdc.sdc"]
+vars = { CORE_PERIOD = "12.5" }
+
+# ===========================================================================
+# Frozen layout
+# ===========================================================================
+[frozen]
+start = "build/fdc/route/fdc.def"
+keep  = ["logic", "pins", "outline", "placement", "clock_tree"]
+
+# ===========================================================================
+# Macros
+# ===========================================================================
+# Run-time copy of the SRAM LEF with a gate area on each input, made by the
+# layout setup, so that the antenna check sees the macro's inputs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/fdc/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# ===========================================================================
+# Timing
+# ===========================================================================
+# Core clock of the ECO revision. The locked entry's setup uncertainty of
+# 0.39 ns still binds, since an entry here can only tighten it.
+[[timing.clock]]
+name      = ["clk_core"]
+modes     = ["func"]
+period_ns = 12.5
+
+[[timing.macro_pin]]
+name   = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
+reason = "the SRAM's typical view limits these inputs to a 0.04 ns slew, which no cell meets at the slow corner; they are held to the SDC's max transition"
+
+# scan_en = 0 blocks the scan inputs in the functional mode. This budget,
+# the same share as in the shift mode, gives them the input delay that
+# every input must have.
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_pct = [0, 40]
+
+# ===========================================================================
+# Scan
+# ===========================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after placement; the RTL ties scan_out low"
+
+# ===========================================================================
+# Clock-domain crossings
+# ===========================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fe_fifo.wr_gray*"]
+stages = 4
+reason = "Gray write pointer of the input FIFO into clk_core, four stages so that the front-end clear is seen first"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fe_fifo.rd_gray*"]
+reason = "Gray read pointer of the input FIFO into clk_fe"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fe_fifo.overflow_fe*"]
+reason = "sticky overflow flag of the FIFO write side, a level, into clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fe_fifo.entry*"]
+reason = "FIFO words, read in clk_core through the read pointer only after the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_fe_n"]
+to     = ["u_fe_fifo.u_fe_rst_sync.*"]
+modes  = ["func"]
+reason = "level of the front-end reset, synchronized into clk_core where it acts as a synchronous clear of the FIFO read side"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_fe_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through an fdc_rst_sync in each clock that it clears"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_fe_n"]
+modes  = ["shift"]
+reason = "scan_mode passes the reset ports around the reset synchronizers, so that the tester holds every reset pin; the ports are static during shift"
+
+# ===========================================================================
+# Power
+# ===========================================================================
+# The supplies are fed over the block pins, which the power grid script
+# places only at the west and east ends of the met5 straps, where the
+# chip's grid joins the block. No other feed point is given.
+[power]
+workload = "+test=workload +seed=1"
