@@ -17,6 +17,7 @@ RTL_INC     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 RTL_HEADERS := $(foreach dir,$(RTL_INC),$(wildcard $(dir)/*.svh $(dir)/*.vh))
 
 SYNTH_NETLIST = $(FDC_BUILD)/synth/fdc.v
+SYNC_LIST     = $(FDC_BUILD)/synchronizers.txt
 FLOORPLAN_DB  = $(FDC_BUILD)/floorplan/fdc.odb
 PLACED_DB     = $(FDC_BUILD)/place/fdc.odb
 PLACED_DEF    = $(FDC_BUILD)/place/fdc.def
@@ -25,7 +26,8 @@ ROUTED_DB     = $(FDC_BUILD)/route/fdc.odb
 ROUTED_DEF    = $(FDC_BUILD)/route/fdc.def
 FINAL_GDS     = $(FDC_BUILD)/gds/fdc.gds
 
-export FDC_BUILD FDC_SDC CORE_PERIOD
+FDC_SYNC_LIST = $(SYNC_LIST)
+export FDC_BUILD FDC_SDC CORE_PERIOD FDC_SYNC_LIST
 
 .PHONY: synth floorplan place cts route gds equiv-routed equiv-routed-bad check-floorplan check-floorplan-bad equiv equiv-bad ir-estimate ir-estimate-bad layout-image route-image FORCE
 
@@ -53,7 +55,8 @@ FORCE:
 
 $(eval $(call stage_key,synth,$(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) tools/synth.tcl $(FDC_SDC) scripts/unit_cells.py,period $(CORE_PERIOD)))
 $(eval $(call stage_key,floorplan,$(SYNTH_NETLIST) flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(FDC_SDC),period $(CORE_PERIOD)))
-$(eval $(call stage_key,place,$(FLOORPLAN_DB) flow/setup.tcl flow/parasitics.tcl flow/place.tcl flow/scan.tcl $(FDC_SDC),period $(CORE_PERIOD)))
+$(eval $(call stage_key,place,$(FLOORPLAN_DB) $(SYNC_LIST) flow/setup.tcl flow/parasitics.tcl flow/place.tcl flow/scan.tcl \
+    flow/synchronizers.tcl flow/reset_tree.tcl flow/spares.tcl $(FDC_SDC),period $(CORE_PERIOD)))
 $(eval $(call stage_key,cts,$(PLACED_DB) flow/corners.tcl flow/parasitics.tcl flow/clock_tree.tcl flow/cts.tcl flow/clock_report.tcl $(FDC_SDC),period $(CORE_PERIOD)))
 $(eval $(call stage_key,route,$(CTS_DB) flow/corners.tcl flow/parasitics.tcl flow/route.tcl flow/clock_report.tcl $(FDC_SDC),period $(CORE_PERIOD)))
 $(eval $(call stage_key,gds,$(ROUTED_DEF) flow/gds.py $(SRAM_LEF),gds))
@@ -68,6 +71,12 @@ $(SYNTH_NETLIST): $(FDC_BUILD)/synth.key
 	$(SYNTH_LOG_CHECK) $(@D)/synth.log
 	$(PYTHON) scripts/unit_cells.py $@ --top fdc > $(@D)/unit_cells.rpt
 	cat $(@D)/unit_cells.rpt
+
+# Synchronizer instances of the RTL, which placement, scan stitching and
+# the synchronizer check take
+$(SYNC_LIST): $(DESIGN_JSON) $(RTL_FILES) scripts/sync_list.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/sync_list.py --design $(DESIGN_JSON) --out $@
 
 # ===================================================================
 # Layout stages
@@ -128,7 +137,8 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/fdc.toml --early $(PLACED_DEF)
 
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --sram-lef $(SRAM_LEF) \
-    --setup flow/setup.tcl --pdn flow/pdn.tcl --chains $(FDC_BUILD)/place/scan_chains.rpt
+    --setup flow/setup.tcl --pdn flow/pdn.tcl --chains $(FDC_BUILD)/place/scan_chains.rpt \
+    --spares $(FDC_BUILD)/place/spares.txt
 
 check-floorplan: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK) --def $(PLACED_DEF)
@@ -227,7 +237,8 @@ equiv-bad: $(PLACED_DB)
 # below all run, and the target fails if any of them failed.
 SIGNOFF_CHECKS = check-scan check-scan-bad check-reset-known check-reset-known-bad \
     check-clock-slew check-clock-slew-bad check-floorplan-routed check-floorplan-routed-bad \
-    equiv-routed equiv-routed-bad
+    equiv-routed equiv-routed-bad check-sync check-sync-bad reset-tree reset-tree-bad \
+    check-spares check-spares-bad area-growth area-growth-bad power-breakdown power-breakdown-bad
 
 .PHONY: signoff signoff-run $(SIGNOFF_CHECKS)
 
@@ -236,12 +247,15 @@ signoff-run: $(FINAL_GDS)
 
 # The ECO rounds read the base's sign-off extraction, so they follow the
 # base's sign-off run. The hand-off views of both revisions come last.
-ECO_CHECKS     = eco eco-check-bad eco-equiv eco-equiv-bad
+ECO_CHECKS     = eco eco-check-bad eco-equiv eco-equiv-bad eco-trial eco-trial-check-bad eco-trial-equiv
 HANDOFF_CHECKS = handoff-check handoff-check-bad
+
+# SIGNOFF_FLAGS=--record keeps both runs' figures in runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL_GDS)
 	status=0; \
-	$(SIGNOFF) run signoff/fdc.toml || status=1; \
+	$(SIGNOFF) run signoff/fdc.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \

@@ -4,6 +4,9 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/synchronizers.tcl
+source [file dirname [info script]]/reset_tree.tcl
+source [file dirname [info script]]/spares.tcl
 
 set out_dir $::env(FDC_STAGE_DIR)
 set density 0.60
@@ -12,24 +15,91 @@ set density 0.60
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # ===================================================================
-# Global placement and scan chains
+# Global placement
 # ===================================================================
+# The synchronizer nets and the roots of the reset trees are held before
+# the placer's timing repair, so that they are still plain nets when the
+# stages are placed and the trees built below.
+set synchronizers [sync_read_list $::env(FDC_SYNC_LIST)]
+set held [hold_synchronizer_nets $synchronizers 1]
+set reset_trees {}
+set reset_anchor {}
+foreach {prefix instances} {rst_core {u_rst_core} rst_fe {u_rst_fe u_rst_core_fe}} {
+    set roots {}
+    foreach instance $instances {
+        set entry [lindex $synchronizers [lsearch -exact [lmap e $synchronizers { dict get $e instance }] $instance]]
+        foreach root [reset_roots [lindex [sync_chains $entry] 0 end]] {
+            dict set roots [$root getName] $root
+            $root setDoNotTouch 1
+        }
+    }
+    dict set reset_trees $prefix $roots
+    dict set reset_anchor $prefix [lindex [sync_chains $entry] 0 end]
+}
+
 global_placement -timing_driven -density $density
 
+# ===================================================================
+# Synchronizers and scan chains
+# ===================================================================
+place_synchronizers $synchronizers
+
+# Stitching reconnects each stage's scan input, which its own output
+# holds until then
+release_nets $held
 set chains [scan_stitch_chains]
 puts $chains
 set report [open $out_dir/scan_chains.rpt w]
 puts $report $chains
 close $report
+hold_synchronizer_nets $synchronizers 1
 
 global_placement -incremental -timing_driven -density $density
 
 # ===================================================================
-# Electrical repair
+# Port buffers
 # ===================================================================
 # Every switching port gets its own buffer
 estimate_parasitics -placement
+release_port_nets $synchronizers
 buffer_ports -inputs -outputs
+hold_synchronizer_nets $synchronizers
+
+# ===================================================================
+# Reset trees
+# ===================================================================
+# The core reset reaches about a thousand registers over the whole
+# core, the front-end reset a few dozen in the FIFO's write side.
+set plan [reset_floorplan]
+set tree_options [dict create leaf_size 16 leaf_cell sky130_fd_sc_hd__buf_4 step 1000.0 \
+    drive_cell sky130_fd_sc_hd__buf_16 hub [dict get $plan hub] region_of reset_region_of]
+set report [open $out_dir/reset_tree.rpt w]
+foreach {prefix regions trunk} [list rst_core [dict get $plan regions] 2 rst_fe {} 0] {
+    set index 0
+    dict for {name root} [dict get $reset_trees $prefix] {
+        set sinks [llength [lmap iterm [$root getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]
+        $root setDoNotTouch 0
+        set gates [reset_gates_near $root [dict get $reset_anchor $prefix]]
+        lassign [build_reset_tree ${prefix}_$index $root $regions $trunk $tree_options] buffers depth
+        puts $report [format "%-12s %-32s %5d sinks %4d buffers  depth %d" ${prefix}_$index $name $sinks $buffers $depth]
+        hold_reset_tree ${prefix}_$index
+        incr index
+    }
+}
+close $report
+
+# ===================================================================
+# Spares
+# ===================================================================
+set rows [dict values [dict get $::reset_rows]]
+insert_spares 11 $rows $out_dir/spares.txt
+detailed_placement
+fix_spares
+
+# ===================================================================
+# Electrical repair
+# ===================================================================
+estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
 # ===================================================================

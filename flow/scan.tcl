@@ -56,26 +56,29 @@ proc scan_loop_order {flops} {
     lmap entry [concat $outward $inward] { lindex $entry 0 }
 }
 
-# Driver of a net seen through buffers and inverters, with the number of
-# inversions on the way. Timing-driven placement leaves buffers and
-# inverters of its own on these nets.
-proc scan_net_source {net} {
-    set inversions 0
-    while {$net ne "NULL"} {
-        set driver "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "NULL"} break
-        set master [[$driver getMaster] getName]
-        if {[regexp {^sky130_fd_sc_hd__(inv|clkinv)_\d+$} $master]} {
-            incr inversions
-        } elseif {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds)_\d+$} $master]} {
-            return [list $driver $inversions]
-        }
-        set net [[$driver findITerm A] getNet]
+# Each synchronizer's stages follow one another in the chain, from the
+# first stage of each bit to the last, where the location order meets
+# the first of them, so that the scan path between stages is the wire
+# that already joins them.
+proc scan_group_order {order groups} {
+    set in_group {}
+    dict for {instance members} $groups {
+        foreach flop $members { dict set in_group [$flop getName] $instance }
     }
-    return [list NULL $inversions]
+    set result {}
+    set done {}
+    foreach flop $order {
+        set name [$flop getName]
+        if {![dict exists $in_group $name]} { lappend result $flop; continue }
+        set instance [dict get $in_group $name]
+        if {[dict exists $done $instance]} continue
+        dict set done $instance 1
+        set present [lmap member $order { if {[dict exists $in_group [$member getName]] && [dict get $in_group [$member getName]] eq $instance} { set member } else continue }]
+        foreach member [dict get $groups $instance] {
+            if {$member in $present} { lappend result $member }
+        }
+    }
+    return $result
 }
 
 proc scan_stitch_chains {} {
@@ -98,42 +101,19 @@ proc scan_stitch_chains {} {
     }
 
     # Synchronizer stages
-    # Found by the wrappers' register names: stage in fdc_sync, meta and
-    # held in fdc_rst_sync. An instance counts only if it holds no other
-    # flop (u_input.held does not count), and each stage after the first
-    # must take the Q of the stage before, through buffers or inverter
-    # pairs at most.
-    set stage_flop {}
-    set candidates {}
-    foreach flop $flops {
-        set plain [string map {\\ {}} [$flop getName]]
-        if {[regexp {^(.+)\.(meta|held)(\$.*)?$} $plain -> wrapper register]} {
-            set index [expr {$register eq "held"}]
-            set bit ""
-        } elseif {![regexp {^(.+)\.stage\[(\d+)\](\[\d+\])?(\$.*)?$} $plain -> wrapper index bit]} {
-            continue
-        }
-        dict set stage_flop [list $wrapper $index $bit] $flop
-        dict lappend candidates $wrapper $flop
-    }
-
+    # Taken from the synchronizer instances of the RTL, each as its
+    # chains of stages from the first to the last
     set synchronizer {}
-    dict for {wrapper members} $candidates {
-        set inside 0
-        foreach flop $flops {
-            if {[string first "$wrapper." [string map {\\ {}} [$flop getName]]] == 0} { incr inside }
-        }
-        if {$inside != [llength $members]} continue
-        dict for {key flop} $stage_flop {
-            lassign $key owner index bit
-            if {$owner ne $wrapper || $index == 0} continue
-            set previous [list $wrapper [expr {$index - 1}] $bit]
-            lassign [scan_net_source [[$flop findITerm D] getNet]] driver inversions
-            if {![dict exists $stage_flop $previous] || $driver ne [dict get $stage_flop $previous] || $inversions % 2} {
-                error "scan: [$flop getName] is named as a synchronizer stage but is not fed by the stage before"
+    set groups {}
+    foreach entry [sync_read_list $::env(FDC_SYNC_LIST)] {
+        set members {}
+        foreach chain [sync_chains $entry] {
+            foreach flop $chain {
+                dict set synchronizer [$flop getName] [dict get $entry instance]
+                lappend members $flop
             }
         }
-        foreach flop $members { dict set synchronizer [$flop getName] $wrapper }
+        dict set groups [dict get $entry instance] $members
     }
     if {![dict size $synchronizer]} { error "scan: no synchronizer stage found" }
 
@@ -151,10 +131,10 @@ proc scan_stitch_chains {} {
     for {set chain 0} {$chain < $core_chains} {incr chain} {
         set first [expr {$chain * $count / $core_chains}]
         set last  [expr {($chain + 1) * $count / $core_chains - 1}]
-        lappend chains [scan_loop_order [lmap entry [lrange $by_y $first $last] { lindex $entry 0 }]]
+        lappend chains [scan_group_order [scan_loop_order [lmap entry [lrange $by_y $first $last] { lindex $entry 0 }]] $groups]
         lappend chain_clocks clk_core
     }
-    lappend chains [scan_loop_order $fe_flops]
+    lappend chains [scan_group_order [scan_loop_order $fe_flops] $groups]
     lappend chain_clocks clk_fe
 
     set end_length 8

@@ -1,0 +1,210 @@
+# ===================================================================
+# synchronizers.tcl : synchronizer stages placed together and held
+# ===================================================================
+
+proc sync_um {value} { expr {$value / double([[ord::get_db_block] getDefUnits])} }
+proc sync_dbu {value} { expr {int(round($value * [[ord::get_db_block] getDefUnits]))} }
+proc sync_plain {name} { string map {\\ {}} $name }
+
+# Synchronizer instances of the RTL, as scripts/sync_list.py lists them
+proc sync_read_list {path} {
+    set entries {}
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign [split $line \t] instance module clock stages width kind source
+        lappend entries [dict create instance $instance module $module clock $clock \
+            stages $stages width $width kind $kind source $source]
+    }
+    close $channel
+    if {![llength $entries]} { error "synchronizers: $path lists none" }
+    return $entries
+}
+
+proc sync_driver {net} {
+    if {$net eq "NULL"} { return NULL }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# Stages of one synchronizer, as one chain of flops per bit from the
+# first stage to the last, found by the D connections between the flops
+# of the instance
+proc sync_chains {entry} {
+    set block [ord::get_db_block]
+    set prefix "[dict get $entry instance]."
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [sync_plain [$inst getName]]] != 0} continue
+        if {![[$inst getMaster] isSequential]} continue
+        dict set members [$inst getName] $inst
+    }
+    set next {}
+    set firsts {}
+    dict for {name flop} $members {
+        set driver [sync_driver [[$flop findITerm D] getNet]]
+        if {$driver ne "NULL" && [dict exists $members [$driver getName]]} {
+            dict set next [$driver getName] $flop
+        } else {
+            lappend firsts $flop
+        }
+    }
+    set chains {}
+    foreach flop $firsts {
+        set chain [list $flop]
+        while {[dict exists $next [[lindex $chain end] getName]]} {
+            lappend chain [dict get $next [[lindex $chain end] getName]]
+        }
+        lappend chains $chain
+    }
+    set stages [dict get $entry stages]
+    if {[llength $chains] != [dict get $entry width]} {
+        error "synchronizers: [dict get $entry instance] has [llength $chains] stage chains, not [dict get $entry width]"
+    }
+    foreach chain $chains {
+        if {[llength $chain] != $stages} {
+            error "synchronizers: [dict get $entry instance] has a chain of [llength $chain] stages, not $stages"
+        }
+    }
+    lsort -command sync_compare_chains $chains
+}
+
+proc sync_compare_chains {a b} {
+    string compare [[lindex $a 0] getName] [[lindex $b 0] getName]
+}
+
+# Net that the first stage samples: D of a data synchronizer, the reset
+# pin of a reset synchronizer, whose D is a constant
+proc sync_input_net {entry first} {
+    if {[dict get $entry module] eq "fdc_rst_sync"} {
+        return [[$first findITerm RESET_B] getNet]
+    }
+    [$first findITerm D] getNet
+}
+
+# Buffer that buffer_ports put on an input port, or NULL
+proc sync_port_buffer {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL"} { error "synchronizers: no port $port" }
+    set loads [lmap iterm [[$bterm getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} { return $inst }
+    }
+    return NULL
+}
+
+proc sync_port_position {port} {
+    set box [[[ord::get_db_block] findBTerm $port] getBBox]
+    list [sync_um [expr {([$box xMin] + [$box xMax]) / 2}]] [sync_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ===================================================================
+# Placement
+# ===================================================================
+# Each synchronizer's stages stand in a row, one bit a row, starting
+# next to its source: the source register, or for a pin-fed one the
+# west core edge beside its pin, where the port's input buffer goes.
+# The stages are legalized with the rest and then fixed, so that repair
+# and later legalization leave them together.
+proc place_synchronizers {entries} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_x0 [sync_um [$core xMin]]
+    set row_height 2.72
+    set pitch 12.88
+    set pin_rows {}
+    set placed {}
+    foreach entry $entries {
+        set chains [sync_chains $entry]
+        if {[dict get $entry kind] eq "pin"} {
+            set port [dict get $entry source]
+            lassign [sync_port_position $port] pin_x pin_y
+            set used [expr {[dict exists $pin_rows $port] ? [dict get $pin_rows $port] : 0}]
+            set x0 [expr {$core_x0 + 8.0}]
+            set y0 [expr {$pin_y + $used * $row_height}]
+            dict set pin_rows $port [expr {$used + [llength $chains]}]
+        } else {
+            set source [sync_driver [sync_input_net $entry [lindex $chains 0 0]]]
+            if {$source eq "NULL" || ![$source isPlaced]} {
+                error "synchronizers: [dict get $entry instance] has no placed source"
+            }
+            lassign [$source getLocation] x y
+            set x0 [expr {[sync_um $x] + $pitch}]
+            set y0 [sync_um $y]
+        }
+        # The source registers are held where they stand too, so that
+        # later placement does not pull them away from the first stage
+        if {[dict get $entry kind] eq "register"} {
+            foreach chain $chains {
+                set source [sync_driver [sync_input_net $entry [lindex $chain 0]]]
+                if {$source ne "NULL" && [$source isPlaced] && $source ni $placed} { lappend placed $source }
+            }
+        }
+        set bit 0
+        foreach chain $chains {
+            set stage 0
+            foreach flop $chain {
+                set x [expr {$x0 + $stage * $pitch}]
+                set y [expr {$y0 + $bit * $row_height}]
+                $flop setLocation [sync_dbu $x] [sync_dbu $y]
+                $flop setPlacementStatus PLACED
+                lappend placed $flop
+                incr stage
+            }
+            incr bit
+        }
+    }
+    detailed_placement
+    foreach flop $placed { $flop setPlacementStatus FIRM }
+    puts "synchronizers: [llength $entries] placed, [llength $placed] stages and sources fixed"
+    return $placed
+}
+
+# ===================================================================
+# Nets kept as wires
+# ===================================================================
+# The nets between stages and the net into each first stage stay as
+# they are, so that repair puts no cell there. For a pin-fed
+# synchronizer that net is the one behind the port's input buffer; until
+# the port buffers exist it is the port's own net, which is released
+# again for buffer_ports.
+proc hold_synchronizer_nets {entries {before_ports 0}} {
+    set held {}
+    foreach entry $entries {
+        foreach chain [sync_chains $entry] {
+            set input [sync_input_net $entry [lindex $chain 0]]
+            if {[dict get $entry kind] eq "pin" && !$before_ports} {
+                set buffer [sync_port_buffer [dict get $entry source]]
+                if {$buffer eq "NULL"} { error "synchronizers: port [dict get $entry source] has no input buffer" }
+                if {[sync_driver $input] ne $buffer} {
+                    error "synchronizers: [[lindex $chain 0] getName] is not fed by the input buffer of [dict get $entry source]"
+                }
+            }
+            dict set held [$input getName] $input
+            foreach flop [lrange $chain 0 end-1] {
+                set net [[$flop findITerm Q] getNet]
+                dict set held [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $held {
+        $net setDoNotTouch 1
+    }
+    puts "synchronizers: [dict size $held] nets held as wires"
+    dict keys $held
+}
+
+proc release_nets {names} {
+    set block [ord::get_db_block]
+    foreach name $names { [$block findNet $name] setDoNotTouch 0 }
+}
+
+proc release_port_nets {entries} {
+    foreach entry $entries {
+        if {[dict get $entry kind] ne "pin"} continue
+        [[[ord::get_db_block] findBTerm [dict get $entry source]] getNet] setDoNotTouch 0
+    }
+}
