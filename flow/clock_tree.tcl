@@ -301,3 +301,54 @@ proc balance_clock_roots {root_nets delay_cell step passes} {
         if {!$added} break
     }
 }
+
+# ===================================================================
+# Driver sizes
+# ===================================================================
+# The builder and the levels above take the largest buffers. Each
+# clock buffer is brought down, the last level first, to the smallest
+# size that keeps every pin it drives within the tree's slew target.
+proc net_slew {net} {
+    set worst 0.0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+proc size_clock_buffers {target} {
+    set block [ord::get_db_block]
+    set sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    estimate_parasitics -placement
+    set buffers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[lsearch -exact $sizes [[$inst getMaster] getName]] < 0 || [$inst isDoNotTouch]} continue
+        lappend buffers [list $inst $net [llength [$net getITerms]]]
+    }
+
+    # Leaves, which drive registers, come before the levels above them
+    set resized 0
+    set saved 0.0
+    foreach entry [lsort -integer -decreasing -index 2 $buffers] {
+        lassign $entry inst net
+        set name [$inst getName]
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        set before [[$inst getMaster] getWidth]
+        while {$index > 0} {
+            replace_cell [get_cells $name] [lindex $sizes [expr {$index - 1}]]
+            if {[net_slew $net] > $target} {
+                replace_cell [get_cells $name] [lindex $sizes $index]
+                break
+            }
+            incr index -1
+        }
+        if {[[$inst getMaster] getWidth] != $before} { incr resized }
+    }
+    puts [format "clock sizes: %d of %d buffers made smaller" $resized [llength $buffers]]
+}

@@ -16,9 +16,10 @@ set_thread_count 8
 # Run-time SRAM views
 # ===================================================================
 # The SRAM Liberty sets a 0.04 ns slew limit on its inputs that no cell
-# meets at the slow corner, so the copy drops it and the SDC's limit
-# holds there. Its LEF has no antenna data, so the copy gives each input
-# a gate area and the router protects those nets.
+# meets at the slow corner, so the copy sets 0.75 ns there, half the
+# cells' own limit that the SDC leaves on the logic. Its LEF has no
+# antenna data, so the copy gives each input a gate area and the router
+# protects those nets.
 file mkdir $views_dir
 set sram_lib $views_dir/${sram_name}_TT_1p8V_25C.lib
 set sram_lef $views_dir/${sram_name}.lef
@@ -26,7 +27,7 @@ set sram_lef $views_dir/${sram_name}.lef
 set channel [open $sram_dir/lib/${sram_name}_TT_1p8V_25C.lib]
 set text [read $channel]
 close $channel
-regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*$} $text "" text
+regsub -all -line {^(\s*)max_transition\s*:\s*0\.04\s*;\s*$} $text "\\1max_transition : 0.75 ;" text
 set channel [open $sram_lib.tmp w]
 puts -nonewline $channel $text
 close $channel

@@ -85,7 +85,11 @@ set_max_transition -clock_path 0.30 [all_clocks]
 # ===================================================================
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
-set_max_transition 0.75 [current_design]
+
+# The logic takes the cells' own 1.5 ns limit. The SRAM inputs are held
+# to 0.75 ns by the layout's view of the macro, since their Liberty
+# tables end at 0.04 ns.
+set_max_transition 1.5 [current_design]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
