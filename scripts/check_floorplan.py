@@ -33,6 +33,11 @@ CHAIN_SUMMARY = re.compile(r"chain (\d)\s+(\S+)\s+(\d+) flops\s+(\d+) synchroniz
 CHAIN_END = 8
 CHAIN_ENTRY = re.compile(r"(\d)\s+(\S+)\s+(synchronizer|ordinary)\s+(\S+)$")
 CELL_LEF = "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
+TIE = re.compile(r"sky130_fd_sc_hd__conb_\d+$")
+DIODE = re.compile(r"sky130_fd_sc_hd__diode_\d+$")
+SPARE_FUNCTIONS = [("inverter", r"(clk)?inv_"), ("buffer", r"(clk)?buf_"), ("nand2", r"nand2b?_"), ("nor2", r"nor2b?_"),
+                   ("and-or", r"[ao]\d+(bb)?\d*[ao]\d*i?_"), ("mux2", r"mux2i?_"), ("scan flop", r"sdf"),
+                   ("flop", r"e?df"), ("tie", r"conb_")]
 
 failures = []
 
@@ -56,6 +61,94 @@ def lef_sizes(path):
     for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", read(path), re.S):
         sizes[name] = (float(width), float(height))
     return sizes
+
+
+def lef_pins(path):
+    """Signal pins of each macro as {macro: {pin: direction}}."""
+    pins = {}
+    for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", read(path), re.S | re.M):
+        pins[name] = {}
+        for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.S | re.M):
+            use = re.search(r"USE\s+(\w+)", pin_body)
+            if use and use.group(1) in ("POWER", "GROUND"):
+                continue
+            direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+            pins[name][pin] = direction.group(1) if direction else "INPUT"
+    return pins
+
+
+def read_spares(path):
+    spares = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 3 or not all(fields):
+            sys.exit(f"check_floorplan: {path} line {number} not understood: {line[:100]}")
+        spares[fields[0]] = (fields[1], fields[2])
+    return spares
+
+
+def spare_function(cell):
+    base = cell.replace("sky130_fd_sc_hd__", "")
+    for function, pattern in SPARE_FUNCTIONS:
+        if re.match(pattern, base):
+            return function
+    return base
+
+
+def check_spares(spares, components, nets, pins_of):
+    """Spares tied off, outputs free, and off every functional net."""
+    net_of = {(instance, pin): net for net, connections in nets.items() for instance, pin in connections}
+    unplaced = [name for name, (cell, cluster) in spares.items()
+                if name not in components or components[name][0] != cell or components[name][1] is None
+                or cell not in pins_of]
+    check(spares and not unplaced, "spare list", f"{len(spares)} spares listed" +
+          (f", {len(unplaced)} missing, unplaced, of another master or without LEF pins, first {unplaced[0]}" if unplaced else ""))
+
+    def tie_driven(net):
+        return any(pin in ("HI", "LO") and TIE.match(components.get(instance, ("", None))[0])
+                   for instance, pin in nets.get(net, []))
+
+    floating = []
+    untied = []
+    driving = []
+    ties_out = []
+    for name, (cell, cluster) in sorted(spares.items()):
+        if name in unplaced:
+            continue
+        for pin, direction in sorted(pins_of[cell].items()):
+            net = net_of.get((name, pin))
+            if direction == "INPUT":
+                if net is None:
+                    floating.append(f"{name}/{pin}")
+                elif not tie_driven(net):
+                    untied.append(f"{name}/{pin} on {net}")
+                continue
+            loads = [(instance, load) for instance, load in nets.get(net, [])
+                     if (instance, load) != (name, pin) and not DIODE.match(components.get(instance, ("", None))[0])]
+            if TIE.match(cell):
+                ties_out += [f"{name}/{pin} drives {instance}/{load}" for instance, load in loads if instance not in spares]
+            elif loads:
+                more = f" and {len(loads) - 1} more" if len(loads) > 1 else ""
+                driving.append(f"{name}/{pin} drives {loads[0][0]}/{loads[0][1]}{more}")
+    check(not floating and not untied, "spare inputs", "every spare input on a tie net" +
+          (f"; floating: {' '.join(floating[:4])}" if floating else "") +
+          (f"; not tied: {'; '.join(untied[:4])}" if untied else ""))
+    check(not driving, "spare outputs", "no spare output drives a load" + (f"; {'; '.join(driving[:4])}" if driving else ""))
+    check(not ties_out, "spare ties", "spare tie cells drive spare inputs only" + (f"; {'; '.join(ties_out[:4])}" if ties_out else ""))
+
+    # Mix by function, in total and by cluster
+    total = collections.Counter(spare_function(cell) for cell, cluster in spares.values())
+    clusters = collections.defaultdict(collections.Counter)
+    for cell, cluster in spares.values():
+        clusters[cluster][spare_function(cell)] += 1
+    order = [function for function, pattern in SPARE_FUNCTIONS] + sorted(set(total) - {f for f, p in SPARE_FUNCTIONS})
+    print(f"spares: {len(spares)} in {len(clusters)} clusters: " +
+          ", ".join(f"{total[function]} {function}" for function in order if total[function]))
+    for cluster in sorted(clusters):
+        print(f"spares: cluster {cluster}: " + ", ".join(f"{clusters[cluster][function]} {function}"
+                                                         for function in order if clusters[cluster][function]))
 
 
 def section(text, name):
@@ -269,6 +362,7 @@ def main():
     parser.add_argument("--setup", required=True, help="flow setup script")
     parser.add_argument("--pdn", required=True, help="power grid script")
     parser.add_argument("--chains", required=True, help="scan chain report of the placement")
+    parser.add_argument("--spares", help="spare cell list of the placement (instance, master, cluster)")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.cell_lef)
@@ -388,7 +482,12 @@ def main():
     check(met4_straps and not over, "met4 keep-out", f"{len(met4_straps)} met4 strap pieces, {len(over)} over a macro")
 
     # Scan chains
-    flops = {name for name, (cell, place) in components.items() if FLOP.match(cell)}
+    # Spare flops stay off the chains, so they are kept out of the flop count.
+    # The list may name instances without the DEF's escapes.
+    spares = read_spares(args.spares) if args.spares else {}
+    escaped = {name.replace("\\", ""): name for name in components} if spares else {}
+    spares = {escaped.get(name.replace("\\", ""), name): entry for name, entry in spares.items()}
+    flops = {name for name, (cell, place) in components.items() if FLOP.match(cell) and name not in spares}
     plain = sorted(name for name in flops if not SCAN_FLOP.match(components[name][0]))
     check(not plain, "scan flops", f"{len(flops)} flops, {len(plain)} without scan" + (f", first {plain[0]}" if plain else ""))
     chains = trace_chains(components, nets)
@@ -396,7 +495,13 @@ def main():
     check(not broken, "chain count", f"{CHAINS - len(broken)} of {CHAINS} chains run from scan_in to scan_out")
     stitched = [flop for chain in chains.values() if chain for flop in chain]
     check(len(stitched) == len(set(stitched)) == len(flops), "chain cover",
-          f"{len(stitched)} flops in chains, {len(set(stitched))} distinct, {len(flops)} in the design")
+          f"{len(stitched)} flops in chains, {len(set(stitched))} distinct, {len(flops)} in the design" +
+          (" besides spares" if spares else ""))
+    if spares:
+        spare_flops = sorted(name for name in spares if FLOP.match(components.get(name, ("", None))[0]))
+        chained = [flop for flop in spare_flops if flop in set(stitched)]
+        check(not chained, "spare chains", f"{len(spare_flops)} spare flops, {len(chained)} on a chain" +
+              (f", first {chained[0]}" if chained else ""))
     core_lengths = [len(chains[index]) for index in range(CHAINS - 1) if chains[index]]
     if core_lengths:
         check(max(core_lengths) - min(core_lengths) <= 1, "chain balance",
@@ -463,9 +568,16 @@ def main():
                 frontier.append(net_of.get((instance, "Y")))
             elif pin == "SCE":
                 enables += 1
-    gates = sum(1 for cell, place in components.values() if cell.startswith("sky130_fd_sc_hd__sdlclkp"))
+    gates = sum(1 for name, (cell, place) in components.items()
+                if cell.startswith("sky130_fd_sc_hd__sdlclkp") and name not in spares)
     check(widest <= SCAN_ENABLE_FANOUT and enables == len(flops) + gates, "scan_en tree",
           f"{enables} scan enables ({len(flops)} flops, {gates} clock gates), at most {widest} loads a net")
+
+    # Spare cells
+    if args.spares:
+        pins_of = lef_pins(args.cell_lef)
+        pins_of.update(lef_pins(args.sram_lef))
+        check_spares(spares, components, nets, pins_of)
 
     print(f"check_floorplan: {len(failures)} failed" + (f": {' '.join(failures)}" if failures else ""))
     sys.exit(1 if failures else 0)

@@ -1,0 +1,150 @@
+# ===================================================================
+# layout_checks.mk : synchronizer, reset tree and spare cell checks
+# ===================================================================
+
+SIGNOFF_TIMING     ?= build/signoff/fdc/timing
+SIGNOFF_PARASITICS ?= build/signoff/fdc/parasitics
+SPARE_LIST         ?= $(FDC_BUILD)/place/spares.txt
+
+ifndef SYNC_LIST
+SYNC_LIST ?= $(FDC_BUILD)/synth/synchronizers.txt
+
+$(SYNC_LIST): $(DESIGN_JSON) $(RTL_FILES) scripts/sync_list.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/sync_list.py --design $(DESIGN_JSON) --out $@
+endif
+
+.PHONY: check-sync check-sync-bad reset-tree reset-tree-bad check-spares check-spares-bad
+
+# ===================================================================
+# Synchronizers
+# ===================================================================
+SYNC_LIMITS ?= --stage-distance 20 --source-distance 40 --pin-distance 150 --resolution-slack 0.0
+SYNC_CHECK   = $(PYTHON) scripts/check_sync.py --lef $(SRAM_LEF) --list $(SYNC_LIST) $(SYNC_LIMITS)
+
+check-sync: $(ROUTED_CONNECTIONS) $(SYNC_LIST)
+	mkdir -p $(CHECK_DIR)
+	$(SYNC_CHECK) --def $(ROUTED_CONNECTIONS) --timing $(SIGNOFF_TIMING) > $(CHECK_DIR)/sync.rpt 2>&1 \
+	    || { cat $(CHECK_DIR)/sync.rpt; exit 1; }
+	cat $(CHECK_DIR)/sync.rpt
+
+# The check must fail once a buffer sits between stages 1 and 2 of bit 1
+# of the write pointer, and once the second overflow stage is moved
+# 100 um to the east. Sign-off never timed that layout, which must fail
+# too. A sign-off table without the second overflow stage's endpoint
+# must fail it on the good layout.
+SYNC_BAD_TIMING = $(CHECK_DIR)/sync_bad_timing
+
+check-sync-bad: $(ROUTED_CONNECTIONS) $(SYNC_LIST)
+	mkdir -p $(CHECK_DIR)
+	perl -0777 -p \
+	    -e 'my ($$units) = /^UNITS DISTANCE MICRONS (\d+)/m or die "no units\n";' \
+	    -e 'my ($$stage, $$x, $$y) = /\n *- (u_fe_fifo\.u_wr_gray_sync\.stage\\\[2\\\]\\\[1\\\]\S*) \S+ [^;]*?PLACED \( (-?\d+) (-?\d+) \)/m or die "no stage\n";' \
+	    -e 'my ($$net) = /\n *- (\S+) [^;]*?\( \Q$$stage\E D \)/m or die "no stage D net\n";' \
+	    -e 's/ \( \Q$$stage\E D \)//;' \
+	    -e 's/(\n *- \Q$$net\E )/$$1( sync_bad_buffer A ) /m;' \
+	    -e 's/^COMPONENTS (\d+) ;/"COMPONENTS " . ($$1 + 1) . " ;"/me;' \
+	    -e 's/^(END COMPONENTS)/    - sync_bad_buffer sky130_fd_sc_hd__buf_1 + PLACED ( $$x $$y ) N ;\n$$1/m;' \
+	    -e 's/^NETS (\d+) ;/"NETS " . ($$1 + 1) . " ;"/me;' \
+	    -e 's/^(END NETS)/    - sync_bad_net ( sync_bad_buffer X ) ( $$stage D ) ;\n$$1/m;' \
+	    -e 's/(\n *- u_fe_fifo\.u_overflow_sync\.stage\\\[1\\\]\S* \S+ [^;]*?PLACED \( )(-?\d+)/$$1 . ($$2 + 100 * $$units)/me or die "no overflow stage\n";' \
+	    $(ROUTED_CONNECTIONS) > $(CHECK_DIR)/sync_bad.def
+	! cmp -s $(ROUTED_CONNECTIONS) $(CHECK_DIR)/sync_bad.def
+	if $(SYNC_CHECK) --def $(CHECK_DIR)/sync_bad.def --timing $(SIGNOFF_TIMING) > $(CHECK_DIR)/sync_bad.log 2>&1; then \
+	    cat $(CHECK_DIR)/sync_bad.log; echo "check-sync passed a bad layout"; exit 1; fi
+	grep -q "^FAIL  u_fe_fifo.u_wr_gray_sync bit [0-9] stage 2: .* through sync_bad_buffer" $(CHECK_DIR)/sync_bad.log
+	grep -q "^FAIL  u_fe_fifo.u_overflow_sync bit 0 stage distance: " $(CHECK_DIR)/sync_bad.log
+	grep -q "^FAIL  timing table: sign-off timed another layout: 1 instances differ" $(CHECK_DIR)/sync_bad.log
+	grep '^FAIL' $(CHECK_DIR)/sync_bad.log
+	rm -rf $(SYNC_BAD_TIMING) && mkdir -p $(SYNC_BAD_TIMING)/func/ss_100C_1v60
+	grep -v -P '^slack\tmax\tsetup\t.*\tu_fe_fifo\.u_overflow_sync\.stage\[1\]\S*/D\t' \
+	    $(SIGNOFF_TIMING)/func/ss_100C_1v60/sta.tsv > $(SYNC_BAD_TIMING)/func/ss_100C_1v60/sta.tsv || true
+	! cmp -s $(SIGNOFF_TIMING)/func/ss_100C_1v60/sta.tsv $(SYNC_BAD_TIMING)/func/ss_100C_1v60/sta.tsv
+	if $(SYNC_CHECK) --def $(ROUTED_CONNECTIONS) --timing $(SYNC_BAD_TIMING) > $(CHECK_DIR)/sync_bad_timing.log 2>&1; then \
+	    cat $(CHECK_DIR)/sync_bad_timing.log; echo "check-sync passed a missing resolution slack"; exit 1; fi
+	grep -q "^FAIL  u_fe_fifo.u_overflow_sync bit 0 resolution: no setup slack for u_fe_fifo.u_overflow_sync" \
+	    $(CHECK_DIR)/sync_bad_timing.log
+	grep '^FAIL' $(CHECK_DIR)/sync_bad_timing.log
+
+# ===================================================================
+# Reset distribution
+# ===================================================================
+# Depth is counted in buffers and inverters from each distribution's
+# root, spread is the data arrival range at its reset pins. The timer
+# warns (STA-1651) and goes on where the SPEF names a pin that is not on
+# its net, so such a warning means sign-off extracted another layout.
+RESET_CORNERS      = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RESET_DEPTH_LIMIT  ?= 1
+RESET_SPREAD_LIMIT ?= 1.0
+RESET_RUN = RESET_CORNER=$(2) RESET_DEF=$(1) RESET_PLACED=$(or $(4),0) RESET_SRAM_LEF=$(SRAM_LEF) RESET_SRAM_LIB=$(SRAM_LIB) RESET_SDC=$(FDC_SDC) \
+    RESET_SYNC_LIST=$(SYNC_LIST) RESET_TIMING=$(SIGNOFF_TIMING) RESET_SPEF=$(SIGNOFF_PARASITICS)/$(2).spef \
+    RESET_DEPTH_LIMIT=$(RESET_DEPTH_LIMIT) RESET_SPREAD_LIMIT=$(RESET_SPREAD_LIMIT) RESET_REPORT=$(3) \
+    openroad -exit -no_init -no_splash -threads 4 scripts/reset_tree.tcl
+
+reset-tree: $(ROUTED_CONNECTIONS) $(SYNC_LIST)
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	for corner in $(RESET_CORNERS); do \
+	    rm -f $(CHECK_DIR)/reset_tree_$$corner.rpt; \
+	    $(call RESET_RUN,$(ROUTED_CONNECTIONS),$$corner,$(CHECK_DIR)/reset_tree_$$corner.rpt) \
+	        > $(CHECK_DIR)/reset_tree_$$corner.log 2>&1 || status=1; \
+	    cat $(CHECK_DIR)/reset_tree_$$corner.rpt || { tail -5 $(CHECK_DIR)/reset_tree_$$corner.log; status=1; }; \
+	    grep -q "^reset tree $$corner: 0 failed" $(CHECK_DIR)/reset_tree_$$corner.rpt || status=1; \
+	    if grep -q "STA-1651" $(CHECK_DIR)/reset_tree_$$corner.log; then \
+	        echo "FAIL  $$corner: sign-off's SPEF does not fit the layout (STA-1651)"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The check must fail once the reset pin of u_output.dm_data[0] sits two
+# buffers below its place in the core tree. One buffer would not do,
+# because a range of one level is allowed. New cells have no extracted
+# wiring, so the bad layout is timed with placement estimates.
+reset-tree-bad: $(ROUTED_CONNECTIONS) $(SYNC_LIST)
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/reset_tree_bad.rpt
+	perl -0777 -p \
+	    -e 'my ($$sink, $$x, $$y) = /\n *- (u_output\.dm_data\\\[0\\\]\S*) \S+ [^;]*?PLACED \( (-?\d+) (-?\d+) \)/m or die "no sink\n";' \
+	    -e 'my ($$net) = /\n *- (\S+) [^;]*?\( \Q$$sink\E RESET_B \)/m or die "no reset net\n";' \
+	    -e 's/ \( \Q$$sink\E RESET_B \)//;' \
+	    -e 's/(\n *- \Q$$net\E )/$$1( reset_bad_buffer_1 A ) /m;' \
+	    -e 's/^COMPONENTS (\d+) ;/"COMPONENTS " . ($$1 + 2) . " ;"/me;' \
+	    -e 's/^(END COMPONENTS)/    - reset_bad_buffer_1 sky130_fd_sc_hd__buf_2 + PLACED ( $$x $$y ) N ;\n    - reset_bad_buffer_2 sky130_fd_sc_hd__buf_2 + PLACED ( $$x $$y ) N ;\n$$1/m;' \
+	    -e 's/^NETS (\d+) ;/"NETS " . ($$1 + 2) . " ;"/me;' \
+	    -e 's/^(END NETS)/    - reset_bad_net_1 ( reset_bad_buffer_1 X ) ( reset_bad_buffer_2 A ) ;\n    - reset_bad_net_2 ( reset_bad_buffer_2 X ) ( $$sink RESET_B ) ;\n$$1/m;' \
+	    $(ROUTED_CONNECTIONS) > $(CHECK_DIR)/reset_tree_bad.def
+	! cmp -s $(ROUTED_CONNECTIONS) $(CHECK_DIR)/reset_tree_bad.def
+	if $(call RESET_RUN,$(CHECK_DIR)/reset_tree_bad.def,ss_100C_1v60,$(CHECK_DIR)/reset_tree_bad.rpt,1) \
+	    > $(CHECK_DIR)/reset_tree_bad.log 2>&1; then cat $(CHECK_DIR)/reset_tree_bad.rpt; \
+	    echo "reset-tree passed a sink two buffers deeper"; exit 1; fi
+	grep -q "^FAIL  u_rst_core depth: .*u_output.dm_data\[0\]" $(CHECK_DIR)/reset_tree_bad.rpt
+	grep -q "^FAIL  func ss_100C_1v60: sign-off timed another layout, 2 instances differ" $(CHECK_DIR)/reset_tree_bad.rpt
+	grep '^FAIL' $(CHECK_DIR)/reset_tree_bad.rpt
+
+# ===================================================================
+# Spare cells
+# ===================================================================
+check-spares: $(ROUTED_CONNECTIONS) $(SPARE_LIST)
+	$(FLOORPLAN_CHECK) --def $(ROUTED_CONNECTIONS) --spares $(SPARE_LIST)
+
+# The check must fail once the input of the first spare inverter is
+# left open and its output takes over the input of the buffer that
+# drives dm_valid.
+check-spares-bad: $(ROUTED_CONNECTIONS) $(SPARE_LIST)
+	mkdir -p $(CHECK_DIR)
+	spare=$$(awk -F'\t' '!/^#/ && $$2 ~ /__(clk)?inv_[0-9]+$$/ { print $$1; exit }' $(SPARE_LIST)); \
+	load=$$(awk '/^ *- dm_valid / { for (i = 3; i + 2 <= NF; i++) if ($$(i + 1) == "X" && $$(i + 2) == ")") print $$i }' \
+	    $(ROUTED_CONNECTIONS)); \
+	test -n "$$spare" || { echo "no inverter among the spares in $(SPARE_LIST)"; exit 1; }; \
+	test -n "$$load" || { echo "no buffer drives dm_valid"; exit 1; }; \
+	SPARE="$$spare" LOAD="$$load" perl -0777 -p \
+	    -e 's/ \( \Q$$ENV{SPARE}\E A \)// or die "spare input not connected\n";' \
+	    -e 's/ \( \Q$$ENV{LOAD}\E A \)// or die "load not found\n";' \
+	    -e 'if (/\n *- (\S+) [^;]*?\( \Q$$ENV{SPARE}\E Y \)/m) { my $$net = $$1; s/(\n *- \Q$$net\E )/$$1( $$ENV{LOAD} A ) /m }' \
+	    -e 'else { s/^NETS (\d+) ;/"NETS " . ($$1 + 1) . " ;"/me; s/^(END NETS)/    - spare_bad_net ( $$ENV{SPARE} Y ) ( $$ENV{LOAD} A ) ;\n$$1/m }' \
+	    $(ROUTED_CONNECTIONS) > $(CHECK_DIR)/spares_bad.def || exit 1; \
+	! cmp -s $(ROUTED_CONNECTIONS) $(CHECK_DIR)/spares_bad.def || exit 1; \
+	if $(FLOORPLAN_CHECK) --def $(CHECK_DIR)/spares_bad.def --spares $(SPARE_LIST) > $(CHECK_DIR)/spares_bad.log 2>&1; then \
+	    cat $(CHECK_DIR)/spares_bad.log; echo "check-spares passed a bad layout"; exit 1; fi; \
+	grep -q "^FAIL  spare inputs: .*floating: $$spare/A" $(CHECK_DIR)/spares_bad.log || exit 1; \
+	grep -q "^FAIL  spare outputs: .*$$spare/Y drives $$load/A" $(CHECK_DIR)/spares_bad.log || exit 1
+	grep '^FAIL\|^spares' $(CHECK_DIR)/spares_bad.log
