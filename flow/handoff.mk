@@ -7,6 +7,17 @@ HANDOFF_MODES   = func shift
 HANDOFF_SCRIPT  = flow/handoff.tcl
 HANDOFF_SRAM    = $(FDC_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
+# The parasitics are extracted as sign-off extracts them, in openroad
+# from the routed DEF and these LEF files (flow/handoff.tcl)
+HANDOFF_EXTRACT_RUN = openroad -exit -no_init -no_splash -threads 1
+HANDOFF_EXTRACT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+
+# Sign-off folder of each revision, whose reported slack the hand-off
+# parasitics are held to. make signoff runs sign-off before the
+# hand-off checks.
+HANDOFF_SIGNOFF_BASE ?= build/signoff/fdc
+HANDOFF_SIGNOFF_ECO  ?= build/signoff/fdc-eco
+
 # Extraction rules of each corner
 rc_ss_100C_1v60 = max
 rc_tt_025C_1v80 = nom
@@ -22,10 +33,10 @@ rc_ff_n40C_1v95 = min
 # expanded in recipes only, and each revision's views are made by a
 # make call of its own. The routed layouts are made here first, and
 # that call takes them as they are (-o).
-handoff_base = HANDOFF_BUILD=$(FDC_BUILD) HANDOFF_PERIOD=$(CORE_PERIOD) \
+handoff_base = HANDOFF_BUILD=$(FDC_BUILD) HANDOFF_PERIOD=$(CORE_PERIOD) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_BASE) \
     HANDOFF_SOURCE_DB=$(ROUTED_DB) HANDOFF_SOURCE_DEF=$(ROUTED_DEF) HANDOFF_SOURCE_GDS=$(FINAL_GDS) \
     -o $(ROUTED_DB) -o $(ROUTED_DEF) -o $(FINAL_GDS)
-handoff_eco  = HANDOFF_BUILD=$(ECO_BUILD) HANDOFF_PERIOD=$(ECO_PERIOD) \
+handoff_eco  = HANDOFF_BUILD=$(ECO_BUILD) HANDOFF_PERIOD=$(ECO_PERIOD) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_ECO) \
     HANDOFF_SOURCE_DB=$(ECO_DB) HANDOFF_SOURCE_DEF=$(ECO_DEF) HANDOFF_SOURCE_GDS=$(ECO_GDS) \
     -o $(ECO_DB) -o $(ECO_DEF) -o $(ECO_GDS)
 
@@ -78,7 +89,7 @@ HANDOFF_TIMING_INPUTS = $(HANDOFF_DB) $(HANDOFF_SCRIPT) $(FDC_SDC) $(HANDOFF_SRA
 $(eval $(call handoff_key,layout,$(HANDOFF_SOURCE_DB) $(HANDOFF_SOURCE_DEF) $(HANDOFF_SOURCE_GDS),copy))
 $(eval $(call handoff_key,abstract,$(HANDOFF_DB) $(HANDOFF_SCRIPT),abstract))
 $(eval $(call handoff_key,netlist,$(HANDOFF_DB) $(HANDOFF_SCRIPT),netlist))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_key,spef_$(corner),$(HANDOFF_DB) $(HANDOFF_SCRIPT) flow/parasitics.tcl,rc $(rc_$(corner)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_key,spef_$(corner),$(HANDOFF_DEF) $(HANDOFF_EXTRACT_LEFS) $(HANDOFF_SCRIPT) flow/parasitics.tcl,rc $(rc_$(corner)) $(HANDOFF_EXTRACT_RUN))))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_key,sdc_$(mode),$(HANDOFF_TIMING_INPUTS) $(HANDOFF_SLOW),period $(HANDOFF_PERIOD))))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
     $(call handoff_key,model_$(mode)_$(corner),$(HANDOFF_TIMING_INPUTS) $(HANDOFF_DIR)/fdc_$(corner).spef,period $(HANDOFF_PERIOD)))))
@@ -106,9 +117,11 @@ $(HANDOFF_NETLIST) $(HANDOFF_PG) &: $(HANDOFF_WORK)/netlist.key
 # ===================================================================
 # Parasitics and timing views
 # ===================================================================
+# Extracted in openroad as sign-off does, from the DEF
 $(HANDOFF_DIR)/fdc_%.spef: $(HANDOFF_WORK)/spef_%.key
-	HANDOFF_VIEW=spef HANDOFF_OUTPUT=$@ HANDOFF_RC=$(rc_$*) \
-	    $(HANDOFF_RUN) > $(HANDOFF_WORK)/spef_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/spef_$*.log; exit 1; }
+	HANDOFF_VIEW=spef HANDOFF_OUTPUT=$@ HANDOFF_RC=$(rc_$*) HANDOFF_DEF=$(HANDOFF_DEF) \
+	    HANDOFF_LEFS="$(HANDOFF_EXTRACT_LEFS)" HANDOFF_SRAM_LIB=$(HANDOFF_SRAM) \
+	    $(HANDOFF_EXTRACT_RUN) $(HANDOFF_SCRIPT) > $(HANDOFF_WORK)/spef_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/spef_$*.log; exit 1; }
 
 # Constraints of a mode, as read with the slow corner and its parasitics
 $(HANDOFF_DIR)/fdc_%.sdc: $(HANDOFF_WORK)/sdc_%.key
@@ -129,7 +142,11 @@ $(HANDOFF_DIR)/fdc_%.lib: $(HANDOFF_WORK)/model_%.key
 # ===================================================================
 # Each view is read back. Timing models are held to the clock-to-output
 # that an openroad session finds from the netlist, SPEF and SDC of the
-# same corner and mode, within 0.05 ns.
+# same corner and mode, within 0.05 ns. Each SPEF is timed in every mode
+# as sign-off times its own (its Liberty, SDC and settings, read from
+# sign-off's sta.tcl), and held to sign-off's slack (sta.tsv) within
+# 0.05 ns at the 100 worst setup and the 100 worst hold endpoints, both
+# sign-off's and its own.
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --work $(HANDOFF_WORK)/check --period $(HANDOFF_PERIOD) \
     --tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --cell-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
     --sram-lef $(SRAM_LEF) --sram-lib $(HANDOFF_SRAM) --cell-lib-dir $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib \
@@ -137,9 +154,13 @@ HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --work $(HANDOFF_WORK)/check 
 
 HANDOFF_SOURCES = --source-db $(HANDOFF_SOURCE_DB) --source-def $(HANDOFF_SOURCE_DEF) --source-gds $(HANDOFF_SOURCE_GDS)
 
+HANDOFF_SIGNOFF_CHECK = --signoff $(HANDOFF_SIGNOFF) --endpoints 100 --slack-tolerance 0.05 --jobs 3
+
 handoff-revision-check: handoff-revision
+	@test -n "$(HANDOFF_SIGNOFF)" || { echo "handoff-revision-check: HANDOFF_SIGNOFF names no sign-off folder"; exit 1; }
 	$(HANDOFF_CHECK) $(HANDOFF_SOURCES) --db $(HANDOFF_DB) --def $(HANDOFF_DEF) --gds $(HANDOFF_GDS) \
 	    --lef $(HANDOFF_LEF) --netlist $(HANDOFF_NETLIST) --netlist-pg $(HANDOFF_PG) \
+	    $(HANDOFF_SIGNOFF_CHECK) $(addprefix --signoff-mode ,$(HANDOFF_MODES)) \
 	    $(addprefix --spef ,$(HANDOFF_SPEFS)) $(addprefix --sdc ,$(HANDOFF_SDCS)) $(addprefix --liberty ,$(HANDOFF_LIBS)) \
 	    > $(HANDOFF_WORK)/check.log 2>&1 || { cat $(HANDOFF_WORK)/check.log; exit 1; }
 	cat $(HANDOFF_WORK)/check.log
@@ -149,7 +170,7 @@ handoff-revision-check: handoff-revision
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 BAD_LIB     = fdc_func_ss_100C_1v60.lib
 BAD_TIMING  = --def $(HANDOFF_DEF) --netlist $(HANDOFF_NETLIST) --spef $(HANDOFF_SLOW) --sdc $(HANDOFF_DIR)/fdc_func.sdc
-BAD_KINDS   = abstract obstruction copy gds model delay port netlist sdc spef empty
+BAD_KINDS   = abstract obstruction copy gds model delay port netlist sdc spef empty slack signoff
 
 # $(1) kind, $(2) view options of the run
 define handoff_bad_run
@@ -235,5 +256,26 @@ handoff-revision-check-bad: handoff-revision
 	: > $(HANDOFF_BAD)/empty/fdc_tt_025C_1v80.spef
 	$(call handoff_bad_run,empty,--def $(HANDOFF_DEF) --spef $(HANDOFF_BAD)/empty/fdc_tt_025C_1v80.spef)
 	grep -q -E '^FAIL  empty .*fdc_tt_025C_1v80.spef$$' $(HANDOFF_BAD)/empty.log
+
+	# Slow parasitics with every capacitance 5 % up, about what the
+	# router's own extractor adds there, timed in the functional mode
+	awk '/^\*D_NET / { $$3 = sprintf("%.6g", $$3 * 1.05) } /^\*CAP/ { cap = 1; print; next } \
+	    /^\*(RES|END)/ { cap = 0 } cap && NF >= 3 { $$NF = sprintf("%.6g", $$NF * 1.05) } { print }' \
+	    $(HANDOFF_SLOW) > $(HANDOFF_BAD)/slack/fdc_ss_100C_1v60.spef
+	$(call handoff_bad_run,slack,--def $(HANDOFF_DEF) --netlist $(HANDOFF_NETLIST) \
+	    --spef $(HANDOFF_BAD)/slack/fdc_ss_100C_1v60.spef $(HANDOFF_SIGNOFF_CHECK) --signoff-mode func)
+	grep -q -E '^FAIL  spef .*fdc_ss_100C_1v60.spef: func setup slack off sign-off.s by more than 0.05 ns' $(HANDOFF_BAD)/slack.log
+
+	# A sign-off folder of another layout, whose slow functional report
+	# is cut short and that has no shift mode
+	mkdir -p $(HANDOFF_BAD)/signoff/fdc/timing/func/ss_100C_1v60
+	sed -E 's/("[^"]*\.def": ")[0-9a-f]+"/\10123456789abcdef"/' $(HANDOFF_SIGNOFF)/report.json > $(HANDOFF_BAD)/signoff/fdc/report.json
+	cp $(HANDOFF_SIGNOFF)/timing/func/ss_100C_1v60/sta.tcl $(HANDOFF_BAD)/signoff/fdc/timing/func/ss_100C_1v60/
+	head -n 20000 $(HANDOFF_SIGNOFF)/timing/func/ss_100C_1v60/sta.tsv > $(HANDOFF_BAD)/signoff/fdc/timing/func/ss_100C_1v60/sta.tsv
+	$(call handoff_bad_run,signoff,--def $(HANDOFF_DEF) --netlist $(HANDOFF_NETLIST) --spef $(HANDOFF_SLOW) \
+	    --signoff $(HANDOFF_BAD)/signoff/fdc --signoff-mode func --signoff-mode shift)
+	grep -q -E '^FAIL  signoff .*: report.json is of another layout' $(HANDOFF_BAD)/signoff.log
+	grep -q -E '^FAIL  signoff .*func/ss_100C_1v60/sta.tsv: cut short' $(HANDOFF_BAD)/signoff.log
+	grep -q -E '^FAIL  signoff .*shift/ss_100C_1v60: no sign-off timing' $(HANDOFF_BAD)/signoff.log
 
 endif

@@ -24,7 +24,18 @@ if {$view in {model sdc}} {
     set clock_tree_built 1
 }
 
-read_db $::env(HANDOFF_DB)
+# The parasitics are extracted as sign-off extracts them, in openroad
+# from the DEF (see Parasitics below). The router's database is its own
+# format, which openroad cannot read.
+if {$view eq "spef"} {
+    if {[info commands set_extraction_version] ne ""} {
+        error "handoff: the spef view is extracted in openroad, not in the router"
+    }
+    foreach lef $::env(HANDOFF_LEFS) { read_lef $lef }
+    read_def $::env(HANDOFF_DEF)
+} else {
+    read_db $::env(HANDOFF_DB)
+}
 
 # ===================================================================
 # Abstract
@@ -167,8 +178,13 @@ if {$view eq "netlist"} {
 # ===================================================================
 # Parasitics
 # ===================================================================
-# The flow's extraction settings give the cuts the kit's resistances,
-# which the technology LEF lacks.
+# Sign-off's extraction, so that a chip timing the block flat sees the
+# signed-off slack: openroad's extractor on the routed DEF, the kit's
+# cut resistances from the flow's settings, model 0 of the corner's
+# rules. The router's own extractor, with the same rules and
+# resistances, reads 3 to 6 % more capacitance, some 0.2 fF a met1-met2
+# via, and up to 0.33 ns less setup slack at the slow corner, whatever
+# its engine version or options (design review, finding H5).
 if {$view eq "spef"} {
     source [file dirname [info script]]/parasitics.tcl
     set rules $rc_rules.$::env(HANDOFF_RC).calibre
@@ -176,8 +192,10 @@ if {$view eq "spef"} {
     if {![file readable $rules]} {
         error "handoff: no extraction rules $rules"
     }
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
-    write_spef $output
+    write_spef $output.tmp
+    file rename -force $output.tmp $output
 }
 
 # ===================================================================

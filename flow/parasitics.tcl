@@ -10,7 +10,11 @@ set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 foreach {cut ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
     [[ord::get_db_tech] findLayer $cut] setResistance $ohms
 }
-set_extraction_rules_file $rc_rules.max.calibre
+# The hand-off extracts in openroad (flow/handoff.tcl), which takes the
+# rules file with each extraction and has no such command.
+if {[info commands set_extraction_rules_file] ne ""} {
+    set_extraction_rules_file $rc_rules.max.calibre
+}
 
 # Extraction of each loaded corner, read back from its own SPEF
 proc extract_corners {spef_dir corners} {

@@ -4,9 +4,12 @@
 # ===================================================================
 
 import argparse
+import concurrent.futures
 import hashlib
+import json
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -34,6 +37,11 @@ parser.add_argument("--sram-lib")
 parser.add_argument("--work", required=True, help="folder for the timing sessions")
 parser.add_argument("--tolerance", type=float, default=0.05, help="clock-to-output, ns")
 parser.add_argument("--openroad", default="openroad")
+parser.add_argument("--signoff", help="sign-off folder of the revision: report.json, timing/MODE/CORNER/sta.tcl and sta.tsv")
+parser.add_argument("--signoff-mode", action="append", default=[], help="mode in which each SPEF is held to sign-off's slack")
+parser.add_argument("--endpoints", type=int, default=100, help="worst endpoints of each check compared with sign-off")
+parser.add_argument("--slack-tolerance", type=float, default=0.05, help="slack against sign-off's, ns")
+parser.add_argument("--jobs", type=int, default=3, help="slack timing sessions at once, one thread each")
 parser.add_argument("--top", default="fdc")
 args = parser.parse_args()
 
@@ -569,6 +577,165 @@ def port_loads(sdc_text):
 
 
 # ===================================================================
+# Slack against sign-off's
+# ===================================================================
+# One mode and corner timed as sign-off's sta.tcl times its own layout:
+# its Liberty files, SDC, variables and settings, with the hand-off
+# netlist and SPEF. With sign-off's own SPEF it gives sign-off's slack
+# at every endpoint to the last digit of sta.tsv.
+SLACK_TCL = r"""
+suppress_message STA 1212
+foreach lef $::env(CHECK_LEFS) { read_lef $lef }
+foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
+read_verilog $::env(CHECK_NETLIST)
+link_design $::env(CHECK_TOP)
+
+proc read_parasitics {} {
+    set divider /
+    set channel [open $::env(CHECK_SPEF)]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S+)} $line -> divider] || [string match {\*D_NET*} $line]} break
+    }
+    close $channel
+    sta::set_path_divider $divider
+    read_spef $::env(CHECK_SPEF)
+    sta::set_path_divider /
+}
+read_parasitics
+
+source $::env(CHECK_HELPER)
+set ::clock_tree_built 1
+
+# As in sign-off's sta.tcl: a latency on a pin is left out, and supply
+# ports take no load.
+rename ::sta::set_clock_latency_cmd ::sta::real_clock_latency_cmd
+proc ::sta::set_clock_latency_cmd {clock pin args} {
+    if {$pin eq "NULL"} { real_clock_latency_cmd $clock $pin {*}$args }
+}
+foreach command {port_ext_pin_cap port_ext_wire_cap} {
+    rename ::sta::set_$command ::sta::real_$command
+    proc ::sta::set_$command {port args} [format {if {[port_direction $port] ni {power ground}} { real_%s $port {*}$args }} $command]
+}
+
+puts "handoff-check: reading constraints"
+foreach {name value} $::env(CHECK_VARS) { set ::$name $value; set ::env($name) $value }
+set here [pwd]
+cd $::env(CHECK_ROOT)
+foreach file $::env(CHECK_SDC) { source $file }
+cd $here
+puts "handoff-check: constraints read"
+foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+read_parasitics
+
+sta::worst_slack_cmd max
+set out [open $::env(CHECK_OUTPUT).tmp w]
+foreach side {max min} {
+    foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000] {
+        puts $out [join [list slack $side [$end check_role] [format %.6f [expr {[$end slack] * 1e9}]] \
+                             [get_full_name [$end pin]]] \t]
+    }
+    puts $out [join [list worst $side [format %.6f [expr {[sta::worst_slack_cmd $side] * 1e9}]]] \t]
+}
+puts $out done
+close $out
+file rename -force $::env(CHECK_OUTPUT).tmp $::env(CHECK_OUTPUT)
+"""
+
+SIDES = (("max", "setup"), ("min", "hold"))
+
+
+def tcl_list(items):
+    return " ".join("{" + str(item) + "}" for item in items)
+
+
+def read_signoff_script(path):
+    """The Liberty files, SDC files, variables, root and helper of sign-off's sta.tcl."""
+    settings = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"set ::so::(libs|sdc|vars|root|helper) (.*)$", line.rstrip("\n"))
+            if match:
+                value = match.group(2)
+                listed_value = re.fullmatch(r"\[list ?(.*)\]", value)
+                words = shlex.split(listed_value.group(1) if listed_value else value)
+                settings[match.group(1)] = words if listed_value else (words[0] if words else "")
+    missing = [key for key in ("libs", "sdc", "vars", "root", "helper") if key not in settings]
+    if missing:
+        raise ValueError(f"no {' '.join('::so::' + key for key in missing)}")
+    if len(settings["vars"]) % 2:
+        raise ValueError("::so::vars is no list of names and values")
+    settings["vars"] = dict(zip(settings["vars"][0::2], settings["vars"][1::2]))
+    absent = [file for file in settings["libs"] + settings["sdc"] + [settings["helper"]] if not os.path.isfile(file)]
+    if not settings["libs"] or not settings["sdc"]:
+        raise ValueError("no Liberty or SDC file")
+    if absent:
+        raise ValueError(f"files missing: {listed(absent, 3)}")
+    if not os.path.isdir(settings["root"]):
+        raise ValueError(f"root {settings['root']} missing")
+    return settings
+
+
+def read_slacks(path, signoff):
+    """{(side, endpoint): worst slack} and {side: worst} of sign-off's sta.tsv or of a session's output."""
+    slacks = {}
+    worst = {}
+    last = None
+    with open(path) as stream:
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            last = fields
+            if fields[0] == "slack":
+                # sign-off: slack side role port slack pin start; session: slack side role slack pin
+                side, value, pin = (fields[1], fields[4], fields[5]) if signoff else (fields[1], fields[3], fields[4])
+                key = (side, pin)
+                slacks[key] = min(slacks.get(key, float(value)), float(value))
+            elif fields[0] == "worst":
+                worst[fields[1]] = float(fields[2])
+    if last != (["end"] if signoff else ["done"]):
+        raise ValueError("cut short, no end line")
+    for side, word in SIDES:
+        if not any(key[0] == side for key in slacks):
+            raise ValueError(f"no {word} slack")
+    return slacks, worst
+
+
+def slack_session(mode, corner, spef, settings):
+    """A job for run_slack_sessions: its script, environment and output."""
+    lefs = [args.tech_lef, args.cell_lef, args.sram_lef]
+    inputs = lefs + settings["libs"] + [args.netlist, spef] + settings["sdc"] + [settings["helper"]]
+    digest = hashlib.sha256(SLACK_TCL.encode() + repr((settings["vars"], settings["root"], inputs)).encode())
+    for path in inputs:
+        digest.update(sha256(path).encode())
+    stem = os.path.join(args.work, f"slack_{mode}_{corner}_{digest.hexdigest()[:16]}")
+    environment = dict(os.environ, CHECK_LEFS=tcl_list(lefs), CHECK_LIBS=tcl_list(settings["libs"]),
+                       CHECK_NETLIST=os.path.abspath(args.netlist), CHECK_TOP=args.top, CHECK_SPEF=os.path.abspath(spef),
+                       CHECK_HELPER=settings["helper"], CHECK_SDC=tcl_list(settings["sdc"]),
+                       CHECK_VARS=tcl_list(item for pair in settings["vars"].items() for item in pair),
+                       CHECK_ROOT=settings["root"], CHECK_OUTPUT=os.path.abspath(stem + ".tsv"))
+    return {"stem": stem, "output": stem + ".tsv", "log": stem + ".log", "environment": environment}
+
+
+def run_slack_session(job):
+    """Runs one session unless its output is there; returns an error text or None."""
+    if os.path.isfile(job["output"]):
+        return None
+    with open(job["stem"] + ".tcl", "w") as script:
+        script.write(SLACK_TCL)
+    with open(job["log"], "w") as stream:
+        try:
+            result = subprocess.run([args.openroad, "-exit", "-no_init", "-no_splash", "-threads", "1", job["stem"] + ".tcl"],
+                                    stdout=stream, stderr=subprocess.STDOUT, env=job["environment"], timeout=3600)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            return f"openroad did not run: {error}"
+    if result.returncode != 0 or not os.path.isfile(job["output"]):
+        return f"openroad session failed, see {job['log']}"
+    return None
+
+
+# ===================================================================
 # Views present, copies of the revision's own
 # ===================================================================
 views = [args.def_file, args.db, args.gds, args.lef, args.netlist, args.netlist_pg] + args.liberty + args.spef + args.sdc
@@ -788,6 +955,119 @@ if len(order) > 1:
         report(True, f"spef: total capacitance falls from slow to fast ({figures})")
     else:
         fail(f"spef: total capacitance does not fall from slow to fast ({figures})")
+
+# ===================================================================
+# Parasitics against sign-off's slack
+# ===================================================================
+# A chip that times the block flat with these parasitics must see the
+# signed-off slack. Each SPEF is timed in each mode as sign-off timed
+# its corner, and the slack at the worst endpoints of setup and hold,
+# sign-off's and the SPEF's own, is held to sign-off's sta.tsv. A
+# sign-off folder that is missing, cut short, unreadable or of another
+# layout fails the check.
+def signoff_layout():
+    label = f"signoff {args.signoff}"
+    path = os.path.join(args.signoff, "report.json")
+    try:
+        with open(path) as stream:
+            run = json.load(stream)
+        inputs = run["inputs"]
+    except OSError:
+        fail(f"{label}: no report.json")
+        return
+    except (ValueError, KeyError, TypeError) as error:
+        fail(f"{label}: report.json unread ({error})")
+        return
+    layouts = {name: digest for name, digest in inputs.items() if name.endswith(".def")}
+    if args.def_file not in present:
+        fail(f"{label}: no DEF read, the layout of its report not compared")
+    elif sha256(args.def_file) not in layouts.values():
+        fail(f"{label}: report.json is of another layout, its DEF {listed(layouts) or 'not named'} differs from {args.def_file}")
+    else:
+        name = next(name for name, digest in layouts.items() if digest == sha256(args.def_file))
+        # Constraints edited since sign-off are timed as they stand now; the slack tells whether that counts
+        changed = sorted(file for file, digest in inputs.items()
+                         if file.endswith(".sdc") and os.path.isfile(file) and sha256(file) != digest)
+        report(True, f"{label}: sign-off {run.get('version')} of this layout ({name}), verdict {run.get('verdict')}"
+                     + (f"; changed since: {listed(changed)}" if changed else ""))
+
+
+def compare_slacks(label, mode, hand_off, signoff):
+    for side, word in SIDES:
+        ours = {pin: value for (which, pin), value in hand_off.items() if which == side}
+        theirs = {pin: value for (which, pin), value in signoff.items() if which == side}
+        ends = set(sorted(theirs, key=lambda pin: (theirs[pin], pin))[:args.endpoints])
+        ends |= set(sorted(ours, key=lambda pin: (ours[pin], pin))[:args.endpoints])
+        unmatched = sorted(pin for pin in ends if pin not in ours or pin not in theirs)
+        if unmatched:
+            fail(f"{label}: {mode} {word} endpoints timed on one side only: {listed(unmatched, 4)}")
+            continue
+        differences = {pin: ours[pin] - theirs[pin] for pin in ends}
+        largest = max(differences, key=lambda pin: (abs(differences[pin]), pin))
+        off = sorted((pin for pin in ends if abs(differences[pin]) > args.slack_tolerance),
+                     key=lambda pin: -abs(differences[pin]))
+        figures = (f"largest {differences[largest]:+.4f} ns at {largest}; worst {min(ours.values()):.4f} "
+                   f"against sign-off's {min(theirs.values()):.4f} ns")
+        if off:
+            fail(f"{label}: {mode} {word} slack off sign-off's by more than {args.slack_tolerance} ns at "
+                 f"{len(off)} of the {len(ends)} worst endpoints ({figures}): "
+                 + ", ".join(f"{pin} {ours[pin]:.3f} against {theirs[pin]:.3f}" for pin in off[:3]))
+        else:
+            report(True, f"{label}: {mode} {word} slack within {args.slack_tolerance} ns of sign-off's at the "
+                         f"{len(ends)} worst endpoints ({figures})")
+
+
+if args.signoff is not None:
+    signoff_layout()
+    spefs = [path for path in args.spef if path in present]
+    if not spefs:
+        fail(f"signoff {args.signoff}: no SPEF to time against it")
+    if not args.signoff_mode:
+        fail(f"signoff {args.signoff}: no mode given (--signoff-mode)")
+    missing_options = [option for option in ("netlist", "tech_lef", "cell_lef", "sram_lef") if not getattr(args, option)]
+    if missing_options or args.netlist not in present:
+        fail(f"signoff {args.signoff}: SPEFs not timed without "
+             + " ".join("--" + option.replace("_", "-") for option in missing_options or ["netlist"]))
+        spefs = []
+    jobs = []
+    for path in spefs:
+        corner = re.sub(rf"^{args.top}_|\.spef$", "", os.path.basename(path))
+        for mode in args.signoff_mode:
+            folder = os.path.join(args.signoff, "timing", mode, corner)
+            if not os.path.isdir(folder):
+                fail(f"signoff {folder}: no sign-off timing of {mode} at {corner} for {path}")
+                continue
+            try:
+                settings = read_signoff_script(os.path.join(folder, "sta.tcl"))
+            except (ValueError, OSError) as error:
+                fail(f"signoff {os.path.join(folder, 'sta.tcl')}: {error}")
+                continue
+            asked = settings["vars"]
+            if asked.get("SIGNOFF_MODE") != mode or asked.get("SIGNOFF_CORNER") != corner \
+                    or not all(corner in os.path.basename(lib) for lib in settings["libs"][:1]):
+                fail(f"signoff {folder}: timed as {asked.get('SIGNOFF_MODE')} at {asked.get('SIGNOFF_CORNER')} "
+                     f"with {listed(settings['libs'], 2)}, not {mode} at {corner}")
+                continue
+            try:
+                signoff_slacks, _ = read_slacks(os.path.join(folder, "sta.tsv"), True)
+            except (ValueError, OSError, IndexError) as error:
+                fail(f"signoff {os.path.join(folder, 'sta.tsv')}: {error}")
+                continue
+            jobs.append((path, mode, signoff_slacks, slack_session(mode, corner, path, settings)))
+    if jobs:
+        os.makedirs(args.work, exist_ok=True)
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            errors = list(pool.map(run_slack_session, [job for _, _, _, job in jobs]))
+        for (path, mode, signoff_slacks, job), error in zip(jobs, errors):
+            label = f"spef {path}"
+            try:
+                if error:
+                    raise ValueError(error)
+                hand_off, _ = read_slacks(job["output"], False)
+            except (ValueError, OSError, IndexError) as problem:
+                fail(f"{label}: {mode} not timed against sign-off: {problem}")
+                continue
+            compare_slacks(label, mode, hand_off, signoff_slacks)
 
 # ===================================================================
 # Mode constraints
