@@ -44,7 +44,8 @@ $(ECO_BUILD)/round$(1)/round.rpt: $(2)/fdc.odb $(2)/fdc.def $(3)/ss_100C_1v60.sp
 	    || { echo "eco: $(3) is not sign-off's extraction of $(2)/fdc.def"; exit 1; }
 	FDC_BUILD=$(ECO_BASE) CORE_PERIOD=$(ECO_PERIOD) FDC_STAGE_INPUT=$(2)/fdc.odb FDC_STAGE_DIR=$$(@D) \
 	ECO_INPUT_DEF=$(2)/fdc.def ECO_PARASITICS=$(3) ECO_PREVIOUS=$(4) ECO_ROUND=$(1) ECO_ROUNDS=$(ECO_ROUNDS) \
-	ECO_THREADS=$(ECO_THREADS) $(LAYOUT_RUN) flow/eco.tcl > $$(@D)/eco.log 2>&1 || { tail -20 $$(@D)/eco.log; exit 1; }
+	ECO_THREADS=$(ECO_THREADS) $(if $(ECO_HOLD_UNCERTAINTY),ECO_HOLD_UNCERTAINTY=$(ECO_HOLD_UNCERTAINTY) )$(LAYOUT_RUN) flow/eco.tcl \
+	    > $$(@D)/eco.log 2>&1 || { tail -20 $$(@D)/eco.log; exit 1; }
 	test ! -s $$(@D)/route_drc.rpt || { echo "eco: violations left in $$(@D)/route_drc.rpt"; exit 1; }
 	test ! -s $$(@D)/antenna.rpt || { echo "eco: antenna violations in $$(@D)/antenna.rpt"; exit 1; }
 	if grep -q "^status repaired" $$@; then \
@@ -93,8 +94,9 @@ $(ECO_DEF) $(ECO_NETLIST): $(ECO_DB)
 
 # Rounds table and the ECO's limits
 ECO_ROUND_REPORTS = $$(ls $(ECO_BUILD)/round*/round.rpt | sort -V)
-ECO_CHECK = $(PYTHON) scripts/check_eco.py --base-def $(ECO_BASE)/route/fdc.def --period $(ECO_PERIOD) \
+ECO_CHECK_LIMITS = $(PYTHON) scripts/check_eco.py --base-def $(ECO_BASE)/route/fdc.def --period $(ECO_PERIOD) \
     $(addprefix --lef ,$(ECO_LEFS))
+ECO_CHECK = $(ECO_CHECK_LIMITS)$(if $(ECO_HOLD_UNCERTAINTY), --trial-hold-uncertainty $(ECO_HOLD_UNCERTAINTY))
 
 eco-check: $(ECO_DB)
 	$(ECO_CHECK) $$(printf -- '--round %s ' $(ECO_ROUND_REPORTS)) --def $(ECO_DEF) \
@@ -185,4 +187,70 @@ eco-timing: $(ECO_GDS)
 	$(ECO_SIGNOFF) --only timing,frozen --out $(ECO_BUILD)/signoff
 
 eco-signoff: $(ECO_GDS)
-	$(SIGNOFF) run $(ECO_CONFIG) -D base=$(ECO_BASE) -D eco=$(ECO_BUILD)
+	$(SIGNOFF) run $(ECO_CONFIG) -D base=$(ECO_BASE) -D eco=$(ECO_BUILD) $(SIGNOFF_FLAGS)
+
+# ===================================================================
+# Trial of the rounds
+# ===================================================================
+# The ECO's own rounds, check and equivalence, run by make again in a
+# folder of their own on a signed-off base at a shorter period, and with
+# the hold uncertainty of every clock raised so that both setup and hold
+# repair run. A trial makes no revision. The defaults suit the release
+# 1.0 base. Another base may need other values, and the check's item
+# exercised fails where round 0 does not miss both setup and hold.
+ECO_TRIAL_PERIOD           ?= 12.0
+ECO_TRIAL_HOLD_UNCERTAINTY ?= 0.18
+ECO_TRIAL_BUILD            ?= $(if $(filter command line,$(origin ECO_BUILD)),$(ECO_BUILD),build/fdc_trial)
+ECO_TRIAL = test "$(abspath $(ECO_TRIAL_BUILD))" != "$(abspath build/fdc_eco)" \
+    || { echo "eco: a trial never runs in the ECO revision's folder"; exit 1; }; \
+    $(MAKE) --no-print-directory ECO_BUILD=$(ECO_TRIAL_BUILD) ECO_PERIOD=$(ECO_TRIAL_PERIOD) \
+    ECO_HOLD_UNCERTAINTY=$(ECO_TRIAL_HOLD_UNCERTAINTY)
+
+.PHONY: eco-trial eco-trial-check-bad eco-trial-equiv eco-trial-figures-bad
+
+eco-trial:
+	$(ECO_TRIAL) eco-check
+
+eco-trial-check-bad:
+	$(ECO_TRIAL) eco-check-bad eco-trial-figures-bad
+
+eco-trial-equiv:
+	$(ECO_TRIAL) eco-equiv
+
+# A trial layout is made again when the period, uncertainty or base
+# changes.
+ifneq ($(ECO_HOLD_UNCERTAINTY),)
+$(ECO_DB): $(ECO_BUILD)/trial.key
+
+$(ECO_BUILD)/trial.key: FORCE
+	@mkdir -p $(@D)
+	@echo "base $(ECO_BASE) parasitics $(ECO_PARASITICS) period $(ECO_PERIOD) hold uncertainty $(ECO_HOLD_UNCERTAINTY)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: trial settings changed"; fi
+endif
+
+# The trial's own items must fail on a round timed with another hold
+# uncertainty and on a base that meets hold, and the ECO's check must
+# refuse the trial's rounds.
+ECO_TRIAL_BAD = $(ECO_BUILD)/trial_bad
+
+eco-trial-figures-bad: $(ECO_DB)
+	test -n "$(ECO_HOLD_UNCERTAINTY)"
+	rm -rf $(ECO_TRIAL_BAD) && mkdir -p $(ECO_TRIAL_BAD)
+	reports="$(ECO_ROUND_REPORTS)"; \
+	first=$$(echo $$reports | awk '{ print $$1 }'); \
+	sed -E 's/^hold_uncertainty .*/hold_uncertainty 0.050/' $$first > $(ECO_TRIAL_BAD)/other.rpt; \
+	sed -E 's/^worst +([^ ]+) +([^ ]+) +[^ ]+/worst \1 \2 0.010/' $$first > $(ECO_TRIAL_BAD)/met.rpt; \
+	rounds=$$(printf -- '--round %s ' $$reports); \
+	for bad in other met; do \
+	    cmp -s $$first $(ECO_TRIAL_BAD)/$$bad.rpt; test $$? = 1 || exit 1; \
+	    changed=$${rounds/$$first/$(ECO_TRIAL_BAD)/$$bad.rpt}; \
+	    test "$$changed" != "$$rounds" || exit 1; \
+	    if $(ECO_CHECK) $$changed --def $(ECO_DEF) > $(ECO_TRIAL_BAD)/$$bad.log 2>&1; then \
+	        echo "eco-check passed the trial's round $(ECO_TRIAL_BAD)/$$bad.rpt"; exit 1; fi; \
+	done; \
+	if $(ECO_CHECK_LIMITS) $$rounds --def $(ECO_DEF) > $(ECO_TRIAL_BAD)/limits.log 2>&1; then \
+	    echo "eco-check passed the trial's rounds without the trial's uncertainty"; exit 1; fi
+	grep -q "^FAIL  uncertainty" $(ECO_TRIAL_BAD)/other.log
+	grep -q "^FAIL  exercised" $(ECO_TRIAL_BAD)/met.log
+	grep -q "trial hold uncertainty" $(ECO_TRIAL_BAD)/limits.log
+	grep -H "^FAIL\|trial hold uncertainty" $(ECO_TRIAL_BAD)/*.log

@@ -39,6 +39,16 @@ proc slack_figures {scene delay} {
     list $worst $total
 }
 
+# Endpoints that fail one check in one scene
+proc failing_endpoints {scene delay} {
+    set count 0
+    foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+        if {[get_property $path slack] < 0.0} { incr count }
+    }
+    return $count
+}
+
 # Master, origin and orientation of every cell but fill and taps
 proc cell_states {} {
     set states {}
@@ -109,6 +119,22 @@ foreach mode {func shift} {
 }
 set_mode func
 
+# A trial of the repair raises the hold uncertainty of every clock, so
+# that hold fails at the fast corner. Uncertainty belongs to a mode, so
+# the slow corner's hold checks take the raised value as well.
+set trial [expr {[info exists ::env(ECO_HOLD_UNCERTAINTY)] && $::env(ECO_HOLD_UNCERTAINTY) ne ""}]
+if {$trial} {
+    set hold_uncertainty $::env(ECO_HOLD_UNCERTAINTY)
+    if {![string is double -strict $hold_uncertainty] || $hold_uncertainty < 0.0} {
+        error "eco: hold uncertainty '$hold_uncertainty' is not a time in ns"
+    }
+    foreach mode {func shift} {
+        set_mode $mode
+        set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+    }
+    set_mode func
+}
+
 read_spef -corner slow $slow_spef
 read_spef -corner fast $fast_spef
 read_spef -name slow_rc $slow_spef
@@ -140,6 +166,15 @@ foreach index {0 1 2 3} {
     lappend worst [tcl::mathfunc::min [lindex [dict get $figures func] $index] [lindex [dict get $figures shift] $index]]
 }
 lassign $worst setup_wns setup_tns hold_wns hold_tns
+
+# Failing endpoints of a trial
+if {$trial} {
+    set failing {}
+    foreach {mode pair} $scenes {
+        lassign $pair slow fast
+        dict set failing $mode [list [failing_endpoints $slow max] [failing_endpoints $fast min]]
+    }
+}
 
 foreach {mode pair} $scenes {
     lassign $pair slow fast
@@ -183,15 +218,23 @@ if {$setup_wns >= 0.0 && $hold_wns >= 0.0} {
 }
 
 proc write_round {status keep} {
-    global out_dir round CORE_PERIOD figures worst
+    global out_dir round CORE_PERIOD figures worst trial
     set report [open $out_dir/round.rpt w]
     puts $report "round $round"
     puts $report "period $CORE_PERIOD"
+    if {$trial} {
+        puts $report [format "hold_uncertainty %.3f" $::hold_uncertainty]
+    }
     puts $report "timed $::env(ECO_INPUT_DEF)"
     foreach mode {func shift} {
         puts $report [format "%-5s %.3f %.3f %.3f %.3f" $mode {*}[dict get $figures $mode]]
     }
     puts $report [format "%-5s %.3f %.3f %.3f %.3f" worst {*}$worst]
+    if {$trial} {
+        foreach mode {func shift} {
+            puts $report [format "failing %-5s %d %d" $mode {*}[dict get $::failing $mode]]
+        }
+    }
     puts $report "status $status"
     puts $report "keep $keep"
     close $report
@@ -230,9 +273,12 @@ if {$setup_wns < 0.0} {
     repair_timing -setup -setup_margin 0.05 -sequence {size buffer} \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_vt_swap
 }
+
+# Only the ends that miss hold are padded. Without -hold_missed_only the
+# repair also pads ends that meet it, at several times the cells.
 set hold_now [tcl::mathfunc::min [lindex [slack_figures fast min] 0] [lindex [slack_figures shift_fast min] 0]]
 if {$hold_now < 0.0} {
-    repair_timing -hold -hold_margin 0.05 -skip_size_down
+    repair_timing -hold -hold_margin 0.05 -skip_size_down -hold_missed_only
 }
 
 foreach object $held { $object setDoNotTouch 0 }

@@ -13,6 +13,7 @@ GROWTH_LIMIT = 2.0
 FLOP = re.compile(r"sky130_fd_sc_hd__(s?e?df|dl[xr])\w+$")
 SECTIONS = ("COMPONENTS", "PINS", "SPECIALNETS", "NETS")
 FIGURES = re.compile(r"^(func|shift|worst)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$")
+FAILING = re.compile(r"^failing\s+(func|shift)\s+(\d+)\s+(\d+)$")
 
 failures = []
 results = []
@@ -192,15 +193,21 @@ def read_round(path):
     for line in lines:
         words = line.split()
         figures = FIGURES.match(line)
+        failing = FAILING.match(line)
         if figures:
             try:
                 entry[figures.group(1)] = [float(value) for value in figures.groups()[1:]]
             except ValueError:
                 fail(f"{path}: unparsed figures: {line}")
+        elif failing:
+            entry.setdefault("failing", {})[failing.group(1)] = (int(failing.group(2)), int(failing.group(3)))
         elif words and words[0] in ("round", "keep", "repaired", "rerouted") and len(words) == 2 and words[1].isdigit():
             entry[words[0]] = int(words[1])
-        elif words and words[0] == "period" and len(words) == 2:
-            entry["period"] = float(words[1])
+        elif words and words[0] in ("period", "hold_uncertainty") and len(words) == 2:
+            try:
+                entry[words[0]] = float(words[1])
+            except ValueError:
+                fail(f"{path}: unparsed line: {line}")
         elif words and words[0] in ("timed", "status") and len(words) >= 2:
             entry[words[0]] = line.split(None, 1)[1]
         else:
@@ -220,7 +227,10 @@ def main():
     parser.add_argument("--period", type=float, required=True)
     parser.add_argument("--report", help="rounds table")
     parser.add_argument("--touched", help="list of the touched cells")
+    parser.add_argument("--trial-hold-uncertainty", type=float,
+                        help="hold uncertainty of a trial of the rounds, in ns")
     args = parser.parse_args()
+    trial = args.trial_hold_uncertainty is not None
 
     masters = read_lef(args.lef)
     base = read_def(args.base_def, True)
@@ -233,6 +243,10 @@ def main():
             fail(f"{args.round[number - 1]} is round {entry['round']}, not {number}")
         if entry["period"] != args.period:
             fail(f"round {number} was timed at {entry['period']} ns, not {args.period} ns")
+        if not trial and "hold_uncertainty" in entry:
+            fail(f"round {number} was timed with a trial hold uncertainty of {entry['hold_uncertainty']} ns")
+        if trial and sorted(entry.get("failing", {})) != ["func", "shift"]:
+            fail(f"{args.round[number - 1]}: no failing endpoint counts of both modes")
     keep = rounds[-1]["keep"]
     if not 0 <= keep < len(rounds):
         fail(f"round {len(rounds)} keeps layout {keep}, which no round timed")
@@ -243,6 +257,13 @@ def main():
              "",
              f"{'round':<6} {'setup_wns':>9} {'setup_tns':>10} {'hold_wns':>9} {'hold_ths':>9} "
              f"{'touched':>8} {'added':>6} {'resized':>8} {'moved':>6} {'removed':>8} {'cell_um2':>11} {'growth':>7}  status"]
+    by_mode = [f"Trial figures by mode, with the hold uncertainty of every clock at {args.trial_hold_uncertainty:.3f} ns.",
+               "Setup slack and TNS are at the slow corner and hold slack and THS at the fast one, in ns. The",
+               "failing endpoints are counted in func and shift. The share is of the base's instances.",
+               "",
+               f"{'round':<6} {'period':>6} {'setup_func':>10} {'tns_func':>9} {'setup_shift':>11} {'tns_shift':>9} "
+               f"{'hold_func':>9} {'ths_func':>9} {'hold_shift':>10} {'ths_shift':>9} {'setup_ends':>10} {'hold_ends':>9} "
+               f"{'touched':>8} {'share':>7} {'growth':>7}"] if trial else []
     cached = {}
     for number, entry in enumerate(rounds):
         path = entry["timed"]
@@ -250,15 +271,36 @@ def main():
             cached[path] = base["components"]
         elif path not in cached:
             cached[path] = read_def(path, False)["components"]
-        kinds, _, base_area, area = changes(masters, base["components"], cached[path])
+        kinds, instances, base_area, area = changes(masters, base["components"], cached[path])
         counts = [sum(1 for kind in kinds.values() if kind.split()[0] == name) for name in ("added", "resized", "moved", "removed")]
+        if trial:
+            func, shift, failing = entry["func"], entry["shift"], entry["failing"]
+            by_mode.append(f"{number:<6} {entry['period']:>6.2f} {func[0]:>+10.3f} {func[1]:>9.3f} {shift[0]:>+11.3f} {shift[1]:>9.3f} "
+                           f"{func[2]:>+9.3f} {func[3]:>9.3f} {shift[2]:>+10.3f} {shift[3]:>9.3f} "
+                           f"{failing['func'][0]:>5}/{failing['shift'][0]:<4} {failing['func'][1]:>4}/{failing['shift'][1]:<4} "
+                           f"{len(kinds):>8} {100.0 * len(kinds) / instances:>6.3f}% {100.0 * (area - base_area) / base_area:>+6.2f}%")
         table.append(f"{number:<6} {entry['worst'][0]:>+9.3f} {entry['worst'][1]:>10.3f} {entry['worst'][2]:>+9.3f} "
                      f"{entry['worst'][3]:>9.3f} {len(kinds):>8} {counts[0]:>6} {counts[1]:>8} {counts[2]:>6} {counts[3]:>8} "
                      f"{area:>11.1f} {100.0 * (area - base_area) / base_area:>+6.2f}%  "
                      f"round {entry['round']} {entry['status']}")
     table.append("")
     table.append(f"ECO layout: round {keep}" + (", the base itself" if keep == 0 else ""))
+    if trial:
+        table += [""] + by_mode
     print("\n".join(table))
+
+    # A trial must have run both repairs on a layout of one hold uncertainty
+    if trial:
+        odd = [entry["round"] for entry in rounds if abs(entry.get("hold_uncertainty", -1.0) - args.trial_hold_uncertainty) > 5e-4]
+        check(not odd, "uncertainty",
+              f"hold uncertainty {args.trial_hold_uncertainty:.3f} ns in every round" if not odd
+              else f"not timed with {args.trial_hold_uncertainty:.3f} ns: round {', '.join(map(str, odd))}")
+        start = rounds[0]
+        failing = start["failing"]
+        check(start["worst"][0] < 0.0 and start["worst"][2] < 0.0 and start["status"] == "repaired", "exercised",
+              f"round 0 setup {start['worst'][0]:+.3f} ns ({failing['func'][0]} func, {failing['shift'][0]} shift endpoints), "
+              f"hold {start['worst'][2]:+.3f} ns ({failing['func'][1]} func, {failing['shift'][1]} shift endpoints), "
+              f"round 1 {start['status']}")
 
     # Limits
     setup, _, hold, _ = rounds[keep]["worst"]
