@@ -139,3 +139,19 @@ reason = "scan_mode passes the reset ports around the reset synchronizers, so th
 # chip's grid joins the block. No other feed point is given.
 [power]
 workload = "+test=workload +seed=1"
+
+# ===========================================================================
+# Release 1.1 figures
+# ===========================================================================
+# The ECO revision's cell area is bounded by the ECO check (2% over its
+# base). Its area and power are recorded here without a bound; release 1.0
+# read 29.8 mW in logic and clock at 12.5 ns.
+[[goal]]
+figure = "cell_area_um2"
+
+[[goal]]
+figure = "power_mw"
+
+[[goal]]
+figure = "logic_clock_power_mw"
+value  = "power_mw - macro_power_mw"
