@@ -281,8 +281,6 @@ if {$hold_now < 0.0} {
     repair_timing -hold -hold_margin 0.05 -skip_size_down -hold_missed_only
 }
 
-foreach object $held { $object setDoNotTouch 0 }
-
 # Detailed placement of the new and resized cells
 set movable {}
 foreach name [touched_cells $before [cell_states]] { dict set movable $name 1 }
@@ -319,7 +317,11 @@ dict for {name net} $nets {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
+
+# The tree stays held through antenna repair too, which would otherwise
+# hang diodes on clock nets that incremental routing moved
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+foreach object $held { $object setDoNotTouch 0 }
 check_placement -verbose
 
 # The repair itself also takes the wires off nets that it changed, so

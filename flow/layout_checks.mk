@@ -39,7 +39,7 @@ check-sync-bad: $(ROUTED_CONNECTIONS) $(SYNC_LIST)
 	mkdir -p $(CHECK_DIR)
 	perl -0777 -p \
 	    -e 'my ($$units) = /^UNITS DISTANCE MICRONS (\d+)/m or die "no units\n";' \
-	    -e 'my ($$stage, $$x, $$y) = /\n *- (u_fe_fifo\.u_wr_gray_sync\.stage\\\[2\\\]\\\[1\\\]\S*) \S+ [^;]*?PLACED \( (-?\d+) (-?\d+) \)/m or die "no stage\n";' \
+	    -e 'my ($$stage, $$x, $$y) = /\n *- (u_fe_fifo\.u_wr_gray_sync\.stage\\\[2\\\]\\\[1\\\]\S*) \S+ [^;]*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)/m or die "no stage\n";' \
 	    -e 'my ($$net) = /\n *- (\S+) [^;]*?\( \Q$$stage\E D \)/m or die "no stage D net\n";' \
 	    -e 's/ \( \Q$$stage\E D \)//;' \
 	    -e 's/(\n *- \Q$$net\E )/$$1( sync_bad_buffer A ) /m;' \
@@ -47,7 +47,7 @@ check-sync-bad: $(ROUTED_CONNECTIONS) $(SYNC_LIST)
 	    -e 's/^(END COMPONENTS)/    - sync_bad_buffer sky130_fd_sc_hd__buf_1 + PLACED ( $$x $$y ) N ;\n$$1/m;' \
 	    -e 's/^NETS (\d+) ;/"NETS " . ($$1 + 1) . " ;"/me;' \
 	    -e 's/^(END NETS)/    - sync_bad_net ( sync_bad_buffer X ) ( $$stage D ) ;\n$$1/m;' \
-	    -e 's/(\n *- u_fe_fifo\.u_overflow_sync\.stage\\\[1\\\]\S* \S+ [^;]*?PLACED \( )(-?\d+)/$$1 . ($$2 + 100 * $$units)/me or die "no overflow stage\n";' \
+	    -e 's/(\n *- u_fe_fifo\.u_overflow_sync\.stage\\\[1\\\]\S* \S+ [^;]*?(?:PLACED|FIXED) \( )(-?\d+)/$$1 . ($$2 + 100 * $$units)/me or die "no overflow stage\n";' \
 	    $(ROUTED_CONNECTIONS) > $(CHECK_DIR)/sync_bad.def
 	! cmp -s $(ROUTED_CONNECTIONS) $(CHECK_DIR)/sync_bad.def
 	if $(SYNC_CHECK) --def $(CHECK_DIR)/sync_bad.def --timing $(SIGNOFF_TIMING) > $(CHECK_DIR)/sync_bad.log 2>&1; then \
@@ -103,7 +103,7 @@ reset-tree-bad: $(ROUTED_CONNECTIONS) $(SYNC_LIST)
 	mkdir -p $(CHECK_DIR)
 	rm -f $(CHECK_DIR)/reset_tree_bad.rpt
 	perl -0777 -p \
-	    -e 'my ($$sink, $$x, $$y) = /\n *- (u_output\.dm_data\\\[0\\\]\S*) \S+ [^;]*?PLACED \( (-?\d+) (-?\d+) \)/m or die "no sink\n";' \
+	    -e 'my ($$sink, $$x, $$y) = /\n *- (u_output\.dm_data\\\[0\\\]\S*) \S+ [^;]*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)/m or die "no sink\n";' \
 	    -e 'my ($$net) = /\n *- (\S+) [^;]*?\( \Q$$sink\E RESET_B \)/m or die "no reset net\n";' \
 	    -e 's/ \( \Q$$sink\E RESET_B \)//;' \
 	    -e 's/(\n *- \Q$$net\E )/$$1( reset_bad_buffer_1 A ) /m;' \

@@ -63,6 +63,7 @@ global_placement -incremental -timing_driven -density $density
 estimate_parasitics -placement
 release_port_nets $synchronizers
 buffer_ports -inputs -outputs
+place_port_buffers $synchronizers
 hold_synchronizer_nets $synchronizers
 
 # ===================================================================

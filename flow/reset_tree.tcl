@@ -48,6 +48,11 @@ proc reset_gates_near {root anchor} {
             if {![$iterm isOutputSignal]} continue
             set gate [$iterm getInst]
             if {[[$gate getMaster] isSequential] || $gate in $moved} continue
+            set port_fed 0
+            foreach input [$gate getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} { set port_fed 1 }
+            }
+            if {$port_fed} continue
             $gate setLocation [expr {$x + 13000 + 4000 * [llength $moved]}] $y
             $gate setPlacementStatus PLACED
             lappend moved $gate

@@ -105,62 +105,121 @@ proc sync_port_position {port} {
 # Placement
 # ===================================================================
 # Each synchronizer's stages stand in a row, one bit a row, starting
-# next to its source: the source register, or for a pin-fed one the
+# next to its source: the source registers, or for a pin-fed one the
 # west core edge beside its pin, where the port's input buffer goes.
-# The stages are legalized with the rest and then fixed, so that repair
-# and later legalization leave them together.
+# The stages are put on free sites between the taps and fixed before
+# the rest is legalized, so that they stay side by side; the source
+# registers are fixed once legalized.
+proc sync_free_x {spans x width} {
+    set best ""
+    foreach direction {1 -1} {
+        set candidate $x
+        for {set step 0} {$step < 400} {incr step} {
+            set free 1
+            foreach span $spans {
+                if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} { set free 0; break }
+            }
+            if {$free} {
+                if {$best eq "" || abs($candidate - $x) < abs($best - $x)} { set best $candidate }
+                break
+            }
+            incr candidate [expr {$direction * 460}]
+        }
+    }
+    if {$best eq ""} { error "synchronizers: no free sites near $x" }
+    return $best
+}
+
 proc place_synchronizers {entries} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
-    set core_x0 [sync_um [$core xMin]]
-    set row_height 2.72
-    set pitch 12.88
+
+    # Rows, and the spans that fixed cells take in each
+    set rows {}
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] row_x row_y
+        dict set rows $row_y [list [$row getOrient] $row_x [[$row getBBox] xMax]]
+    }
+    set row_ys [lsort -integer [dict keys $rows]]
+    set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] && ![[$inst getMaster] isBlock] && ![string match *tapvpwrvgnd* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        foreach row_y $row_ys {
+            if {$row_y >= [$box yMax] || $row_y + $row_height <= [$box yMin]} continue
+            dict lappend spans $row_y [list [$box xMin] [$box xMax]]
+        }
+    }
+
     set pin_rows {}
-    set placed {}
+    set sources {}
+    set placed 0
     foreach entry $entries {
         set chains [sync_chains $entry]
         if {[dict get $entry kind] eq "pin"} {
             set port [dict get $entry source]
             lassign [sync_port_position $port] pin_x pin_y
             set used [expr {[dict exists $pin_rows $port] ? [dict get $pin_rows $port] : 0}]
-            set x0 [expr {$core_x0 + 8.0}]
-            set y0 [expr {$pin_y + $used * $row_height}]
+            set x0 [expr {[$core xMin] + [sync_dbu 8.0]}]
+            set y0 [expr {[sync_dbu $pin_y] + $used * $row_height}]
             dict set pin_rows $port [expr {$used + [llength $chains]}]
         } else {
-            set source [sync_driver [sync_input_net $entry [lindex $chains 0 0]]]
-            if {$source eq "NULL" || ![$source isPlaced]} {
-                error "synchronizers: [dict get $entry instance] has no placed source"
-            }
-            lassign [$source getLocation] x y
-            set x0 [expr {[sync_um $x] + $pitch}]
-            set y0 [sync_um $y]
-        }
-        # The source registers are held where they stand too, so that
-        # later placement does not pull them away from the first stage
-        if {[dict get $entry kind] eq "register"} {
+            set sum_x 0
+            set sum_y 0
             foreach chain $chains {
                 set source [sync_driver [sync_input_net $entry [lindex $chain 0]]]
-                if {$source ne "NULL" && [$source isPlaced] && $source ni $placed} { lappend placed $source }
+                if {$source eq "NULL" || ![$source isPlaced]} {
+                    error "synchronizers: [dict get $entry instance] has no placed source"
+                }
+                lassign [$source getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                lappend sources $source
             }
+            set x0 [expr {$sum_x / [llength $chains] + [sync_dbu 14.0]}]
+            set y0 [expr {$sum_y / [llength $chains] - ([llength $chains] / 2) * $row_height}]
         }
         set bit 0
         foreach chain $chains {
-            set stage 0
+            set target [expr {$y0 + $bit * $row_height}]
+            set row_y [lindex $row_ys 0]
+            foreach y $row_ys { if {abs($y - $target) < abs($row_y - $target)} { set row_y $y } }
+            lassign [dict get $rows $row_y] orient row_x0 row_x1
+            set cursor $x0
             foreach flop $chain {
-                set x [expr {$x0 + $stage * $pitch}]
-                set y [expr {$y0 + $bit * $row_height}]
-                $flop setLocation [sync_dbu $x] [sync_dbu $y]
-                $flop setPlacementStatus PLACED
-                lappend placed $flop
-                incr stage
+                set width [[$flop getMaster] getWidth]
+                set x [expr {$row_x0 + (($cursor - $row_x0) / 460) * 460}]
+                set row_spans [expr {[dict exists $spans $row_y] ? [dict get $spans $row_y] : {}}]
+                set x [sync_free_x $row_spans $x $width]
+                $flop setOrient $orient
+                $flop setLocation $x $row_y
+                $flop setPlacementStatus FIRM
+                dict lappend spans $row_y [list $x [expr {$x + $width}]]
+                set cursor [expr {$x + $width + 460}]
+                incr placed
             }
             incr bit
         }
     }
     detailed_placement
-    foreach flop $placed { $flop setPlacementStatus FIRM }
-    puts "synchronizers: [llength $entries] placed, [llength $placed] stages and sources fixed"
-    return $placed
+    foreach source $sources { $source setPlacementStatus FIRM }
+    puts "synchronizers: [llength $entries] placed, $placed stages and [llength $sources] sources fixed"
+}
+
+# The input buffer of a pin-fed synchronizer's port goes beside the
+# port, at the start of the synchronizer's row
+proc place_port_buffers {entries} {
+    set block [ord::get_db_block]
+    set core_x0 [[$block getCoreArea] xMin]
+    foreach entry $entries {
+        if {[dict get $entry kind] ne "pin"} continue
+        set buffer [sync_port_buffer [dict get $entry source]]
+        if {$buffer eq "NULL"} { error "synchronizers: port [dict get $entry source] has no input buffer" }
+        lassign [sync_port_position [dict get $entry source]] pin_x pin_y
+        $buffer setLocation [expr {$core_x0 + [sync_dbu 2.0]}] [sync_dbu $pin_y]
+        $buffer setPlacementStatus PLACED
+    }
 }
 
 # ===================================================================
