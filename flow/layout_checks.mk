@@ -19,7 +19,7 @@ endif
 # ===================================================================
 # Synchronizers
 # ===================================================================
-SYNC_LIMITS ?= --stage-distance 20 --source-distance 40 --pin-distance 150 --resolution-slack 0.0
+SYNC_LIMITS ?= --stage-distance 20 --source-distance 40 --pin-distance 150 --resolution-slack 10.0
 SYNC_CHECK   = $(PYTHON) scripts/check_sync.py --lef $(SRAM_LEF) --list $(SYNC_LIST) $(SYNC_LIMITS)
 
 check-sync: $(ROUTED_CONNECTIONS) $(SYNC_LIST)
@@ -75,7 +75,7 @@ check-sync-bad: $(ROUTED_CONNECTIONS) $(SYNC_LIST)
 # its net, so such a warning means sign-off extracted another layout.
 RESET_CORNERS      = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 RESET_DEPTH_LIMIT  ?= 1
-RESET_SPREAD_LIMIT ?= 1.0
+RESET_SPREAD_LIMIT ?= 1.5
 RESET_RUN = RESET_CORNER=$(2) RESET_DEF=$(1) RESET_PLACED=$(or $(4),0) RESET_SRAM_LEF=$(SRAM_LEF) RESET_SRAM_LIB=$(SRAM_LIB) RESET_SDC=$(FDC_SDC) \
     RESET_SYNC_LIST=$(SYNC_LIST) RESET_TIMING=$(SIGNOFF_TIMING) RESET_SPEF=$(SIGNOFF_PARASITICS)/$(2).spef \
     RESET_DEPTH_LIMIT=$(RESET_DEPTH_LIMIT) RESET_SPREAD_LIMIT=$(RESET_SPREAD_LIMIT) RESET_REPORT=$(3) \

@@ -32,6 +32,8 @@ NAMED_CAUSES = (
     (r"hold\d+$", "hold cells"),
     (r"ANTENNA_|diode\d+$", "antenna diodes"),
     (r"antbuf\d+$|antload\d+$", "antenna repair buffers"),
+    (r"rst_(core|fe)_\d+_", "reset trees"),
+    (r"spare_\d+_", "spare cells"),
 )
 
 # Causes whose instances must use these masters
@@ -55,7 +57,7 @@ FLOP = re.compile(r"sky130_fd_sc_hd__(e?df\w+)_(\d+)$")
 CAUSE_ORDER = (
     "scan flop swap", "port buffers", "design repair buffers", TIE_CAUSE,
     "timing buffers", "setup repair, rebuilt logic", "setup repair, gate clones",
-    "clock tree", "hold cells", "antenna diodes", "antenna repair buffers",
+    "clock tree", "reset trees", "spare cells", "hold cells", "antenna diodes", "antenna repair buffers",
     "resizing", "resizing to another function", "removed buffers and inverters",
     "removed logic", "taps", "fill",
 )
