@@ -289,3 +289,155 @@ each with its fix and the run that shows it.
        specification (section 15); no RTL change.
      - Sign-off timing of both revisions.
      - given (runs 012 and 013)
+
+3 Release 1.1 review
+====================
+
+The layout, constraints and run records of release 1.0 were read as a
+hand-off, and the plan of release 1.1 was read once more against the
+sign-off mechanics, the mission's bars and the way each figure is
+measured. The findings of the hand-off reading (H) and of the plan
+reading (V) are listed in the table below, each with its fix, the test
+or run that shows it and its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - H1
+     - Placement put an inverter on the D input of
+       ``u_fe_fifo.u_overflow_sync.stage[0]`` and a buffer between its
+       stages. The reset synchronizers were fed through 4 to 11 repair
+       buffers, up to 1.8 mm from their pins. The scan stitching found
+       stages by register names.
+     - serious
+     - Every synchronizer of the RTL is placed as one group on free sites
+       beside its source (register, or the pin's input buffer at the west
+       edge) and fixed before repair; its stage nets are held from repair.
+       The stitching takes the groups from the RTL hierarchy
+       (specification, section 13.1).
+     - ``check-sync`` (stage and source wiring, 20/40/150 um, resolution
+       slack from sign-off) and ``check-sync-bad`` (a buffer between
+       stages, a stage moved 100 um, a missing slack); sign-off
+       ``crossings`` and ``electrical``.
+     - {H1}
+   * - H2
+     - The reset tree from ``rst_core_n`` was built by repair as buffer
+       chains: depth 5 to 34, arrival spread 7.6 ns at ss.
+     - moderate
+     - A designed tree from the synchronizer's bypass mux, of the clock
+       tree's shape: trunk, columns, rows and leaves of at most 16 pins,
+       five buffers to every pin, held from repair; the front-end reset
+       the same at its size (specification, section 14.1).
+     - ``reset-tree`` (depth range at most 1, spread at most 1.5 ns at
+       every corner; recovery and removal read from sign-off) and
+       ``reset-tree-bad`` (a pin moved two buffers deeper).
+     - {H2}
+   * - H3
+     - Release 1.0 grew 31% in cell area from synthesis to routing, with
+       13,460 repair cells, and no power breakdown existed.
+     - moderate
+     - Area and power by cause (``area-growth``, ``power-breakdown``), then
+       recovery from the largest causes: the SDC's 0.75 ns slew limit on
+       every net, the clock drivers at the largest size, setup repair that
+       sized every cell before routing. Each step's saving and slack cost
+       is in the release notes.
+     - ``power-breakdown`` and ``power-breakdown-bad`` (a row that cannot
+       be read, a missing SRAM, a sum off by 0.2 mW); sign-off goals.
+     - {H3}
+   * - H4
+     - Release 1.0 had no spare cells for a metal-only change.
+     - moderate
+     - 396 spares in 33 clusters over the strips and the channel, inputs
+       tied low, gates dont_touch, flops free and unclocked, none on a
+       chain (specification, section 13.2).
+     - ``check-spares`` and ``check-spares-bad`` (a floating spare input,
+       a spare output driving a load); ``check-floorplan-routed-bad`` (a
+       functional flop off its chain); ``equiv-routed``.
+     - {H4}
+   * - H5
+     - The router's SPEFs read 2.9 to 6.3% more capacitance than
+       sign-off's extraction, so a flat timing of the hand-off views did
+       not see the signed-off slack.
+     - moderate
+     - The hand-off SPEFs are extracted as sign-off extracts them, in
+       openroad on the routed DEF; the router's extractor missed the bar
+       with every engine version and option tried (up to 0.33 ns at ss).
+     - ``handoff-check`` (each SPEF timed as sign-off times it, within
+       0.05 ns of sign-off's slack at the 100 worst setup and hold ends)
+       and ``handoff-check-bad`` (every capacitance 5% up).
+     - {H5}
+   * - H6
+     - The ECO rounds' repair path had never run on a signed-off layout,
+       and hold repair never at all.
+     - moderate
+     - A trial of the rounds on a copy of the signed-off base at a
+       shorter period, with the hold uncertainty of every clock raised on
+       that copy alone (``make eco-trial``); hold repair pads only ends
+       that miss.
+     - ``eco-trial``, ``eco-trial-check-bad`` (a round with another
+       uncertainty, a round 0 that meets hold), ``eco-trial-equiv``.
+     - {H6}
+   * - V1
+     - A missed area or power target kept as a pending row makes every
+       ``--release`` run fail.
+     - serious
+     - A release 1.1 target missed after three attempts keeps its goal
+       without a bound and is stated in the README and the release notes.
+     - Both ``--release`` runs; README and release notes.
+     - {V1}
+   * - V2
+     - A shorter trial period fails only setup, so hold repair stays
+       untried.
+     - serious
+     - The trial raises the hold uncertainty until a few hundred ends
+       fail at round 0, and the record says so.
+     - ECO trial rounds; its check's item ``exercised``.
+     - {V2}
+   * - V3
+     - Dont_touch spare flops stop the tree builder, and the floorplan
+       check required every flop on a chain.
+     - serious
+     - Spare gates are dont_touch, spare flops are free and unclocked;
+       the check takes the spare list and still requires every functional
+       flop on a chain.
+     - ``check-floorplan-routed`` on the 1.1 layout and its bad layout
+       with a functional flop off its chain.
+     - {V3}
+   * - V4
+     - Absolute caps on the ECO revision leave no room for the 2% growth
+       that the mission allows.
+     - serious
+     - The area goal binds the base; the ECO revision is bounded by the
+       ECO check's 2% and its figures are recorded without a bound.
+     - ECO check's area item and the rounds table.
+     - {V4}
+   * - V5
+     - Pin-fed synchronizers cannot take D straight from a pin, since
+       sign-off requires a buffer behind a switching port.
+     - serious
+     - The source of a pin-fed synchronizer is the port's input buffer,
+       and the group stands beside its pin.
+     - ``check-sync`` with sign-off's ``electrical`` passing.
+     - {V5}
+   * - V6
+     - A 2%-of-period tolerance (0.25 ns) on the hand-off SPEF is wider
+       than release 1.0's router error of 0.165 ns.
+     - minor
+     - Within 0.05 ns of sign-off's slack at the 100 worst ends.
+     - ``handoff-check`` and its bad SPEF.
+     - {V6}
+   * - V7
+     - An own script for recovery and removal slack would repeat
+       sign-off's timing.
+     - minor
+     - Those slacks are read from sign-off's report; the own script
+       measures only depth and spread.
+     - Reset tree record of the 1.1 run.
+     - {V7}

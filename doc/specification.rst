@@ -658,6 +658,63 @@ edge above the middle of the bank row, the status pins on the east edge,
 and the clock, reset and scan pins on the west edge. Signals are routed on
 met1 to met4, and the supplies use met4 and met5.
 
+13.1 Synchronizers
+------------------
+
+Every synchronizer of the RTL (the instances of ``fdc_sync`` and
+``fdc_rst_sync``, listed from the RTL hierarchy by the layout scripts)
+is placed as one group right after the first global placement: one row
+of stages for each bit, the first stage next to its source, and the
+group fixed before any repair. For the FIFO's pointer and flag
+synchronizers the source is the register in the other clock, which is
+fixed beside the group. For the reset synchronizers and the front-end
+reset into the core the source is a pin, so the group stands at the west
+core edge beside that pin, and the source is the port's input buffer,
+which sign-off requires between a switching port and logic. The nets
+between stages and the net into each first stage are kept from repair,
+so that only a wire joins them. Scan stitching takes the same groups,
+runs each group's stages in order, and ends no chain on a stage.
+
+The project's synchronizer check reads the routed layout and sign-off's
+timing. It requires a direct connection from stage to stage and from the
+source to the first stage, at most 20 um between consecutive stages, at
+most 40 um from a source register and at most 150 um from a pin, and a
+resolution slack (the stage-to-stage setup slack at the slow corner,
+read from sign-off's report) of at least 10 ns, which a stage pair with
+only a wire between them has in either clock.
+
+13.2 Spare cells
+----------------
+
+The block carries 396 spare cells, about 1% of its logic cells, in 33
+clusters of 12 spread along the north strip, the central channel and the
+south strip (11 clusters in each, evenly spaced over the length of the
+macro rows, where the logic stands). A cluster holds a
+``conb_1`` tie cell and the spares in the mix below. Every spare input
+is tied to the cluster's low tie output, and no spare output drives a
+load. The gates and tie cells are dont_touch and fixed, so that repair
+neither sizes nor removes them. The flops are fixed but not dont_touch,
+because a dont_touch flop stops the tree builder; their clock pin is
+tied like their other inputs, so they are on no clock tree and on no
+scan chain.
+
+==================  ======  ============================
+Cell                Count   Use
+==================  ======  ============================
+``inv_2``           66      inverter
+``nand2_2``         66      two-input NAND
+``nor2_2``          66      two-input NOR
+``a21oi_2``         33      AND-OR-invert
+``a22o_2``          33      AND-OR
+``mux2_2``          33      2:1 multiplexer
+``sdfxtp_1``        66      scan flop
+``conb_1``          33      tie cell
+==================  ======  ============================
+
+The floorplan and scan check takes the spare list. It still requires
+every functional flop on a chain, and it fails a spare with a floating
+input or an output that drives a load.
+
 14 Power and clock
 ==================
 
@@ -749,6 +806,46 @@ that skew comes out of the half-period read budget. The flow reports it
 for each macro after the tree and after routing. The gate enables are high during a core reset, so that every
 gated register sees clock edges while its reset is asserted.
 
+14.1 Reset distribution
+-----------------------
+
+The core reset leaves ``u_rst_core`` through its scan bypass mux, which
+stands beside the synchronizer at the west edge, and reaches 1,010 reset
+and set pins over the whole core. It is distributed by a tree of the
+same shape as the clock's: two ``buf_16`` along the channel to the hub,
+one ``buf_16`` for each of the three columns, one for each of the nine
+rows (north strip, channel, south strip of a column), and a ``buf_4``
+leaf for each cluster of at most 16 pins, the clusters formed by place
+within a row (97 leaves). Every pin is five buffers from the mux. The
+front-end reset of the FIFO write side (the merge of ``u_rst_fe`` and
+``u_rst_core_fe`` behind their bypass muxes) reaches 16 pins in the
+FIFO about 1.4 mm from the west edge, through two ``buf_16`` and one
+``buf_4`` leaf; the reset of the overflow flag, derived from it, has the
+same three buffers for its one pin. The tree cells and nets are
+dont_touch, so that repair neither rebuffers nor resizes them.
+
+In ``scan_mode`` the bypass muxes pass the reset pins to the same trees,
+so the tester drives every reset through the port's input buffer, the
+mux and the tree.
+
+The project's reset tree measure gives the depth and the arrival spread
+of each tree on the routed layout, and requires every pin of a tree at
+the same depth within one buffer and a spread of at most 1.5 ns at every
+corner. The spread matters because every register must leave reset at
+the same clock edge, which the recovery slack assures with several
+nanoseconds to spare. Recovery and removal slack are sign-off's. The figures of the current layout are given in the table
+below (run {RUN}).
+
+=====================================  ==========  ==========  ==========
+Figure                                 ss          tt          ff
+=====================================  ==========  ==========  ==========
+Core tree depth (buffers)              5           5           5
+Core tree arrival spread               {SPR_SS}    {SPR_TT}    {SPR_FF}
+Recovery slack, func                   {REC_F_SS}  {REC_F_TT}  {REC_F_FF}
+Removal slack, func                    {REM_F_SS}  {REM_F_TT}  {REM_F_FF}
+Recovery slack, shift (from the pin)   {REC_S_SS}  {REC_S_TT}  {REC_S_FF}
+=====================================  ==========  ==========  ==========
+
 15 Timing budgets
 =================
 
@@ -779,8 +876,25 @@ an ``a22o``, ``a221o``, ``a221oi`` and ``nand2``), about 4.2 ns of cells
 and wire at the slow corner after the 45% input delay. Its slack is
 +1.44 ns at 13.0 ns (base revision, worst endpoint ``dm_last``, and
 +1.50 ns at the worst data bit ``dm_data[27]``) and +1.18 ns at 12.5 ns
-(ECO revision). The worst setup path of the block
-at 13.0 ns lies inside a butterfly unit (+1.08 ns).
+(ECO revision) on the release 1.0 layout. On the release 1.1 layout its
+worst setup slack is +1.14 ns at 13.0 ns (``dm_data[4]``, run {RUN}). The
+worst setup path of the block at 13.0 ns lies inside a butterfly unit
+(+1.08 ns in release 1.0, {WNS} ns in release 1.1).
+
+Logic nets are held to the cells' own 1.5 ns transition limit. The SRAM
+inputs, whose Liberty tables end at 0.04 ns, are held to 0.75 ns by the
+layout's view of the macro. Release 1.0 held every net to 0.75 ns, and
+its repair buffers for that limit were the largest single cause of its
+area growth.
+
+The base keeps a setup margin at 13.0 ns instead of spending all of its
+slack on area and power: at least 0.5 ns at sign-off, because the ECO
+revision runs the same layout 0.5 ns faster (with 0.015 ns less
+uncertainty). The router's own slack reads about 0.19 ns below
+sign-off's on this layout, so its repair aims at that margin from its
+side. Recovery therefore sizes the clock drivers to the tree's slew
+target and removes the buffers that the tighter slew limit needed, and
+leaves the data paths as the margin-bound repair sized them.
 
 16 Verification and sign-off
 ============================

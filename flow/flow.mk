@@ -417,7 +417,7 @@ UNIT_PICTURE = $(PYTHON_EXE) flow/unit_picture.py --lef $(PLATFORM_DIR)/lef/sky1
 unit-picture: $(FDC_BUILD)/pictures/fdc_units.png
 $(FDC_BUILD)/pictures/fdc_units.png: $(ROUTED_DEF) flow/unit_picture.py
 	mkdir -p $(@D)
-	$(UNIT_PICTURE) --def $(ROUTED_DEF) --out $@
+	$(UNIT_PICTURE) --def $(ROUTED_DEF) --spares $(FDC_BUILD)/place/spares.txt --synchronizers $(SYNC_LIST) --out $@
 
 # The picture must fail on a DEF whose component section is empty
 unit-picture-bad: $(ROUTED_DEF)

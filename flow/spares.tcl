@@ -13,19 +13,25 @@ set spare_mix {
     sky130_fd_sc_hd__sdfxtp_1   2
 }
 
-# Clusters stand in a row of sites along the north strip, the channel
-# and the south strip, evenly over the width of the core. The gates are
-# dont_touch, so that repair neither sizes nor removes them. The flops
-# stay free, because a dont_touch flop stops the tree builder; their
-# clock pin is tied like every other input, so no tree reaches them.
+# Clusters stand along the north strip, the channel and the south
+# strip, evenly over the length of the macro rows, where the logic is.
+# The gates are dont_touch, so that repair neither sizes nor removes
+# them. The flops stay free, because a dont_touch flop stops the tree
+# builder; their clock pin is tied like every other input, so no tree
+# reaches them.
 proc insert_spares {columns rows list_file} {
     global spare_mix
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDefUnits]
-    set core [$block getCoreArea]
-    set x0 [expr {[$core xMin] / double($dbu)}]
-    set x1 [expr {[$core xMax] / double($dbu)}]
+    set x0 1e12
+    set x1 -1e12
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin] / double($dbu))}]
+        set x1 [expr {max($x1, [$box xMax] / double($dbu))}]
+    }
     set listing [open $list_file w]
     puts $listing "# Spare cells written by flow/spares.tcl at placement"
     puts $listing "# instance\tmaster\tcluster"

@@ -36,6 +36,7 @@ GROUPS = (
     ("u_ib*",         r"u_ib\d+\.",               "#f99379"),
     ("u_ts*",         r"u_ts\d+\.",               "#654522"),
     ("clock tree",    r"clkbuf_|clkload|u_cg_",   "#000000"),
+    ("reset trees",   r"rst_(core|fe)_\d+_",      "#0000ff"),
     ("repair cells",
      r"(rebuffer|remap|split|clone|load_slew|max_cap|max_length|wire|hold|input|output|antbuf|antload)\d+$"
      r"|scan_mode_buf|ANTENNA_", "#a0a0a0"),
@@ -44,6 +45,7 @@ GROUPS = (
 PHYSICAL = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap)_\d+$")
 
 MARGIN_PX = 8
+MARKER_PX = 7
 LEGEND_ROW_PX = 16
 LEGEND_COLUMNS = 5
 SWATCH_PX = 10
@@ -155,6 +157,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, once each")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--spares", help="spare list of the placement, marked by cluster")
+    parser.add_argument("--synchronizers", help="synchronizer list, marked by instance")
     args = parser.parse_args()
 
     sizes, blocks = lef_sizes(args.lef)
@@ -179,6 +183,32 @@ def main():
         counts[group] += 1
     if not cells:
         fail(f"{args.layout}: no standard cells")
+
+    # Spare clusters and synchronizers, marked on top
+    marks = {"spare": {}, "synchronizer": {}}
+    spare_names = set()
+    if args.spares:
+        spare_names = {line.split("\t")[0] for line in open(args.spares) if line.strip() and not line.startswith("#")}
+    sync_prefixes = []
+    if args.synchronizers:
+        sync_prefixes = [line.split("\t")[0] + "." for line in open(args.synchronizers) if line.strip() and not line.startswith("#")]
+    for name, master, x, y, orientation in components:
+        plain = name.replace("\\", "")
+        if plain in spare_names:
+            key = plain.split("_")[1]
+            kind = "spare"
+        else:
+            key = next((prefix for prefix in sync_prefixes if plain.startswith(prefix)), None)
+            if key is None or master in blocks:
+                continue
+            kind = "synchronizer"
+        box = outline(sizes[master], x, y, orientation)
+        old = marks[kind].get(key)
+        marks[kind][key] = box if old is None else (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
+    if args.spares and len(marks["spare"]) == 0:
+        fail(f"{args.layout}: none of the spares of {args.spares}")
+    if args.synchronizers and len(marks["synchronizer"]) != len(sync_prefixes):
+        fail(f"{args.layout}: {len(marks['synchronizer'])} of {len(sync_prefixes)} synchronizers found")
     if not macros:
         fail(f"{args.layout}: no macros")
 
@@ -186,7 +216,8 @@ def main():
     columns = args.width - 2 * MARGIN_PX
     pixel = (die[2] - die[0]) / columns
     rows = math.ceil((die[3] - die[1]) / pixel)
-    legend_rows = math.ceil(len(GROUPS) / LEGEND_COLUMNS)
+    legend_entries = len(GROUPS) + sum(1 for kind in marks if marks[kind])
+    legend_rows = math.ceil(legend_entries / LEGEND_COLUMNS)
     height = rows + 3 * MARGIN_PX + legend_rows * LEGEND_ROW_PX
 
     # Each pixel takes the group with most cell area in it, so groups
@@ -203,6 +234,7 @@ def main():
     macro_layer = layout.layer(100, 0)
     text_layer = layout.layer(101, 0)
     die_layer = layout.layer(102, 0)
+    mark_layers = {"spare": layout.layer(103, 0), "synchronizer": layout.layer(104, 0)}
 
     # Runs of pixels of one group along each row
     for row in range(rows):
@@ -228,6 +260,15 @@ def main():
         label.valign = db.DText.VAlignCenter
         top.shapes(text_layer).insert(label)
 
+    half_mark = MARKER_PX * pixel / 2
+    for kind, boxes in marks.items():
+        for box in boxes.values():
+            cx = (box[0] + box[2]) / 2
+            cy = (box[1] + box[3]) / 2
+            top.shapes(mark_layers[kind]).insert(db.DBox(
+                min(box[0], cx - half_mark), min(box[1], cy - half_mark),
+                max(box[2], cx + half_mark), max(box[3], cy + half_mark)))
+
     # Legend
     column_width = (die[2] - die[0]) / LEGEND_COLUMNS
     legend_top = die[1] - MARGIN_PX * pixel
@@ -239,6 +280,18 @@ def main():
         text = db.DText(f"{label} ({counts[index]:,d})", db.DTrans(db.DVector(x + 2 * half + 4 * pixel, y)))
         text.valign = db.DText.VAlignCenter
         top.shapes(text_layer).insert(text)
+    index = len(GROUPS)
+    for kind, label in (("spare", "spare clusters"), ("synchronizer", "synchronizers")):
+        if not marks[kind]:
+            continue
+        x = die[0] + (index % LEGEND_COLUMNS) * column_width
+        y = legend_top - (index // LEGEND_COLUMNS + 0.5) * LEGEND_ROW_PX * pixel
+        half = SWATCH_PX * pixel / 2
+        top.shapes(mark_layers[kind]).insert(db.DBox(x, y - half, x + 2 * half, y + half))
+        text = db.DText(f"{label} ({len(marks[kind]):,d})", db.DTrans(db.DVector(x + 2 * half + 4 * pixel, y)))
+        text.valign = db.DText.VAlignCenter
+        top.shapes(text_layer).insert(text)
+        index += 1
 
     # Drawing
     view = lay.LayoutView()
@@ -263,6 +316,8 @@ def main():
         add_layer(group_layers[index], rgb, rgb, 0)
     add_layer(die_layer, 0x000000, 0x606060, 1, 1)
     add_layer(macro_layer, 0x000000, 0x000000, 1, 2)
+    add_layer(mark_layers["spare"], 0xff00ff, 0xff00ff, 1, 2)
+    add_layer(mark_layers["synchronizer"], 0xff0000, 0xff0000, 0, 1)
     add_layer(text_layer, 0x000000, 0x000000, 1)
     view.max_hier()
 
