@@ -677,7 +677,8 @@ runs each group's stages in order, and ends no chain on a stage.
 
 The project's synchronizer check reads the routed layout and sign-off's
 timing. It requires a direct connection from stage to stage and from the
-source to the first stage, at most 20 um between consecutive stages, at
+source to the first stage, at most 25 um between consecutive stages (next
+to each other in one row, or with one tap cell between them), at
 most 40 um from a source register and at most 150 um from a pin, and a
 resolution slack (the stage-to-stage setup slack at the slow corner,
 read from sign-off's report) of at least 10 ns, which a stage pair with

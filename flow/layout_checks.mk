@@ -19,7 +19,7 @@ endif
 # ===================================================================
 # Synchronizers
 # ===================================================================
-SYNC_LIMITS ?= --stage-distance 20 --source-distance 40 --pin-distance 150 --resolution-slack 10.0
+SYNC_LIMITS ?= --stage-distance 25 --source-distance 40 --pin-distance 150 --resolution-slack 10.0
 SYNC_CHECK   = $(PYTHON) scripts/check_sync.py --lef $(SRAM_LEF) --list $(SYNC_LIST) $(SYNC_LIMITS)
 
 check-sync: $(ROUTED_CONNECTIONS) $(SYNC_LIST)

@@ -110,9 +110,9 @@ proc sync_port_position {port} {
 # The stages are put on free sites between the taps and fixed before
 # the rest is legalized, so that they stay side by side; the source
 # registers are fixed once legalized.
-proc sync_free_x {spans x width} {
+proc sync_free_x {spans x width {directions {1 -1}}} {
     set best ""
-    foreach direction {1 -1} {
+    foreach direction $directions {
         set candidate $x
         for {set step 0} {$step < 400} {incr step} {
             set free 1
@@ -152,6 +152,36 @@ proc place_synchronizers {entries} {
         }
     }
 
+    # A free site for one cell: the row nearest the target whose stretch
+    # from x holds no other synchronizer, then the free site there
+    # nearest x between the taps
+    proc sync_put {inst x target length} {
+        upvar 1 rows rows row_ys row_ys spans spans reserved reserved
+        set order [lsort -integer -command [list apply {{target a b} {
+            expr {abs($a - $target) - abs($b - $target)}
+        }} $target] $row_ys]
+        set row_y [lindex $order 0]
+        foreach candidate [expr {$length > 0 ? [lrange $order 0 20] : {}}] {
+            set clear 1
+            foreach span [expr {[dict exists $reserved $candidate] ? [dict get $reserved $candidate] : {}}] {
+                if {$x < [lindex $span 1] && $x + $length > [lindex $span 0]} { set clear 0; break }
+            }
+            if {$clear} { set row_y $candidate; break }
+        }
+        lassign [dict get $rows $row_y] orient row_x0 row_x1
+        set width [[$inst getMaster] getWidth]
+        set site_x [expr {$row_x0 + (($x - $row_x0) / 460) * 460}]
+        set row_spans [expr {[dict exists $spans $row_y] ? [dict get $spans $row_y] : {}}]
+        set site_x [sync_free_x $row_spans $site_x $width [expr {$length > 0 ? {1 -1} : {1}}]]
+        $inst setOrient $orient
+        $inst setLocation $site_x $row_y
+        $inst setPlacementStatus FIRM
+        dict lappend spans $row_y [list $site_x [expr {$site_x + $width}]]
+        dict lappend reserved $row_y [list $x [expr {$x + $length}]]
+        return [list $site_x $row_y]
+    }
+
+    set reserved {}
     set pin_rows {}
     set sources {}
     set placed 0
@@ -180,30 +210,30 @@ proc place_synchronizers {entries} {
             set x0 [expr {$sum_x / [llength $chains] + [sync_dbu 14.0]}]
             set y0 [expr {$sum_y / [llength $chains] - ([llength $chains] / 2) * $row_height}]
         }
+        # Each bit: its source register (if any), then its stages, in one
+        # row kept clear of the other synchronizers
         set bit 0
         foreach chain $chains {
             set target [expr {$y0 + $bit * $row_height}]
-            set row_y [lindex $row_ys 0]
-            foreach y $row_ys { if {abs($y - $target) < abs($row_y - $target)} { set row_y $y } }
-            lassign [dict get $rows $row_y] orient row_x0 row_x1
-            set cursor $x0
-            foreach flop $chain {
-                set width [[$flop getMaster] getWidth]
-                set x [expr {$row_x0 + (($cursor - $row_x0) / 460) * 460}]
-                set row_spans [expr {[dict exists $spans $row_y] ? [dict get $spans $row_y] : {}}]
-                set x [sync_free_x $row_spans $x $width]
-                $flop setOrient $orient
-                $flop setLocation $x $row_y
-                $flop setPlacementStatus FIRM
-                dict lappend spans $row_y [list $x [expr {$x + $width}]]
-                set cursor [expr {$x + $width + 460}]
-                incr placed
+            set cells $chain
+            set start $x0
+            if {[dict get $entry kind] eq "register"} {
+                set source [sync_driver [sync_input_net $entry [lindex $chain 0]]]
+                set cells [concat [list $source] $chain]
+                set start [expr {$x0 - [sync_dbu 14.0]}]
             }
+            set length [expr {[llength $cells] * [sync_dbu 15.0]}]
+            set previous [lindex $cells 0]
+            lassign [sync_put $previous $start $target $length] x row_y
+            foreach cell [lrange $cells 1 end] {
+                lassign [sync_put $cell [expr {$x + [[$previous getMaster] getWidth] + 460}] $row_y 0] x row_y
+                set previous $cell
+            }
+            incr placed [llength $chain]
             incr bit
         }
     }
     detailed_placement
-    foreach source $sources { $source setPlacementStatus FIRM }
     puts "synchronizers: [llength $entries] placed, $placed stages and [llength $sources] sources fixed"
 }
 
