@@ -798,8 +798,14 @@ Clock           Figure                               ss        tt        ff
 ``clk_core``    Port registers from their mean       0.15 ns   0.10 ns   0.08 ns
 ``clk_fe``      Mean latency, at most                3.00 ns   1.80 ns   1.20 ns
 ``clk_fe``      Skew over all sinks, at most         0.10 ns   0.06 ns   0.04 ns
-``clk_fe``      Port registers from their mean       0.05 ns   0.03 ns   0.02 ns
+``clk_fe``      Port registers from their mean       0.08 ns   0.05 ns   0.035 ns
 ==============  ===================================  ========  ========  ========
+
+The ``clk_fe`` tree also reaches the two reset synchronizers of that
+clock, which stand at the west pins 1.4 mm from the FIFO (section 13.1),
+and its port registers spread by up to 0.07 ns at ss since. Their target
+was 0.05, 0.03 and 0.02 ns before that move; sign-off's port skew limit
+is 0.5 ns.
 
 The macros' port 1 clock pins face the channel and are clocked from the
 channel taps, with the registers that capture their read data, because
@@ -893,9 +899,9 @@ slack on area and power: at least 0.5 ns at sign-off, because the ECO
 revision runs the same layout 0.5 ns faster (with 0.015 ns less
 uncertainty). The router's own slack reads about 0.19 ns below
 sign-off's on this layout, so its repair aims at that margin from its
-side. Recovery therefore sizes the clock drivers to the tree's slew
-target and removes the buffers that the tighter slew limit needed, and
-leaves the data paths as the margin-bound repair sized them.
+side. Recovery therefore removes the buffers that the tighter slew limit
+needed and confines setup repair to the paths below its margin; the
+clock drivers keep the sizes that the tree's skew targets need.
 
 16 Verification and sign-off
 ============================

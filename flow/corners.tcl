@@ -39,9 +39,6 @@ read_sdc $sdc_file
 source $platform/setRC.tcl
 source [file dirname [info script]]/parasitics.tcl
 
-# High-fanout nets such as scan_en get buffer trees of at most 32 loads
-set_opt_config -default_max_fanout 32
-
 set_dont_use {
     sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*
     sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*

@@ -27,7 +27,6 @@ clock_tree_synthesis \
 # Timing after the tree
 # ===================================================================
 set_propagated_clock [all_clocks]
-size_clock_buffers 0.17
 set core_roots [lmap name $root_nets { if {[string match clk_fe* $name]} continue; set name }]
 balance_clock_roots $core_roots sky130_fd_sc_hd__clkbuf_2 0.15 6
 detailed_placement

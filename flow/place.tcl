@@ -100,8 +100,13 @@ fix_spares
 # ===================================================================
 # Electrical repair
 # ===================================================================
+# High-fanout nets such as scan_en get buffer trees of at most 32 loads.
+# The limit is lifted again before the clock trees are built, whose
+# leaves drive up to 64 registers.
 estimate_parasitics -placement
+set_opt_config -default_max_fanout 32
 repair_design -slew_margin 10 -cap_margin 10
+set_opt_config -default_max_fanout 0
 
 # ===================================================================
 # Legalization and setup repair

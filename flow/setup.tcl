@@ -78,9 +78,6 @@ source $platform/setRC.tcl
 source [file dirname [info script]]/parasitics.tcl
 
 # Cells that the flow never places
-# High-fanout nets such as scan_en get buffer trees of at most 32 loads
-set_opt_config -default_max_fanout 32
-
 set_dont_use {
     sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*
     sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
