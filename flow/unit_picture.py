@@ -38,7 +38,7 @@ GROUPS = (
     ("clock tree",    r"clkbuf_|clkload|u_cg_",   "#000000"),
     ("reset trees",   r"rst_(core|fe)_\d+_",      "#0000ff"),
     ("repair cells",
-     r"(rebuffer|remap|split|clone|load_slew|max_cap|max_length|wire|hold|input|output|antbuf|antload)\d+$"
+     r"(rebuffer|remap|split|clone|load_slew|max_cap|max_length|fanout|wire|hold|input|output|antbuf|antload)\d+$"
      r"|scan_mode_buf|ANTENNA_", "#a0a0a0"),
     ("other",         r"",                        "#5fd3bc"),
 )

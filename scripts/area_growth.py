@@ -25,7 +25,7 @@ NAMED_CAUSES = (
     (r"FILLER_", "fill"),
     (r"clkbuf_|clkload\d+$|clk_core_|clk_fe_|u_cg_\w+\.u_gate_\w+$", "clock tree"),
     (r"input\d+$|output\d+$|scan_mode_buf\d*$", "port buffers"),
-    (r"load_slew\d+$|max_cap\d+$|max_length\d+$|wire\d+$", "design repair buffers"),
+    (r"load_slew\d+$|max_cap\d+$|max_length\d+$|wire\d+$|fanout\d+$", "design repair buffers"),
     (r"rebuffer\d+$|split\d+$", "timing buffers"),
     (r"remap\d+$", "setup repair, rebuilt logic"),
     (r"clone\d+$", "setup repair, gate clones"),

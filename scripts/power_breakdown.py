@@ -37,6 +37,7 @@ REPAIR_NAMES = (
     ("load_slew", "design repair, slew"),
     ("max_cap", "design repair, capacitance"),
     ("max_length", "design repair, wire length"),
+    ("fanout", "design repair, fanout"),
     ("wire", "design repair, long wire"),
     ("input", "port buffer, input"),
     ("output", "port buffer, output"),
