@@ -840,17 +840,21 @@ of each tree on the routed layout, and requires every pin of a tree at
 the same depth within one buffer and a spread of at most 1.5 ns at every
 corner. The spread matters because every register must leave reset at
 the same clock edge, which the recovery slack assures with several
-nanoseconds to spare. Recovery and removal slack are sign-off's. The figures of the current layout are given in the table
-below (run {RUN}).
+nanoseconds to spare. Recovery and removal slack are sign-off's. The
+figures of the current layout are given in the table below (run 017),
+the worst of each kind over the trees. Sign-off does not time removal
+in the shift mode, where the reset pins are held static and their hold
+check is false.
 
 =====================================  ==========  ==========  ==========
 Figure                                 ss          tt          ff
 =====================================  ==========  ==========  ==========
 Core tree depth (buffers)              5           5           5
-Core tree arrival spread               {SPR_SS}    {SPR_TT}    {SPR_FF}
-Recovery slack, func                   {REC_F_SS}  {REC_F_TT}  {REC_F_FF}
-Removal slack, func                    {REM_F_SS}  {REM_F_TT}  {REM_F_FF}
-Recovery slack, shift (from the pin)   {REC_S_SS}  {REC_S_TT}  {REC_S_FF}
+Core tree arrival spread               1.152 ns    0.651 ns    0.411 ns
+Front-end tree arrival spread          0.001 ns    0.001 ns    0.001 ns
+Recovery slack, func                   7.786 ns    9.940 ns    10.888 ns
+Removal slack, func                    2.048 ns    1.087 ns    0.680 ns
+Recovery slack, shift (from the pin)   8.246 ns    10.113 ns   10.954 ns
 =====================================  ==========  ==========  ==========
 
 15 Timing budgets
@@ -884,9 +888,9 @@ and wire at the slow corner after the 45% input delay. Its slack is
 +1.44 ns at 13.0 ns (base revision, worst endpoint ``dm_last``, and
 +1.50 ns at the worst data bit ``dm_data[27]``) and +1.18 ns at 12.5 ns
 (ECO revision) on the release 1.0 layout. On the release 1.1 layout its
-worst setup slack is +1.14 ns at 13.0 ns (``dm_data[4]``, run {RUN}). The
+worst setup slack is +1.19 ns at 13.0 ns (``dm_data[27]``, run 017). The
 worst setup path of the block at 13.0 ns lies inside a butterfly unit
-(+1.08 ns in release 1.0, {WNS} ns in release 1.1).
+(+1.08 ns in release 1.0, +0.72 ns in release 1.1).
 
 Logic nets are held to the cells' own 1.5 ns transition limit. The SRAM
 inputs, whose Liberty tables end at 0.04 ns, are held to 0.75 ns by the
