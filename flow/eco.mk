@@ -103,8 +103,10 @@ eco-check: $(ECO_DB)
 	    --report $(ECO_REPORT) --touched $(ECO_DIR)/touched.txt
 
 # The check must fail on a layout with 4% of the instances resized, on
-# one with over 3% more cell area, on one with a flop taken off its clock
-# net, and on timing figures that miss.
+# one with 10,350 um2 more cell area in 230 cells (over 2% of the base,
+# and under 3% of the instances even behind the trial's own repair), on
+# one with a flop taken off its clock net, and on timing figures that
+# miss.
 ECO_BAD = $(ECO_BUILD)/check_bad
 
 eco-check-bad: $(ECO_DB)
@@ -113,8 +115,8 @@ eco-check-bad: $(ECO_DB)
 	    pass == 1 && inside && !/__(fill|tapvpwrvgnd)_/ { cells++ } \
 	    pass == 2 && inside && / sky130_fd_sc_hd__nand2_1 / && resized < 0.04 * cells + 1 { sub(/nand2_1/, "nand2_2"); resized++ } \
 	    pass == 2 { print }' $(ECO_DEF) $(ECO_DEF) > $(ECO_BAD)/resized.def
-	awk '/^END COMPONENTS/ { for (cell = 0; cell < 600; cell++) \
-	        printf "    - eco_bad_%d sky130_fd_sc_hd__buf_16 + PLACED ( 0 0 ) N ;\n", cell } { print }' \
+	awk '/^END COMPONENTS/ { for (cell = 0; cell < 230; cell++) \
+	        printf "    - eco_bad_%d sky130_fd_sc_hd__lpflow_isobufsrc_16 + PLACED ( 0 0 ) N ;\n", cell } { print }' \
 	    $(ECO_DEF) > $(ECO_BAD)/grown.def
 	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
 	    inside && flop == "" && / sky130_fd_sc_hd__sdfxtp_1 / { flop = $$2; next } \
