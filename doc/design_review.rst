@@ -326,7 +326,7 @@ or run that shows it and its result.
        slack from sign-off) and ``check-sync-bad`` (a buffer between
        stages, a stage moved 100 um, a missing slack); sign-off
        ``crossings`` and ``electrical``.
-     - {H1}
+     - passed: stages 12 to 20 um apart, 7 to 17 um from their sources, resolution slack 11.17 ns (clk_core) and 28.91 ns (clk_fe); the 1.0 layout failed 17 items (run 017)
    * - H2
      - The reset tree from ``rst_core_n`` was built by repair as buffer
        chains: depth 5 to 34, arrival spread 7.6 ns at ss.
@@ -338,7 +338,7 @@ or run that shows it and its result.
      - ``reset-tree`` (depth range at most 1, spread at most 1.5 ns at
        every corner; recovery and removal read from sign-off) and
        ``reset-tree-bad`` (a pin moved two buffers deeper).
-     - {H2}
+     - passed: every core pin at depth 5 (1.0: 5 to 34), spread 1.15 ns at ss (1.0: 7.59 ns), recovery 7.79 ns, removal 0.68 ns at ff (run 017)
    * - H3
      - Release 1.0 grew 31% in cell area from synthesis to routing, with
        13,460 repair cells, and no power breakdown existed.
@@ -350,7 +350,7 @@ or run that shows it and its result.
        is in the release notes.
      - ``power-breakdown`` and ``power-breakdown-bad`` (a row that cannot
        be read, a missing SRAM, a sum off by 0.2 mW); sign-off goals.
-     - {H3}
+     - area met, 477,026 um2; power missed, 28.9 mW against 26.4 mW (runs 016, 017)
    * - H4
      - Release 1.0 had no spare cells for a metal-only change.
      - moderate
@@ -360,7 +360,7 @@ or run that shows it and its result.
      - ``check-spares`` and ``check-spares-bad`` (a floating spare input,
        a spare output driving a load); ``check-floorplan-routed-bad`` (a
        functional flop off its chain); ``equiv-routed``.
-     - {H4}
+     - passed: 396 spares, none on a chain, every input tied, no output loaded (run 017)
    * - H5
      - The router's SPEFs read 2.9 to 6.3% more capacitance than
        sign-off's extraction, so a flat timing of the hand-off views did
@@ -372,7 +372,7 @@ or run that shows it and its result.
      - ``handoff-check`` (each SPEF timed as sign-off times it, within
        0.05 ns of sign-off's slack at the 100 worst setup and hold ends)
        and ``handoff-check-bad`` (every capacitance 5% up).
-     - {H5}
+     - passed: every SPEF of both revisions within 0.000 ns of sign-off at the 100 worst ends; the 5% heavier SPEF fails (run 017)
    * - H6
      - The ECO rounds' repair path had never run on a signed-off layout,
        and hold repair never at all.
@@ -383,7 +383,7 @@ or run that shows it and its result.
        that miss.
      - ``eco-trial``, ``eco-trial-check-bad`` (a round with another
        uncertainty, a round 0 that meets hold), ``eco-trial-equiv``.
-     - {H6}
+     - passed: at 12.0 ns and 0.19 ns, 34 setup and 219 hold ends repaired in one round, 2.4% touched, +1.0% area, proved equal (run 017)
    * - V1
      - A missed area or power target kept as a pending row makes every
        ``--release`` run fail.
@@ -391,7 +391,7 @@ or run that shows it and its result.
      - A release 1.1 target missed after three attempts keeps its goal
        without a bound and is stated in the README and the release notes.
      - Both ``--release`` runs; README and release notes.
-     - {V1}
+     - power goal recorded without a bound; both release runs pass (run 018)
    * - V2
      - A shorter trial period fails only setup, so hold repair stays
        untried.
@@ -399,7 +399,7 @@ or run that shows it and its result.
      - The trial raises the hold uncertainty until a few hundred ends
        fail at round 0, and the record says so.
      - ECO trial rounds; its check's item ``exercised``.
-     - {V2}
+     - passed: round 0 failed setup and hold, round 1 met both (run 017)
    * - V3
      - Dont_touch spare flops stop the tree builder, and the floorplan
        check required every flop on a chain.
@@ -409,7 +409,7 @@ or run that shows it and its result.
        flop on a chain.
      - ``check-floorplan-routed`` on the 1.1 layout and its bad layout
        with a functional flop off its chain.
-     - {V3}
+     - passed; the bad layout fails ``chain cover`` (run 017)
    * - V4
      - Absolute caps on the ECO revision leave no room for the 2% growth
        that the mission allows.
@@ -417,7 +417,7 @@ or run that shows it and its result.
      - The area goal binds the base; the ECO revision is bounded by the
        ECO check's 2% and its figures are recorded without a bound.
      - ECO check's area item and the rounds table.
-     - {V4}
+     - ECO revision needed no change: 0% growth, 0 touched (run 017)
    * - V5
      - Pin-fed synchronizers cannot take D straight from a pin, since
        sign-off requires a buffer behind a switching port.
@@ -425,14 +425,14 @@ or run that shows it and its result.
      - The source of a pin-fed synchronizer is the port's input buffer,
        and the group stands beside its pin.
      - ``check-sync`` with sign-off's ``electrical`` passing.
-     - {V5}
+     - passed, with sign-off ``electrical`` passing (run 017)
    * - V6
      - A 2%-of-period tolerance (0.25 ns) on the hand-off SPEF is wider
        than release 1.0's router error of 0.165 ns.
      - minor
      - Within 0.05 ns of sign-off's slack at the 100 worst ends.
      - ``handoff-check`` and its bad SPEF.
-     - {V6}
+     - passed, and the bad SPEF fails (run 017)
    * - V7
      - An own script for recovery and removal slack would repeat
        sign-off's timing.
@@ -440,4 +440,4 @@ or run that shows it and its result.
      - Those slacks are read from sign-off's report; the own script
        measures only depth and spread.
      - Reset tree record of the 1.1 run.
-     - {V7}
+     - reported in the specification, section 14.1 (run 017)

@@ -18,9 +18,11 @@ layout (section 9). The ports and their behaviour are given in the FDC
 interface, and the floorplan, power grid and clock tree in the FDC
 specification (sections 13 and 14).
 
-The figures in these notes are those of the final layout at the frozen
-outline. The base revision was signed off on it in run 012 and the ECO
-revision in run 013. A comment beside each table names the file that its
+The figures in these notes are those of the release 1.0 layout at the
+frozen outline, on which the base revision was signed off in run 012 and
+the ECO revision in run 013, unless a paragraph names release 1.1. Release
+1.1 keeps the outline, pins, power grid and clock tree plan; its sign-off
+figures (run 017) are given in the README and the release 1.1 notes. A comment beside each table names the file that its
 figures were read from. The main figures of the block are listed below,
 with the power of the testbench's workload at the typical corner.
 
@@ -388,11 +390,15 @@ revision's core period set, with the slow corner and its parasitics
 loaded, and written out whole. They hold SDC commands only and read
 without the sign-off tools.
 
-Each SPEF is extracted with the PDK's RC rules of its corner and the kit's
-resistance for each cut. Its total capacitance is 531.6, 480.2 and
-425.5 pF at the slow, typical and fast corners, which is 6.3%, 3.6% and
-2.9% above sign-off's own extraction in run 012 (500.0, 463.7 and
-413.5 pF).
+Each SPEF is extracted as sign-off extracts it, by openroad's extractor on
+the routed DEF, with the PDK's RC rules of its corner (model 0) and the
+kit's resistance for each cut. In release 1.1 its total capacitance is
+495.3, 458.8 and 407.8 pF at the slow, typical and fast corners (run 017),
+and timed as sign-off times the block it gives sign-off's slack at the
+100 worst setup and hold ends of each mode to 0.000 ns. The router's own
+extractor, which wrote the release 1.0 SPEFs, reads 3 to 6% more
+(531.6, 480.2 and 425.5 pF against sign-off's 500.0, 463.7 and 413.5 pF
+in run 012).
 
 .. figure-source: build/fdc/handoff/work/check.log
 .. figure-source: build/fdc_eco/handoff/work/check.log
@@ -405,7 +411,9 @@ obstructions with the DEF. It compares the netlists' ports and instances
 with the DEF's pins and components, and the SPEF nets with the DEF's routed
 nets. It reads each SDC in a fresh openroad session with the routed
 netlist, and fails on any command outside SDC and on any warning while
-reading. Each timing model's pins and arcs are compared with the timing of
+reading. It times each SPEF in both modes as sign-off times the block
+(sign-off's libraries, SDC and settings) and holds it to sign-off's slack
+within 0.05 ns at the 100 worst setup and hold ends. Each timing model's pins and arcs are compared with the timing of
 the netlist, the corner's SPEF and the mode's SDC in an openroad session of
 the check's own, and its clock-to-output at the SDC's load must agree with
 that timing within 0.05 ns. On the run 012 layout every check passed for
@@ -432,4 +440,7 @@ Netlist        an instance left out, a port renamed
 SDC            a file sourced, a port that does not exist, a 1 ns period
 SPEF           slow parasitics that are the fast ones, a net left out
 SPEF           an empty file
+SPEF           every capacitance 5% up, so slack is off sign-off's
+Sign-off       a report of another layout, a slack table cut short, a mode
+               left out
 =============  ==============================================================

@@ -48,10 +48,9 @@ slack. Trials 016d to 016f found nothing more in the tree's cell list or
 in sizing the data paths down. Sizing the tree's buffers to the slew aim
 (016g) saved 0.63 mW of clock power, but the local trees' skew rose over
 the tree targets (0.48 against 0.45 ns at ss, port registers up to
-0.19 against 0.15 ns), so it was taken out. Synthesis (016h, its clock
-gating on at least 8 bits, ``sdlclkp_2``) took no enable: 0 gates, and
-310 bits with a late or untimed enable, under the kept hierarchy and
-register policy that sign-off's RTL check needs. Trial 016j came after
+0.19 against 0.15 ns), so it was taken out. Clock-gate inference in synthesis (016h)
+took no enable under the kept hierarchy and register names that
+sign-off's RTL check needs (tool notes, section 3). Trial 016j came after
 the synchronizer groups were put on free sites (483,256 um2, router WNS
 +1.172 ns): the repair had sized every cell before routing and bought
 slack that the base does not need.

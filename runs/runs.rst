@@ -45,4 +45,13 @@ Run   Commit   Stage            WNS (ns)         TNS (ns)  Hold (ns)  Overflow  
       revisions
 015   bbcbadf  make signoff,    +1.078, +0.593   0.000     +0.090     0         0         504,553
       clean checkout
+016a  working  routed           +0.996 router    0.000     not run    0         0 router  520,384
+016c  working  routed           +0.689 router    0.000     not run    0         0 router  474,159
+016g  working  whole sign-off   +0.748 sign-off  0.000     +0.106     0         0         470,787
+016j  working  timing sign-off  +0.909 sign-off  0.000     +0.092     0         0 router  473,858
+017   ea53747  make signoff,    +0.723, +0.238   0.000     +0.090     0         0         477,026
+      clean checkout, both
+      revisions, recorded
+018   ea53747  release, both    +0.723, +0.238   0.000     +0.090     0         0         477,026
+      revisions
 ====  =======  ===============  ===============  ========  =========  ========  ========  =====================
