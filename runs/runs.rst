@@ -54,4 +54,6 @@ Run   Commit   Stage            WNS (ns)         TNS (ns)  Hold (ns)  Overflow  
       revisions, recorded
 018   ea53747  release, both    +0.723, +0.238   0.000     +0.090     0         0         477,026
       revisions
+019   080865a  make signoff,    +0.723, +0.238   0.000     +0.090     0         0         477,026
+      clean checkout
 ====  =======  ===============  ===============  ========  =========  ========  ========  =====================
