@@ -8,8 +8,8 @@ Run 019: make signoff of the release 1.1 tree
 
 Run 017 found two own checks that failed on their scripts, not on the
 layout. After their fixes ``make signoff`` ran once more in a clean
-checkout of the release tree (commit 080865a, the tree of the checkout)
-with an empty HOME, beside the release runs of run 018.
+checkout of the release tree (the tree of commit 080865a) with an empty
+HOME, beside the release runs of run 018.
 
 It ended with exit status 0 after 89 minutes: the base and the ECO
 revision passed sign-off with the release's record (``SIGNOFF PASS fdc:
