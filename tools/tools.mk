@@ -70,6 +70,34 @@ endef
 # Run in the job's folder; only exit 0 is a pass
 EQUIV_CHECK = eqcheck --config job.yaml
 
+# Two netlists compared register by register, with registers paired by
+# name, so that the points that differ name the registers whose next
+# state changed. Every difference is listed.
+#   $(1) folder (a real path), $(2) golden netlist, $(3) revised netlist
+define netlist_comparison_setup
+	rm -rf $(1)/in && mkdir -p $(1)/in
+	cp $(2) $(1)/in/golden.v
+	cp $(3) $(1)/in/revised.v
+	printf '%s\n' \
+	    'input_paths: [in/golden.v, in/revised.v]' \
+	    'verilog_design1_top: fdc' \
+	    'verilog_design2_top: fdc' \
+	    'liberty_files: [$(SLOW_LIB_FILE), $(SRAM_LIB_FILE)]' \
+	    'mode: strict' \
+	    'registers: paired' \
+	    'clock: [clk_core, clk_fe]' \
+	    'control_rule: off' \
+	    'max_reported_differences: 100000' \
+	    'report_json: report.json' \
+	    'log_file: equivalence.log' \
+	    'threads: $(THREADS)' \
+	    'budget_wall_s: 1800' > $(1)/job.yaml
+endef
+
+# The comparison's report: differing points under diagnosis.failing, each
+# with the golden register's name before a colon
+EQUIV_REPORT = report.json
+
 # ===================================================================
 # Tools present
 # ===================================================================
