@@ -12,6 +12,8 @@ include model/model.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/eco.mk
+include eco/source.mk
+include eco/stepping.mk
 include flow/layout_checks.mk
 include flow/power_checks.mk
 include tests/unit/unit.mk

@@ -97,8 +97,23 @@ def spare_function(cell):
     return base
 
 
-def check_spares(spares, components, nets, pins_of):
-    """Spares tied off, outputs free, and off every functional net."""
+def read_used(path, spares):
+    used = set()
+    for number, line in enumerate(read(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        name = line.split("\t")[0]
+        if name not in spares:
+            sys.exit(f"check_floorplan: {path} line {number}: {name} is not a spare")
+        used.add(name)
+    if not used:
+        sys.exit(f"check_floorplan: {path} lists no spare")
+    return used
+
+
+def check_spares(spares, components, nets, pins_of, used=frozenset()):
+    """Spares tied off, outputs free, and off every functional net; used
+    spares driven and loaded."""
     net_of = {(instance, pin): net for net, connections in nets.items() for instance, pin in connections}
     unplaced = [name for name, (cell, cluster) in spares.items()
                 if name not in components or components[name][0] != cell or components[name][1] is None
@@ -114,8 +129,24 @@ def check_spares(spares, components, nets, pins_of):
     untied = []
     driving = []
     ties_out = []
+    undriven = []
+    unloaded = []
     for name, (cell, cluster) in sorted(spares.items()):
         if name in unplaced:
+            continue
+        if name in used:
+            for pin, direction in sorted(pins_of[cell].items()):
+                net = net_of.get((name, pin))
+                others = [(instance, other) for instance, other in nets.get(net, []) if (instance, other) != (name, pin)]
+                if direction == "INPUT":
+                    drivers = [(instance, other) for instance, other in others
+                               if pins_of.get(components.get(instance, ("", None))[0], {}).get(other) == "OUTPUT"
+                               and not TIE.match(components[instance][0])]
+                    if net is None or not drivers:
+                        undriven.append(f"{name}/{pin}" + (f" on {net}" if net else ""))
+                elif not [(instance, load) for instance, load in others
+                          if not DIODE.match(components.get(instance, ("", None))[0])]:
+                    unloaded.append(f"{name}/{pin}")
             continue
         for pin, direction in sorted(pins_of[cell].items()):
             net = net_of.get((name, pin))
@@ -137,6 +168,14 @@ def check_spares(spares, components, nets, pins_of):
           (f"; not tied: {'; '.join(untied[:4])}" if untied else ""))
     check(not driving, "spare outputs", "no spare output drives a load" + (f"; {'; '.join(driving[:4])}" if driving else ""))
     check(not ties_out, "spare ties", "spare tie cells drive spare inputs only" + (f"; {'; '.join(ties_out[:4])}" if ties_out else ""))
+    if used:
+        check(not undriven and not unloaded, "used spares",
+              f"{len(used)} used spares, every input driven by logic and every output loaded" +
+              (f"; undriven: {' '.join(undriven[:4])}" if undriven else "") +
+              (f"; unloaded: {' '.join(unloaded[:4])}" if unloaded else ""))
+        kinds = collections.Counter((spare_function(spares[name][0]), spares[name][1]) for name in used)
+        print("spares: used " + ", ".join(f"{count} {function} in cluster {cluster}"
+                                          for (function, cluster), count in sorted(kinds.items())))
 
     # Mix by function, in total and by cluster
     total = collections.Counter(spare_function(cell) for cell, cluster in spares.values())
@@ -363,6 +402,7 @@ def main():
     parser.add_argument("--pdn", required=True, help="power grid script")
     parser.add_argument("--chains", required=True, help="scan chain report of the placement")
     parser.add_argument("--spares", help="spare cell list of the placement (instance, master, cluster)")
+    parser.add_argument("--used-spares", help="spares that a metal-only change has used (instance first)")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.cell_lef)
@@ -577,7 +617,8 @@ def main():
     if args.spares:
         pins_of = lef_pins(args.cell_lef)
         pins_of.update(lef_pins(args.sram_lef))
-        check_spares(spares, components, nets, pins_of)
+        used = read_used(args.used_spares, spares) if args.used_spares else frozenset()
+        check_spares(spares, components, nets, pins_of, used)
 
     print(f"check_floorplan: {len(failures)} failed" + (f": {' '.join(failures)}" if failures else ""))
     sys.exit(1 if failures else 0)
