@@ -495,6 +495,12 @@ word is taken as a header. After either reset the parser also waits for a
 sample word before it accepts a header. A packet cut by a reset does not
 set ``st_cfg_error``. Reserved bits are not checked.
 
+In release 1.2 a packet whose a is 0 is also malformed, so the valid range
+of a is 1 to 32768. It is dropped whole and sets ``st_cfg_error`` like any
+other malformed packet, and the active and pending configurations are kept.
+With a = 0 every estimate would be cleared at each prediction, and every
+block but the pilot blocks would be sent as zeros. Release 1.1 accepts a = 0.
+
 10.2 Active configuration
 -------------------------
 
@@ -516,6 +522,16 @@ P0              0x3FF            129,024 (largest)
 noise term      0x1E0            1.0
 mode            0                maximal-ratio
 ==============  ===============  ==================
+
+In release 1.2 the reset value of q is 0x160 (0.0625), so that the tracker
+at the reset configuration keeps a gain well above zero however many pilot
+blocks it has taken. A configuration packet still sets q to any value, 0
+included. The active q is stored in ``u_parser.cfg_q`` as q XOR 0x160 and
+read through inverters on bits 5, 6 and 8, because the stepping keeps the
+reset-to-0 flops of release 1.1. A scan read of ``u_parser.cfg_q`` therefore
+gives the stored value, 0x000 after a core reset and q XOR 0x160 after a
+configuration packet has applied. In release 1.1 the register holds q
+itself. All other reset values are those of the table.
 
 10.3 Synchronization and the pilot phase
 ----------------------------------------
