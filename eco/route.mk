@@ -23,7 +23,7 @@ METAL_DEF      = $(METAL_ROUTE_DIR)/fdc.def
 METAL_SRAM_LEF = $(METAL_BASE)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 METAL_TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 
-.PHONY: stepping-route stepping-route-bad
+.PHONY: stepping-route stepping-route-bad gds-xor gds-xor-bad
 
 stepping-route: $(METAL_DB) $(METAL_GDS)
 
@@ -81,3 +81,32 @@ $(METAL_GDS): $(METAL_DB) flow/gds.py
 	    --lef $(METAL_SRAM_LEF) $(addprefix --gds ,$(KIT_GDS)) --out $@ > $(@D)/gds.log 2>&1 \
 	    || { tail -20 $(@D)/gds.log; exit 1; }
 	cat $(@D)/gds.log
+
+# ===================================================================
+# Mask layers changed against the base
+# ===================================================================
+# Layers outside XOR_ALLOW (the metal and via masks) must be equal, so
+# that the stepping stays metal-only. The report lists every layer that
+# differs, allowed or not.
+XOR_BASE_GDS ?= $(METAL_BASE)/gds/fdc.gds
+XOR_GDS      ?= $(METAL_GDS)
+XOR_REPORT   ?= $(dir $(XOR_GDS))xor.rpt
+XOR_ALLOW    ?= li1 mcon met1 via met2 via2 met3 via3 met4 via4 met5
+XOR_LAYER_NAMES = $(PLATFORM_DIR)/sky130hd.lyp $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+GDS_XOR = $(PYTHON_EXE) eco/gds_xor.py --layers $(XOR_LAYER_NAMES) --threads $(METAL_THREADS) \
+    --allow $(XOR_ALLOW)
+
+gds-xor:
+	$(GDS_XOR) --base $(XOR_BASE_GDS) --other $(XOR_GDS) --report $(XOR_REPORT)
+
+# The comparison must fail on the stepping's GDS with one poly rectangle
+# added to its top cell.
+XOR_BAD_GDS = $(dir $(XOR_GDS))xor_bad.gds
+
+gds-xor-bad:
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    layout.top_cell().shapes(layout.layer(66, 20)).insert(db.Box(100000, 100000, 101000, 100150)); \
+	    layout.write(sys.argv[2])' $(XOR_GDS) $(XOR_BAD_GDS)
+	if $(GDS_XOR) --base $(XOR_GDS) --other $(XOR_BAD_GDS) --report $(dir $(XOR_GDS))xor_bad.rpt; then \
+	    echo "gds-xor passed a changed poly layer"; exit 1; fi
+	grep -q '^FAIL  66/20 ' $(dir $(XOR_GDS))xor_bad.rpt
