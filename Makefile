@@ -14,6 +14,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include eco/source.mk
 include eco/stepping.mk
+include eco/route.mk
 include flow/layout_checks.mk
 include flow/power_checks.mk
 include tests/unit/unit.mk

@@ -32,11 +32,11 @@ stepping-route: $(METAL_DB) $(METAL_GDS)
 # ===================================================================
 # The layout counts only once every unchanged net, instance, pin and
 # supply wire of the patched database is found again in its DEF.
-$(METAL_DB): THREADS = $(METAL_THREADS)
 $(METAL_DB): $(METAL_PATCH_DB) $(METAL_CHANGED_NETS) eco/route.tcl eco/compare_def.py
 	rm -rf $(@D) && mkdir -p $(@D)
 	start=$$(date +%s.%N); \
 	FDC_STAGE_INPUT=$(METAL_PATCH_DB) FDC_STAGE_DIR=$(@D) METAL_CHANGED_NETS=$(METAL_CHANGED_NETS) \
+	    METAL_THREADS=$(METAL_THREADS) \
 	    $(LAYOUT_RUN) eco/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }; \
 	$(PYTHON) eco/compare_def.py --base $(METAL_BASE)/route/fdc.def --before $(@D)/input.def --after $(METAL_DEF) \
 	    --changed $(METAL_CHANGED_NETS) --lef $(METAL_TECH_LEF) --report $(@D)/compare.rpt > /dev/null \

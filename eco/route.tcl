@@ -5,6 +5,7 @@
 set start    [clock milliseconds]
 set out_dir  $::env(FDC_STAGE_DIR)
 set patch_db $::env(FDC_STAGE_INPUT)
+set_thread_count $::env(METAL_THREADS)
 
 read_db $patch_db
 set block [ord::get_db_block]

@@ -17,12 +17,13 @@ metal = "build/fdc_metal"
 # Built files
 # ===========================================================================
 # The router's database format is its own, so the layout is given as the
-# routed DEF, which every check reads, and the GDS streamed from it.
-# files.synth is the patched RTL synthesized again.
+# routed DEF, which every check reads, and the GDS streamed from it. The
+# layout is the 1.1 die with the patch routed on the spares; files.synth
+# is the patched RTL synthesized again.
 [files]
 synth = "$metal/synth/fdc.v"
-def   = "$build/route/fdc.def"
-gds   = "$build/gds/fdc.gds"
+def   = "$metal/route/fdc.def"
+gds   = "$metal/gds/fdc.gds"
 
 # ===========================================================================
 # Modes
@@ -125,8 +126,31 @@ reason = "scan_mode passes the reset ports around the reset synchronizers, so th
 workload = "+test=workload +case=../../build/fdc_metal/cases/workload +seed=1"
 
 # ===========================================================================
+# Frozen layout
+# ===========================================================================
+# The stepping starts from the rebuilt 1.1 routed DEF, whose checksum make
+# holds to the released one. The patch is routed below met4, so met4,
+# met5 and the vias between met3 and met5 keep every shape of the start.
+[frozen]
+start  = "$build/route/fdc.def"
+layers = ["met4", "via3", "met5", "via4"]
+
+# ===========================================================================
 # Release 1.2 targets
 # ===========================================================================
+# The stepping uses spares that release 1.1 already counted, so its cell
+# area equals 1.1's; the bars of a metal change (under 3% of instances
+# touched, growth within 2%) are held by the stepping's own check. Area
+# and power are recorded without a bound.
+[[goal]]
+figure = "cell_area_um2"
+
+[[goal]]
+figure = "power_mw"
+
+[[goal]]
+figure = "logic_clock_power_mw"
+value  = "power_mw - macro_power_mw"
 
 # ===========================================================================
 # Faults
