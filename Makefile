@@ -35,5 +35,7 @@ function:
 # Function sign-off with coverage and mutants, the model's checks, the flow
 # through placement, the
 # placed netlist against the RTL, the early sign-off and the floorplan
-# targets, each check also seen to fail on a bad input
-ci: function model-test tables-check unit unit-bad place equiv early check-floorplan check-floorplan-bad
+# targets, each check also seen to fail on a bad input, and the function
+# sign-off and model checks of the release 1.2 stepping
+ci: function model-test tables-check unit unit-bad place equiv early check-floorplan check-floorplan-bad \
+    stepping-function stepping-model-test

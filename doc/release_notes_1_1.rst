@@ -148,8 +148,9 @@ does not follow their selects and no RTL change was made for them.
 * The ``clk_fe`` tree also reaches the reset synchronizers at the west
   pins, which widened its port-register spread; its target was raised to
   0.08 ns at ss (specification, section 14).
-* The ECO trial runs at 12.0 ns with a hold uncertainty of 0.20 ns on
-  every clock, which also applies to hold at the slow corner.
+* The ECO trial runs at 12.0 ns with a hold uncertainty of 0.19 ns on
+  every clock, which also applies to hold at the slow corner. At 0.20 ns
+  its repair touched 3.09% of the instances (run 017).
 * The locked limits give a cell limit of 76,000, twice the requirements'
   estimate of about 38,000.
 

@@ -10,6 +10,7 @@ METAL_PATCH_DB      = $(METAL_PATCH)/fdc.odb
 METAL_CHANGED_NETS  = $(METAL_PATCH)/changed_nets.txt
 METAL_USED          = $(METAL_PATCH)/used_spares.txt
 METAL_SYNTH         = $(METAL_BUILD)/synth/fdc.v
+METAL_DB            = $(METAL_BUILD)/route/fdc.odb
 METAL_DEF           = $(METAL_BUILD)/route/fdc.def
 METAL_NETLIST       = $(METAL_BUILD)/route/fdc.v
 METAL_GDS           = $(METAL_BUILD)/gds/fdc.gds
@@ -177,3 +178,80 @@ stepping-check-reset-known-bad: $(METAL_NETLIST)
 	if $(call RESET_SIM,$(METAL_CHECK)/reset_bad.v) > $(METAL_CHECK)/reset_bad.log 2>&1; then \
 	    echo "check-reset-known passed an unknown dm_valid"; exit 1; fi
 	grep -q 'control outputs unknown' $(METAL_CHECK)/reset_bad.log
+
+# ===================================================================
+# Bars of the metal change
+# ===================================================================
+# Every cell, port and supply wire in place, nets rerouted only where the
+# patch changed them, under 3% of the instances touched and the cell area
+# within 2%; the report lists the nets and the layers of their change.
+METAL_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+STEPPING_CHECK = $(PYTHON) eco/check_stepping.py --base-def $(ROUTED_DEF) $(addprefix --lef ,$(METAL_LEFS)) \
+    --changed-nets $(METAL_CHANGED_NETS)
+
+stepping-check: $(METAL_DEF) $(METAL_CHANGED_NETS)
+	mkdir -p $(METAL_CHECK)
+	$(STEPPING_CHECK) --def $(METAL_DEF) --report $(METAL_CHECK)/stepping_nets.rpt
+
+# The check must fail on the stepping's layout with one cell moved by a
+# site, and with 230 cells added (10,350 um2, over 2% of the area)
+stepping-check-bad: $(METAL_DEF) $(METAL_CHANGED_NETS)
+	mkdir -p $(METAL_CHECK)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && !done && /\+ PLACED \( / { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 460; break }; done = 1; $$0 = "    " $$0 } \
+	    { print }' $(METAL_DEF) > $(METAL_CHECK)/moved.def
+	awk '/^COMPONENTS/ { sub(/[0-9]+/, $$2 + 230) } /^END COMPONENTS/ { for (cell = 0; cell < 230; cell++) \
+	        printf "    - stepping_bad_%d sky130_fd_sc_hd__lpflow_isobufsrc_16 + PLACED ( 0 0 ) N ;\n", cell } { print }' \
+	    $(METAL_DEF) > $(METAL_CHECK)/grown.def
+	for bad in moved grown; do \
+	    ! cmp -s $(METAL_DEF) $(METAL_CHECK)/$$bad.def || exit 1; \
+	    if $(STEPPING_CHECK) --def $(METAL_CHECK)/$$bad.def > $(METAL_CHECK)/$$bad.log 2>&1; then \
+	        echo "stepping-check passed the layout $(METAL_CHECK)/$$bad.def"; exit 1; fi; \
+	done
+	grep -q "^FAIL  cells .* 1 added, removed, moved or resized" $(METAL_CHECK)/moved.log
+	grep -q "^FAIL  area" $(METAL_CHECK)/grown.log
+	grep -H "^FAIL" $(METAL_CHECK)/moved.log $(METAL_CHECK)/grown.log
+
+# Mask layers that differ from the released GDS, the hand-off's mask list
+stepping-masks: $(METAL_GDS) $(FINAL_GDS)
+	$(MAKE) --no-print-directory gds-xor XOR_BASE_GDS=$(FINAL_GDS) XOR_GDS=$(METAL_GDS) XOR_REPORT=$(METAL_CHECK)/masks.rpt \
+	    -o $(METAL_GDS) -o $(FINAL_GDS)
+	grep "^layers differing\|^result" $(METAL_CHECK)/masks.rpt
+
+# ===================================================================
+# Picture
+# ===================================================================
+stepping-picture: $(METAL_BUILD)/pictures/stepping.png
+
+$(METAL_BUILD)/pictures/stepping.png: $(METAL_GDS) $(METAL_DEF) $(METAL_USED) eco/stepping_picture.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) eco/stepping_picture.py --gds $(METAL_GDS) --def $(METAL_DEF) \
+	    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --spares $(SPARE_LIST) \
+	    --used $(METAL_USED) --nets $(METAL_CHANGED_NETS) --out $@
+
+# ===================================================================
+# Sign-off of both speed grades
+# ===================================================================
+# Each whole run judges the stepping's one layout; the patched paths'
+# slack is read from the first's tables afterwards.
+METAL_SIGNOFF     = build/signoff/fdc-metal
+METAL_SIGNOFF_ECO = build/signoff/fdc-metal-eco
+
+stepping-signoff: $(METAL_GDS) $(METAL_SYNTH) stepping-cases
+	status=0; \
+	$(SIGNOFF) run signoff/fdc_metal.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/fdc_metal_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+stepping-slack: $(METAL_DEF) $(METAL_CHANGED_NETS)
+	mkdir -p $(METAL_CHECK)
+	for config in $(METAL_SIGNOFF) $(METAL_SIGNOFF_ECO); do \
+	    $(PYTHON) eco/patched_slack.py --signoff $$config --def $(METAL_DEF) --nets $(METAL_CHANGED_NETS) \
+	        --registers eco/changed_registers.txt --out $(METAL_CHECK)/slack_$$(basename $$config).rpt || exit 1; \
+	done
+
+# Own checks of the stepping, each with its bad input, run by make signoff
+STEPPING_CHECKS = stepping-base-check-bad stepping-cones stepping-cones-bad stepping-equiv stepping-equiv-bad \
+    stepping-route-bad stepping-check stepping-check-bad stepping-check-spares stepping-check-spares-bad \
+    stepping-check-scan stepping-check-scan-bad stepping-check-reset-known stepping-check-reset-known-bad \
+    stepping-masks gds-xor-bad stepping-model-test stepping-picture
