@@ -441,3 +441,86 @@ or run that shows it and its result.
        measures only depth and spread.
      - Reset tree record of the 1.1 run.
      - reported in the specification, section 14.1 (run 017)
+
+4 Release 1.2 review
+====================
+
+The plan of the release 1.2 metal stepping was read against the sign-off
+mechanics, the locked testbench and the way a metal-only change is made
+and proved. Its findings (W) are listed in the table below, each with its
+fix, the test or run that shows it and its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - W1
+     - A change to a symmetric output range could not be tested: the
+       combiner limits each component to +/-23,170 and the inverse halves
+       per pass, so -32768 is never sent and the change's mutants could
+       never be killed.
+     - serious
+     - That change is dropped. The first change is a parser check: a
+       configuration packet whose a is 0 is malformed.
+     - The config case with an a = 0 packet (``st_cfg_error`` set, the
+       active configuration kept), and the fault that removes the check.
+     - RESULT_W1
+   * - W2
+     - The locked testbench reads ``tests/cases/NAME`` and allows twelve
+       runs, all in use, so the stepping's RTL would be judged against the
+       1.1 expected outputs, and new cases would need more runs.
+     - serious
+     - The patched model writes the stepping's cases into the build, and
+       the stepping's runs reach them by case name; the new scenarios are
+       folded into regenerated existing cases.
+     - The stepping's bench, gate simulation, coverage and mutants on the
+       patched RTL with regenerated expectations.
+     - RESULT_W2
+   * - W3
+     - Synthesis keeps register polarity, so a reset value of 0x160 would
+       map to set flops in the resynthesized netlist while the die keeps
+       reset flops; equivalence pairs registers by name and would fail.
+     - serious
+     - The patched RTL stores q XOR 0x160 in ``cfg_q``, which keeps its
+       name and its reset to 0, and reads it through inverters.
+     - Sign-off ``equiv`` and ``rtl`` of the stepping.
+     - RESULT_W3
+   * - W4
+     - Antenna repair in the base flow inserts diodes and the route stage
+       places fill again; either breaks ``base_layers`` and the stepping
+       is no longer metal-only.
+     - serious
+     - The stepping adds, moves and removes no cell, fill included; the
+       changed nets are routed below met4 with every other wire held, and
+       the stage stops unless the antenna check is clean.
+     - Sign-off ``frozen`` (``base_layers``) and ``antenna`` of both
+       stepping configurations.
+     - RESULT_W4
+   * - W5
+     - A checksum of the rebuilt 1.1 GDS never matches, because the GDS
+       carries dates in its record headers, so the stepping would stop
+       before the patch on every rebuild.
+     - serious
+     - The rebuilt base is compared by the routed DEF's checksum, taken
+       from a clean build of the release commit and written into the run
+       record; the GDS is compared by layer.
+     - ``stepping-base-check`` on a clean rebuild and
+       ``stepping-base-check-bad`` (one cell moved by 5 nm).
+     - RESULT_W5
+   * - W6
+     - The spare check fails any spare whose output drives a load, and a
+       locked frozen reason left no room for the reason of a project's
+       except entry.
+     - minor
+     - The spare check takes the list of used spares: used spares must
+       have every input driven by logic and the output loaded, the others
+       stay tied and free. The lock holds no frozen reason.
+     - ``stepping-check-spares`` and ``stepping-check-spares-bad`` (a used
+       spare left off the list).
+     - RESULT_W6

@@ -60,7 +60,7 @@ stepping-base-check-bad: $(METAL_BUILD)/base.sha256
 # Synthesis of the patched RTL
 # ===================================================================
 $(METAL_SYNTH): stepping-source FORCE
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(METAL_DESIGN) FDC_BUILD=$(METAL_BUILD)
+	$(MAKE) --no-print-directory -f flow/flow.mk synth DESIGN_JSON=$(METAL_DESIGN) FDC_BUILD=$(METAL_BUILD)
 
 stepping-synth: $(METAL_SYNTH)
 
