@@ -17,28 +17,28 @@ and the processing itself are defined in the FDC specification.
 The ports are listed below. Input delays and output delays count from the
 mean clock arrival at the registers.
 
-================  =====  =====  ========  ======  ==========================================
-Port              Dir    Width  Clock     Edge    Timing and use
-================  =====  =====  ========  ======  ==========================================
-``clk_core``      in     1      .         west    13.0 ns (12.5 ns after the ECO)
-``clk_fe``        in     1      .         west    31.25 ns, asynchronous to ``clk_core``
-``rst_core_n``    in     1      async     west    core reset, active low, at least 125 ns
-``rst_fe_n``      in     1      async     west    front-end reset, active low, at least 125 ns
-``fe_valid``      in     1      clk_fe    south   input delay 12 ns
-``fe_data``       in     97     clk_fe    south   input delay 12 ns
-``dm_valid``      out    1      clk_core  north   output delay 40% of the period
-``dm_ready``      in     1      clk_core  north   input delay 45% of the period
-``dm_data``       out    32     clk_core  north   output delay 40% of the period
-``dm_last``       out    1      clk_core  north   output delay 40% of the period
-``st_cfg_error``  out    1      clk_core  east    sticky, output delay 40%
-``st_overrun``    out    1      clk_core  east    sticky, output delay 40%
-``st_fifo_overflow`` out 1      clk_core  east    sticky, output delay 40%
-``st_block_drop`` out    1      clk_core  east    sticky, output delay 40%
-``scan_en``       in     1      .         west    0 in functional mode
-``scan_mode``     in     1      .         west    0 in functional mode
-``scan_in``       in     8      shift     west    chain inputs (7 is the ``clk_fe`` chain)
-``scan_out``      out    8      shift     west    chain outputs, low until stitched
-================  =====  =====  ========  ======  ==========================================
+====================  =====  =====  ========  ======  ============================================
+Port                  Dir    Width  Clock     Edge    Timing and use
+====================  =====  =====  ========  ======  ============================================
+``clk_core``          in     1      .         west    13.0 ns (12.5 ns after the ECO)
+``clk_fe``            in     1      .         west    31.25 ns, asynchronous to ``clk_core``
+``rst_core_n``        in     1      async     west    core reset, active low, at least 125 ns
+``rst_fe_n``          in     1      async     west    front-end reset, active low, at least 125 ns
+``fe_valid``          in     1      clk_fe    south   input delay 12 ns
+``fe_data``           in     97     clk_fe    south   input delay 12 ns
+``dm_valid``          out    1      clk_core  north   output delay 40% of the period
+``dm_ready``          in     1      clk_core  north   input delay 45% of the period
+``dm_data``           out    32     clk_core  north   output delay 40% of the period
+``dm_last``           out    1      clk_core  north   output delay 40% of the period
+``st_cfg_error``      out    1      clk_core  east    sticky, output delay 40%
+``st_overrun``        out    1      clk_core  east    sticky, output delay 40%
+``st_fifo_overflow``  out    1      clk_core  east    sticky, output delay 40%
+``st_block_drop``     out    1      clk_core  east    sticky, output delay 40%
+``scan_en``           in     1      .         west    0 in functional mode
+``scan_mode``         in     1      .         west    0 in functional mode
+``scan_in``           in     8      shift     west    chain inputs (7 is the ``clk_fe`` chain)
+``scan_out``          out    8      shift     west    chain outputs, low until stitched
+====================  =====  =====  ========  ======  ============================================
 
 2 Front-end stream
 ==================
@@ -111,16 +111,16 @@ Each reset is asserted asynchronously and must be held for at least 125 ns.
 It is released synchronously to its own clock. The effects of each reset
 alone are listed below.
 
-==============  ============================================================  ===================================================
+==============  ============================================================  ====================================================
 Reset           Clears                                                        Keeps running
-==============  ============================================================  ===================================================
-``rst_core_n``  all ``clk_core`` state: schedule, output, status, active and   nothing in ``clk_core``; ``clk_fe`` keeps its clock,
-                pending configuration, pilot synchronization; FIFO write       but the FIFO write side is held empty and words
-                side held empty                                                are discarded until two ``clk_fe`` edges after
+==============  ============================================================  ====================================================
+``rst_core_n``  all ``clk_core`` state: schedule, output, status, active and  nothing in ``clk_core``; ``clk_fe`` keeps its clock,
+                pending configuration, pilot synchronization; FIFO write      but the FIFO write side is held empty and words
+                side held empty                                               are discarded until two ``clk_fe`` edges after
                                                                               the release
 ``rst_fe_n``    FIFO write side; in ``clk_core``, through a synchronizer:     a block already complete, its processing and
-                FIFO read side, the partial block, the parser's packet state   output; configuration; status; pilot countdown
-==============  ============================================================  ===================================================
+                FIFO read side, the partial block, the parser's packet state  output; configuration; status; pilot countdown
+==============  ============================================================  ====================================================
 
 No port accepts a transfer while the logic behind it is in reset.
 ``fe_data`` words are discarded while either reset holds the FIFO write

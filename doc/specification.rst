@@ -86,12 +86,12 @@ packet has been received.
 
 The two sign-off modes are listed below.
 
-=======  ==============================  =====================================
-Mode     Case analysis                   Clocks
-=======  ==============================  =====================================
-func     ``scan_en`` = 0, ``scan_mode`` = 0   ``clk_core`` 13.0 ns, ``clk_fe`` 31.25 ns
-shift    ``scan_en`` = 1, ``scan_mode`` = 1   both 40 ns (25 MHz)
-=======  ==============================  =====================================
+=======  ====================================  ==========================================
+Mode     Case analysis                         Clocks
+=======  ====================================  ==========================================
+func     ``scan_en`` = 0, ``scan_mode`` = 0    ``clk_core`` 13.0 ns, ``clk_fe`` 31.25 ns
+shift    ``scan_en`` = 1, ``scan_mode`` = 1    both 40 ns (25 MHz)
+=======  ====================================  ==========================================
 
 Scan capture uses the functional clocks and is timed in ``func``. Eight scan
 chains are stitched after placement: chains 0 to 6 on ``clk_core`` and chain
@@ -119,21 +119,21 @@ used throughout.
 The formats are listed in the table below. A complex word holds I in its
 upper half and Q in its lower half.
 
-==========================  =========================  ==================================
-Quantity                    Format                     Notes
-==========================  =========================  ==================================
-Front-end sample            12-bit signed I and Q      full scale -2048 to 2047
-Input-buffer word           {8'b0, I[11:0], Q[11:0]}   as received
-Bank word (spectrum, time)  {I[15:0], Q[15:0]}         signed
-Loaded sample               I << 4, Q << 4             from the 12-bit sample
-Twiddle                     16-bit signed, 14 fraction bits   1.0 = 16384
-Estimate h                  11-bit signed I and Q      sat_11
-Covariance P, q, r, P0, s   10-bit float (section 4.1) unsigned
-Coefficient a, c            16-bit unsigned, 15 fraction bits   1.0 = 32768, at most 32768
-Block sum Q                 40-bit unsigned, 16 fraction bits   saturating
-Gain K (fixed)              16-bit unsigned, 15 fraction bits   at most 32768
-Output sample               {I[15:0], Q[15:0]}         bank word as stored
-==========================  =========================  ==================================
+==========================  =================================  ==================================
+Quantity                    Format                             Notes
+==========================  =================================  ==================================
+Front-end sample            12-bit signed I and Q              full scale -2048 to 2047
+Input-buffer word           {8'b0, I[11:0], Q[11:0]}           as received
+Bank word (spectrum, time)  {I[15:0], Q[15:0]}                 signed
+Loaded sample               I << 4, Q << 4                     from the 12-bit sample
+Twiddle                     16-bit signed, 14 fraction bits    1.0 = 16384
+Estimate h                  11-bit signed I and Q              sat_11
+Covariance P, q, r, P0, s   10-bit float (section 4.1)         unsigned
+Coefficient a, c            16-bit unsigned, 15 fraction bits  1.0 = 32768, at most 32768
+Block sum Q                 40-bit unsigned, 16 fraction bits  saturating
+Gain K (fixed)              16-bit unsigned, 15 fraction bits  at most 32768
+Output sample               {I[15:0], Q[15:0]}                 bank word as stored
+==========================  =================================  ==================================
 
 4.1 The 10-bit float
 --------------------
@@ -429,7 +429,7 @@ updated word is at most 10 cycles.
 9 Weights and combining
 =======================
 
-The weights are conj(h_b) g with g = 1 / (sum over b of |h_b|^2 + s), where
+The weights are conj(h_b) g with g = 1 / (sum over b of \|h_b\|^2 + s), where
 s is 0 for maximal-ratio combining and sint(noise term) for MMSE. They are
 applied as one scaled sum. For each bin:
 
@@ -470,9 +470,9 @@ word, all sent as tagged words (``fe_data[96]`` = 1). The fields are listed
 below. Bits not listed are reserved, should be zero, and are covered by the
 check word.
 
-=============  ================  ============================================
+=============  ================  ===============================================
 Word           Bits              Field
-=============  ================  ============================================
+=============  ================  ===============================================
 header         95:88             type: 0x01 configuration, 0x02 synchronization
 header         87:80             payload length in words: 1 for 0x01, 0 for 0x02
 payload        95:88             pilot period in blocks (3 to 255)
@@ -483,7 +483,7 @@ payload        51:42             P0 (10-bit float)
 payload        41:32             noise term s for MMSE (10-bit float)
 payload        31                mode: 0 maximal-ratio, 1 MMSE
 check          95:0              bitwise inverse of the XOR of all earlier words
-=============  ================  ============================================
+=============  ================  ===============================================
 
 A packet is malformed if its type is unknown, its length does not match its
 type, its check word is wrong, its pilot period is below 3, its a is above
@@ -642,9 +642,9 @@ Everything else follows from them:
 
 The sizes of the current layout are given in the table below.
 
-==================================  ==========================
+==================================  ================================
 Size                                Value
-==================================  ==========================
+==================================  ================================
 Die                                 4,333.2 x 1,460.6 um (6.329 mm2)
 Core                                4,313.0 x 1,438.9 um (6.206 mm2)
 Aspect ratio                        2.97
@@ -654,18 +654,18 @@ Gaps between macros                 150.2 um
 Free core beyond each macro row     564.4 um
 Macro area (8 x 683.1 x 416.5 um)   2.276 mm2
 Tap area                            0.063 mm2
-==================================  ==========================
+==================================  ================================
 
 The macros stand in two rows of four along the length. Every macro faces
 its read port (port 1) towards the central channel, because the
 half-period read path must end in a register right at those pins.
 
-=====  ===============================================  ===========  ===============
-Row    Macros, west to east                             Orientation  Port 1 faces
-=====  ===============================================  ===========  ===============
+=====  ==================================================  ===========  ===============
+Row    Macros, west to east                                Orientation  Port 1 faces
+=====  ==================================================  ===========  ===============
 North  ``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3``  MX           south
 South  ``u_ib0``, ``u_ib1``, ``u_ts0``, ``u_ts1``          R0           north
-=====  ===============================================  ===========  ===============
+=====  ==================================================  ===========  ===============
 
 Macros sit on the placement grid with a 10 um halo, and no row beside a
 macro is shorter than 15 um. The front-end pins are spread along the south
@@ -883,16 +883,16 @@ that the ECO revision needs only sizing and buffering. The macros have only
 a typical timing view, so their paths are derated by 10%, and every figure
 that rests on them is an estimate.
 
-=========================================  ===========================================
+=========================================  ==========================================================
 Path                                       Budget
-=========================================  ===========================================
+=========================================  ==========================================================
 Macro read data to the read register       half a period, less the macro delay, setup and uncertainty
 Front-end inputs                           12 ns input delay at 31.25 ns
 ``dm_ready``                               45% of the core period input delay
 ``dm_*`` and ``st_*`` outputs              40% of the core period output delay
 Gray pointers, FIFO words, synchronizers   set_max_delay of at most 12.5 ns, no hold check
 Reset inputs                               set_max_delay of at most 12.5 ns to the synchronizers
-=========================================  ===========================================
+=========================================  ==========================================================
 
 The path from ``dm_ready`` to the output data registers carries the
 largest input budget, so it is the tightest port path. It passes the

@@ -31,9 +31,9 @@ DRC and LVS among them.
 
 The outline is given in the table below, with sign-off's figures.
 
-=========================  ==============================  ==============================
-Figure                     Run 009 (first placement)       Run 012 (frozen outline)
-=========================  ==============================  ==============================
+=========================  ===============================  ===============================
+Figure                     Run 009 (first placement)        Run 012 (frozen outline)
+=========================  ===============================  ===============================
 Die                        4,233.8 x 1,425.3 um, 6.034 mm2  4,333.2 x 1,460.6 um, 6.329 mm2
 Core                       4,213.6 x 1,403.5 um             4,313.0 x 1,438.9 um
 Cell area (sign-off)       518,183 um2                      504,553 um2
@@ -41,7 +41,7 @@ Utilization (sign-off)     48.2%                            45.8%
 Power, workload, typical   104.1 mW                         103.5 mW
 IR drop, worst rail        0.69%                            0.71%
 Wire length                2.62 m                           2.66 m
-=========================  ==============================  ==============================
+=========================  ===============================  ===============================
 
 The die lies within the locked goal (6.25 to 6.38 mm2). Utilization is
 below 46% because the routed cell area fell by 13,600 um2, mostly hold
