@@ -99,20 +99,30 @@ proc pins_centre {nets} {
     list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]
 }
 
-# Nearest free spare of the given masters to a point
+# Nearest free spare of the given masters to a point. A master after the
+# first stands in for it (a two-input gate as an inverter) and counts
+# 50 um farther, so that it is taken only where the cluster has no cell
+# of the first kind left; the two-input gates stay free for later
+# steppings.
+set stand_in_um 50.0
+
 proc take_spare {masters point} {
-    global spares used dbu
+    global spares used dbu stand_in_um
     lassign $point px py
     set best ""
-    set best_distance 1e12
+    set best_cost 1e12
+    set best_distance 0.0
     dict for {name entry} $spares {
         if {[dict exists $used $name]} continue
         lassign $entry master cluster
-        if {[lsearch -exact $masters $master] < 0} continue
+        set rank [lsearch -exact $masters $master]
+        if {$rank < 0} continue
         lassign [[inst $name] getLocation] x y
         set distance [expr {abs($x / double($dbu) - $px) + abs($y / double($dbu) - $py)}]
-        if {$distance < $best_distance} {
+        set cost [expr {$distance + ($rank > 0 ? $stand_in_um : 0.0)}]
+        if {$cost < $best_cost} {
             set best $name
+            set best_cost $cost
             set best_distance $distance
         }
     }
