@@ -10,8 +10,10 @@ import klayout.db as db
 import klayout.lay as lay
 
 MARGIN_UM = 25.0
-WIRE_UM = 1.2
-LABEL_UM = 6.0
+WIRE_UM = 0.7
+LABEL_UM = 4.0
+PANEL_GAP_UM = 150.0
+PANEL_SIDE_UM = 90.0
 
 # Overlay layers drawn over the cell outlines and the lower metals
 OVERLAYS = (
@@ -78,7 +80,9 @@ def main():
 
     sizes = lef_sizes(args.lef)
     spares = [line.split("\t")[0] for line in open(args.spares) if line.strip() and not line.startswith("#")]
-    used = {line.split("\t")[0]: line.split("\t")[3] for line in open(args.used) if line.strip() and not line.startswith("#")}
+    used_rows = [line.rstrip("\n").split("\t") for line in open(args.used) if line.strip() and not line.startswith("#")]
+    used = {row[0]: row[3] for row in used_rows}
+    cluster_of = {row[0]: row[2] for row in used_rows}
     nets = {line.strip() for line in open(args.nets) if line.strip() and not line.startswith("#")}
     if not used or not nets:
         fail("no used spares or no patch nets")
@@ -102,6 +106,7 @@ def main():
         path = db.DPath([db.DPoint(*start), db.DPoint(*end)], WIRE_UM)
         top.shapes(layers[(1001, 0)]).insert(path)
     area = db.DBox()
+    groups = {}
     for name in spares:
         if name not in components:
             continue
@@ -111,7 +116,14 @@ def main():
         top.shapes(layers[(1002, 0) if name in used else (1003, 0)]).insert(box)
         if name in used:
             area += box
-            top.shapes(layers[(1002, 0)]).insert(db.DText(used[name], db.DTrans(db.DVector(x, y + height + 1.0))))
+            groups.setdefault(cluster_of[name], db.DBox())
+            groups[cluster_of[name]] += box
+    for cluster, box in groups.items():
+        gates = sorted({used[name].split("_")[0].upper() for name in used if cluster_of[name] == cluster})
+        label = db.DText(f"cluster {cluster}: {', '.join(gates)}, {sum(1 for name in used if cluster_of[name] == cluster)} gates",
+                         db.DTrans(db.DVector(box.left, box.top + 4.0)))
+        label.size = LABEL_UM
+        top.shapes(layers[(1002, 0)]).insert(label)
     for start, end in segments:
         area += db.DBox(db.DPoint(*start), db.DPoint(*end))
     area = area.enlarged(MARGIN_UM, MARGIN_UM)
@@ -130,15 +142,39 @@ def main():
         properties.fill_color = properties.frame_color = int(colour[1:], 16)
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
+    view.set_config("apply-text-trans", "true")
     view.set_config("default-text-size", str(LABEL_UM))
+    view.set_config("text-font", "0")
     view.set_config("text-color", "#0050d0")
 
-    view.zoom_box(area)
-    height = int(args.width * area.height() / area.width())
-    view.save_image(args.out, args.width, max(height, 200))
-    print(f"stepping_picture: {args.out}: {args.width} x {max(height, 200)} px, "
+    # One panel for each run of clusters less than PANEL_GAP_UM apart,
+    # stacked into one picture
+    boxes = sorted(groups.values(), key=lambda box: box.left)
+    panels = [db.DBox(boxes[0])]
+    for box in boxes[1:]:
+        if box.left - panels[-1].right < PANEL_GAP_UM:
+            panels[-1] += box
+        else:
+            panels.append(db.DBox(box))
+    panels = [db.DBox(panel.left - PANEL_SIDE_UM, area.bottom, panel.right + PANEL_SIDE_UM, area.top) for panel in panels]
+    gap_px = 12
+    panel_px = (args.width - gap_px * (len(panels) - 1)) // len(panels)
+    height = max(int(panel_px * max(panel.height() / panel.width() for panel in panels)), 120)
+    picture = lay.PixelBuffer(args.width, height)
+    picture.fill(0xffffffff)
+    left_px = 0
+    for panel in panels:
+        view.zoom_box(panel)
+        image = view.get_pixels(panel_px, height)
+        for y in range(height):
+            for x in range(panel_px):
+                picture.set_pixel(left_px + x, y, image.pixel(x, y))
+        left_px += panel_px + gap_px
+    picture.write_png(args.out)
+    print(f"stepping_picture: {args.out}: {args.width} x {height} px, "
           f"{len(used)} used spares, {len(nets)} nets, {len(segments)} wire segments, "
-          f"window {area.width():.0f} x {area.height():.0f} um at ({area.left:.0f}, {area.bottom:.0f})")
+          + "; ".join(f"panel {panel.width():.0f} x {panel.height():.0f} um at ({panel.left:.0f}, {panel.bottom:.0f})"
+                      for panel in panels))
 
 
 if __name__ == "__main__":
