@@ -29,3 +29,33 @@ fdc-eco,setup_slack_ns,0.238243
 fdc-eco,synth_cells,38626
 fdc-eco,timed_endpoints,31197
 fdc-eco,wire_length_um,2.61512e+06
+fdc-metal,bench_block_cycles,4096
+fdc-metal,cell_area_um2,477026
+fdc-metal,core_area_um2,6.20583e+06
+fdc-metal,die_area_um2,6.32925e+06
+fdc-metal,excepted_endpoints,2512
+fdc-metal,exceptions,14
+fdc-metal,hold_slack_ns,0.089933
+fdc-metal,logic_clock_power_mw,28.9457
+fdc-metal,max_delays_ns,12.5
+fdc-metal,period_ns,13
+fdc-metal,power_mw,103.156
+fdc-metal,setup_slack_ns,0.723244
+fdc-metal,synth_cells,38260
+fdc-metal,timed_endpoints,31197
+fdc-metal,wire_length_um,2.61652e+06
+fdc-metal-eco,bench_block_cycles,4096
+fdc-metal-eco,cell_area_um2,477026
+fdc-metal-eco,core_area_um2,6.20583e+06
+fdc-metal-eco,die_area_um2,6.32925e+06
+fdc-metal-eco,excepted_endpoints,2512
+fdc-metal-eco,exceptions,14
+fdc-metal-eco,hold_slack_ns,0.089933
+fdc-metal-eco,logic_clock_power_mw,29.5013
+fdc-metal-eco,max_delays_ns,12.5
+fdc-metal-eco,period_ns,12.5
+fdc-metal-eco,power_mw,105.071
+fdc-metal-eco,setup_slack_ns,0.238243
+fdc-metal-eco,synth_cells,38260
+fdc-metal-eco,timed_endpoints,31197
+fdc-metal-eco,wire_length_um,2.61652e+06
