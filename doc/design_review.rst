@@ -470,7 +470,7 @@ fix, the test or run that shows it and its result.
        configuration packet whose a is 0 is malformed.
      - The config case with an a = 0 packet (``st_cfg_error`` set, the
        active configuration kept), and the fault that removes the check.
-     - RESULT_W1
+     - passed: the config run passes on the stepping and the fault fails it (run 022)
    * - W2
      - The locked testbench reads ``tests/cases/NAME`` and allows twelve
        runs, all in use, so the stepping's RTL would be judged against the
@@ -481,7 +481,7 @@ fix, the test or run that shows it and its result.
        folded into regenerated existing cases.
      - The stepping's bench, gate simulation, coverage and mutants on the
        patched RTL with regenerated expectations.
-     - RESULT_W2
+     - passed: 12 of 12 runs, gate simulation 24 of 24, coverage 98.96% of lines, mutants 29 of 30 and 16 of 20 (run 022)
    * - W3
      - Synthesis keeps register polarity, so a reset value of 0x160 would
        map to set flops in the resynthesized netlist while the die keeps
@@ -490,7 +490,7 @@ fix, the test or run that shows it and its result.
      - The patched RTL stores q XOR 0x160 in ``cfg_q``, which keeps its
        name and its reset to 0, and reads it through inverters.
      - Sign-off ``equiv`` and ``rtl`` of the stepping.
-     - RESULT_W3
+     - passed at 13.0 and 12.5 ns (run 022)
    * - W4
      - Antenna repair in the base flow inserts diodes and the route stage
        places fill again; either breaks ``base_layers`` and the stepping
@@ -501,7 +501,7 @@ fix, the test or run that shows it and its result.
        the stage stops unless the antenna check is clean.
      - Sign-off ``frozen`` (``base_layers``) and ``antenna`` of both
        stepping configurations.
-     - RESULT_W4
+     - passed at 13.0 and 12.5 ns: 0 cells added, moved or removed, met4 to via4 unchanged (run 022)
    * - W5
      - A checksum of the rebuilt 1.1 GDS never matches, because the GDS
        carries dates in its record headers, so the stepping would stop
@@ -512,7 +512,7 @@ fix, the test or run that shows it and its result.
        record; the GDS is compared by layer.
      - ``stepping-base-check`` on a clean rebuild and
        ``stepping-base-check-bad`` (one cell moved by 5 nm).
-     - RESULT_W5
+     - passed on the clean rebuild, and the changed DEF fails (runs 020 and 022)
    * - W6
      - The spare check fails any spare whose output drives a load, and a
        locked frozen reason left no room for the reason of a project's
@@ -523,4 +523,4 @@ fix, the test or run that shows it and its result.
        stay tied and free. The lock holds no frozen reason.
      - ``stepping-check-spares`` and ``stepping-check-spares-bad`` (a used
        spare left off the list).
-     - RESULT_W6
+     - passed with 10 used spares, and the list without the mux2 fails (run 022)

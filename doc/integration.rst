@@ -351,6 +351,27 @@ uncertainty, and in one rounded digit of a pulse width table. The chip
 takes the SDC and timing models of the revision that it builds. The
 abstract, netlists and parasitics serve both.
 
+9.1 Release 1.2 stepping
+------------------------
+
+Release 1.2 is a metal-only stepping of the release 1.1 die: the base
+layers (every cell, its place and the fill), the pins, the outline and
+the clock tree are 1.1's, and the masks that differ are mcon, met1, via,
+met2, via2 and met3 (FDC release 1.2 notes, section 3). Both speed grades
+ship from the stepping's one layout. Its views stand in
+``build/fdc_metal/handoff`` (13.0 ns) and ``build/fdc_metal_eco/handoff``
+(12.5 ns), and differ from each other as the two revisions' views above
+do. The chip keeps the block's pins and abstract, which are 1.1's. The
+host sees two changes: a configuration packet whose a is 0 is dropped
+and sets ``st_cfg_error``, and q resets to 0x160 (FDC specification,
+sections 10.1 and 10.2).
+
+The stepping's views passed the hand-off checks at both speed grades
+(run 022). Their SPEFs give sign-off's slack at the 100 worst setup and
+hold ends of each mode and corner within 0.000 ns, with a total
+capacitance of 495.6, 459.1 and 408.0 pF at the slow, typical and fast
+corners (495.3, 458.8 and 407.8 pF in release 1.1).
+
 10 Hand-off views
 =================
 

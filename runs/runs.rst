@@ -16,44 +16,53 @@ routing stops the flow on overflow, so every routed run had none. A run
 marked "working" was made on a working tree ahead of the last commit.
 Runs 011 on are at the frozen outline; 011 is the trial layout of the
 designed clock tree, and 012a failed the check ``crossings`` (run 012).
+Runs 020 on are of the release 1.2 metal-only stepping, whose cells and
+cell area are the release 1.1 die's.
 
-====  =======  ======================  ===============  ========  =========  ========  ========  ===================
-Run   Commit   Stage                   WNS (ns)         TNS (ns)  Hold (ns)  Overflow  DRC       Cell area (um2)
-====  =======  ======================  ===============  ========  =========  ========  ========  ===================
-000   e7e4311  placement               +0.742           0.000     not timed  not run   not run   387,992 synthesized
-002a  working  clock tree              +1.101 router    0.000     +0.107     not run   not run   491,468
-002b  working  clock tree              +2.047 router    0.000     +0.107     not run   not run   489,952
-002c  working  clock tree              +3.500 router    0.000     +0.107     not run   not run   497,780
-003   working  routed, GDS             +1.320 router    0.000     +0.117     0         0 router  492,833
-004a  working  timing sign-off         +1.173 sign-off  0.000     +0.100     0         not run   not measured
-004b  working  timing sign-off         +0.124 sign-off  0.000     +0.095     0         not run   505,042
-005   working  layout sign-off         not run          not run   not run    0         9         505,042
-006   working  whole sign-off          +1.161 sign-off  0.000     +0.062     0         0         511,548
-007a  working  routed                  +2.358 router    0.000     +0.147     0         0 router  511,648
-007b  working  routed                  +2.539 router    0.000     +0.137     0         0 router  508,222
-007c  working  routed                  +3.508 router    0.000     +0.166     0         0 router  518,183
-007d  working  routed                  +3.643 router    0.000     +0.159     0         0 router  498,019
-008   working  whole sign-off          +1.304 sign-off  0.000     +0.094     0         0         518,183
-009   e5b11fc  whole sign-off          +1.304 sign-off  0.000     +0.094     0         0         518,183
-010   working  ECO, timing             +0.977 sign-off  0.000     +0.094     not run   0         518,183
-011   working  timing sign-off         +1.182 sign-off  0.000     +0.092     0         0 router  522,759
-012a  9e8ec49  whole sign-off          +1.576 sign-off  0.000     +0.084     0         0         514,690
-012   79cfd61  whole sign-off          +1.078 sign-off  0.000     +0.090     0         0         504,553
-013   99db8e6  ECO, whole sign-off at  +0.593 sign-off  0.000     +0.090     0         0         504,553
+====  =======  ======================  ===============  =========  =========  ========  ========  ===================
+Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Overflow  DRC       Cell area (um2)
+====  =======  ======================  ===============  =========  =========  ========  ========  ===================
+000   e7e4311  placement               +0.742           0.000      not timed  not run   not run   387,992 synthesized
+002a  working  clock tree              +1.101 router    0.000      +0.107     not run   not run   491,468
+002b  working  clock tree              +2.047 router    0.000      +0.107     not run   not run   489,952
+002c  working  clock tree              +3.500 router    0.000      +0.107     not run   not run   497,780
+003   working  routed, GDS             +1.320 router    0.000      +0.117     0         0 router  492,833
+004a  working  timing sign-off         +1.173 sign-off  0.000      +0.100     0         not run   not measured
+004b  working  timing sign-off         +0.124 sign-off  0.000      +0.095     0         not run   505,042
+005   working  layout sign-off         not run          not run    not run    0         9         505,042
+006   working  whole sign-off          +1.161 sign-off  0.000      +0.062     0         0         511,548
+007a  working  routed                  +2.358 router    0.000      +0.147     0         0 router  511,648
+007b  working  routed                  +2.539 router    0.000      +0.137     0         0 router  508,222
+007c  working  routed                  +3.508 router    0.000      +0.166     0         0 router  518,183
+007d  working  routed                  +3.643 router    0.000      +0.159     0         0 router  498,019
+008   working  whole sign-off          +1.304 sign-off  0.000      +0.094     0         0         518,183
+009   e5b11fc  whole sign-off          +1.304 sign-off  0.000      +0.094     0         0         518,183
+010   working  ECO, timing             +0.977 sign-off  0.000      +0.094     not run   0         518,183
+011   working  timing sign-off         +1.182 sign-off  0.000      +0.092     0         0 router  522,759
+012a  9e8ec49  whole sign-off          +1.576 sign-off  0.000      +0.084     0         0         514,690
+012   79cfd61  whole sign-off          +1.078 sign-off  0.000      +0.090     0         0         504,553
+013   99db8e6  ECO, whole sign-off at  +0.593 sign-off  0.000      +0.090     0         0         504,553
                12.5 ns
-014   0b7e52c  release, both           +1.078, +0.593   0.000     +0.090     0         0         504,553
+014   0b7e52c  release, both           +1.078, +0.593   0.000      +0.090     0         0         504,553
                revisions
-015   bbcbadf  make signoff, clean     +1.078, +0.593   0.000     +0.090     0         0         504,553
+015   bbcbadf  make signoff, clean     +1.078, +0.593   0.000      +0.090     0         0         504,553
                checkout
-016a  working  routed                  +0.996 router    0.000     not run    0         0 router  520,384
-016c  working  routed                  +0.689 router    0.000     not run    0         0 router  474,159
-016g  working  whole sign-off          +0.748 sign-off  0.000     +0.106     0         0         470,787
-016j  working  timing sign-off         +0.909 sign-off  0.000     +0.092     0         0 router  473,858
-017   ea53747  make signoff, clean     +0.723, +0.238   0.000     +0.090     0         0         477,026
+016a  working  routed                  +0.996 router    0.000      not run    0         0 router  520,384
+016c  working  routed                  +0.689 router    0.000      not run    0         0 router  474,159
+016g  working  whole sign-off          +0.748 sign-off  0.000      +0.106     0         0         470,787
+016j  working  timing sign-off         +0.909 sign-off  0.000      +0.092     0         0 router  473,858
+017   ea53747  make signoff, clean     +0.723, +0.238   0.000      +0.090     0         0         477,026
                checkout, both
                revisions, recorded
-018   ea53747  release, both           +0.723, +0.238   0.000     +0.090     0         0         477,026
+018   ea53747  release, both           +0.723, +0.238   0.000      +0.090     0         0         477,026
                revisions
-019   080865a  make signoff, clean     +0.723, +0.238   0.000     +0.090     0         0         477,026
+019   080865a  make signoff, clean     +0.723, +0.238   0.000      +0.090     0         0         477,026
                checkout
-====  =======  ======================  ===============  ========  =========  ========  ========  ===================
+020   2f5c071  1.1 base rebuilt,       not timed        not timed  not timed  0         0 router  477,026
+               clean checkout
+021   8653a9c  stepping, whole         +0.723 sign-off  0.000      +0.090     0         0         477,026
+               sign-off at 13.0 ns
+022   31ad72c  stepping, whole         +0.723, +0.238   0.000      +0.090     0         0         477,026
+               sign-off at both
+               grades, recorded
+====  =======  ======================  ===============  =========  =========  ========  ========  ===================
