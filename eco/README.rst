@@ -110,3 +110,29 @@ With q = 0 the gain falls as 1/(n + 1) until P + r rounds to r, and stays
 at 0.0151 from then on, so the reset configuration stops following the
 channel. With q = 0.0625 a period of 16 blocks adds 1.0 to P, and the gain
 settles at 0.625.
+
+5 Layout
+========
+
+The layout side of the stepping runs on the rebuilt 1.1 database. Its
+files are listed below; ``make stepping`` runs them in order and
+``make signoff`` signs both speed grades off and runs the checks.
+
+=========================  ===============================================================
+File                       Role
+=========================  ===============================================================
+``stepping.mk``            base comparison with run 020's checksum, synthesis of the
+                           patched copy, changed registers, logical patch, the
+                           stepping's own checks and sign-off
+``changed_registers.txt``  registers whose next state the patch changes, held to a
+                           paired comparison of the 1.1 and patched netlists
+``spares.tcl``             the patch on the spares of the routed 1.1 database: gates,
+                           reconnected pins, and the lists of used spares and changed nets
+``route.tcl``              routing of the changed nets below met4 with every other net
+                           held (``route.mk`` runs it and streams the GDS)
+``compare_def.py``         the routed DEF against its input, net by net
+``check_stepping.py``      bars of a metal change against the 1.1 DEF
+``gds_xor.py``             mask layers that differ between two GDS files
+``patched_slack.py``       sign-off slack at the ends of the patched paths
+``stepping_picture.py``    picture of the used spares and rerouted nets
+=========================  ===============================================================
