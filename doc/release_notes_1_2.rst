@@ -13,8 +13,9 @@ base layers are reused. Both speed grades, 13.0 ns and 12.5 ns, ship from
 the stepping's one layout. The released 1.1 RTL, model, testbench, cases
 and scripts are kept unchanged, so that make rebuilds the 1.1 database.
 The changes of the stepping stand as patches in ``eco/`` that make
-applies to a copy. Release 1.1 rebuilds from commit 2f5c071 and release
-1.0 from commit 5bef912.
+applies to a copy. Both speed grades pass the sign-off command with its
+release bars and an empty list of open items (run 023). Release 1.1
+rebuilds from commit 2f5c071 and release 1.0 from commit 5bef912.
 
 1 Changes
 =========
@@ -181,7 +182,10 @@ via, met2, via2 and met3.
 =========
 
 Both speed grades were signed off on the stepping's layout in whole runs
-of the sign-off command with ``--record`` (run 022). Setup and hold slack
+of the sign-off command with ``--record`` (run 022), and again with
+``--release`` by ``make signoff`` in a clean checkout (run 023), where
+the stepping's routed DEF came out byte-equal and release 1.1's two
+configurations passed on the rebuilt base. Setup and hold slack
 by mode and corner are given below. Every slack is positive, so the total
 negative slack is 0 at every mode and corner.
 

@@ -65,4 +65,8 @@ Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Ov
 022   31ad72c  stepping, whole         +0.723, +0.238   0.000      +0.090     0         0         477,026
                sign-off at both
                grades, recorded
+023   7a783d4  make signoff, clean     +0.723, +0.238   0.000      +0.090     0         0         477,026
+               checkout, four
+               configurations,
+               release
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================
