@@ -12,9 +12,6 @@ include model/model.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/eco.mk
-include eco/source.mk
-include eco/stepping.mk
-include eco/route.mk
 include flow/layout_checks.mk
 include flow/power_checks.mk
 include tests/unit/unit.mk
@@ -35,7 +32,5 @@ function:
 # Function sign-off with coverage and mutants, the model's checks, the flow
 # through placement, the
 # placed netlist against the RTL, the early sign-off and the floorplan
-# targets, each check also seen to fail on a bad input, and the function
-# sign-off and model checks of the release 1.2 stepping
-ci: function model-test tables-check unit unit-bad place equiv early check-floorplan check-floorplan-bad \
-    stepping-function stepping-model-test
+# targets, each check also seen to fail on a bad input
+ci: function model-test tables-check unit unit-bad place equiv early check-floorplan check-floorplan-bad

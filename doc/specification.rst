@@ -495,7 +495,7 @@ word is taken as a header. After either reset the parser also waits for a
 sample word before it accepts a header. A packet cut by a reset does not
 set ``st_cfg_error``. Reserved bits are not checked.
 
-In release 1.2 a packet whose a is 0 is also malformed, so the valid range
+From release 1.2 a packet whose a is 0 is also malformed, so the valid range
 of a is 1 to 32768. It is dropped whole and sets ``st_cfg_error`` like any
 other malformed packet, and the active and pending configurations are kept.
 With a = 0 every estimate would be cleared at each prediction, and every
@@ -516,22 +516,21 @@ Field           Reset value      Meaning
 ==============  ===============  ==================
 pilot period    16               blocks
 a               0x8000           1.0
-q               0x000            0
+q               0x160            0.0625
 r               0x1E0            1.0
 P0              0x3FF            129,024 (largest)
 noise term      0x1E0            1.0
 mode            0                maximal-ratio
 ==============  ===============  ==================
 
-In release 1.2 the reset value of q is 0x160 (0.0625), so that the tracker
-at the reset configuration keeps a gain well above zero however many pilot
-blocks it has taken. A configuration packet still sets q to any value, 0
-included. The active q is stored in ``u_parser.cfg_q`` as q XOR 0x160 and
-read through inverters on bits 5, 6 and 8, because the stepping keeps the
-reset-to-0 flops of release 1.1. A scan read of ``u_parser.cfg_q`` therefore
-gives the stored value, 0x000 after a core reset and q XOR 0x160 after a
-configuration packet has applied. In release 1.1 the register holds q
-itself. All other reset values are those of the table.
+The reset value of q is 0x160 (0.0625), so that the tracker at the reset
+configuration keeps a gain well above zero however many pilot blocks it has
+taken. A configuration packet still sets q to any value, 0 included. From
+release 2.0 ``u_parser.cfg_q`` holds q itself and resets to 0x160 on set
+and reset flops, as r, P0 and the noise term do, so a scan read gives q. The
+release 1.2 stepping stored q XOR 0x160 on the reset-to-0 flops of release
+1.1 and read it through inverters on bits 5, 6 and 8. Release 1.1 reset q
+to 0.
 
 10.3 Synchronization and the pilot phase
 ----------------------------------------

@@ -246,8 +246,8 @@ signoff-run: $(FINAL_GDS)
 	$(SIGNOFF) run signoff/fdc.toml
 
 # The ECO rounds read the base's sign-off extraction, so they follow the
-# base's sign-off run. The metal stepping of release 1.2 follows, and
-# the hand-off views of every revision come last.
+# base's sign-off run, and the hand-off views of both revisions come
+# last.
 ECO_CHECKS     = eco eco-check-bad eco-equiv eco-equiv-bad eco-trial eco-trial-check-bad eco-trial-equiv
 HANDOFF_CHECKS = handoff-check handoff-check-bad
 
@@ -260,8 +260,6 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory stepping-signoff || status=1; \
-	$(MAKE) --no-print-directory -k $(STEPPING_CHECKS) stepping-slack || status=1; \
 	$(MAKE) --no-print-directory -k $(HANDOFF_CHECKS) || status=1; \
 	exit $$status
 

@@ -1,5 +1,5 @@
 # ===================================================================
-# handoff.mk : hand-off views of the revisions and the stepping
+# handoff.mk : hand-off views of the base and ECO revisions
 # ===================================================================
 
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -17,8 +17,6 @@ HANDOFF_EXTRACT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/
 # hand-off checks.
 HANDOFF_SIGNOFF_BASE      ?= build/signoff/fdc
 HANDOFF_SIGNOFF_ECO       ?= build/signoff/fdc-eco
-HANDOFF_SIGNOFF_METAL     ?= build/signoff/fdc-metal
-HANDOFF_SIGNOFF_METAL_ECO ?= build/signoff/fdc-metal-eco
 
 # Extraction rules of each corner
 rc_ss_100C_1v60 = max
@@ -42,33 +40,15 @@ handoff_eco  = HANDOFF_BUILD=$(ECO_BUILD) HANDOFF_PERIOD=$(ECO_PERIOD) HANDOFF_S
     HANDOFF_SOURCE_DB=$(ECO_DB) HANDOFF_SOURCE_DEF=$(ECO_DEF) HANDOFF_SOURCE_GDS=$(ECO_GDS) \
     -o $(ECO_DB) -o $(ECO_DEF) -o $(ECO_GDS)
 
-# Both speed grades of the stepping ship from its one layout
-handoff_metal     = HANDOFF_BUILD=$(METAL_BUILD) HANDOFF_PERIOD=$(CORE_PERIOD) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_METAL) \
-    HANDOFF_SOURCE_DB=$(METAL_DB) HANDOFF_SOURCE_DEF=$(METAL_DEF) HANDOFF_SOURCE_GDS=$(METAL_GDS) \
-    -o $(METAL_DB) -o $(METAL_DEF) -o $(METAL_GDS)
-handoff_metal_eco = HANDOFF_BUILD=$(METAL_BUILD)_eco HANDOFF_PERIOD=$(ECO_PERIOD) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_METAL_ECO) \
-    HANDOFF_SOURCE_DB=$(METAL_DB) HANDOFF_SOURCE_DEF=$(METAL_DEF) HANDOFF_SOURCE_GDS=$(METAL_GDS) \
-    -o $(METAL_DB) -o $(METAL_DEF) -o $(METAL_GDS)
-
 HANDOFF_MAKEFLAGS = --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: handoff-stepping handoff-stepping-check
-
-handoff: gds eco-gds handoff-stepping
+handoff: gds eco-gds
 	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision $(handoff_base)
 	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision $(handoff_eco)
 
-handoff-check: handoff handoff-stepping-check
+handoff-check: handoff
 	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision-check $(handoff_base)
 	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision-check $(handoff_eco)
-
-handoff-stepping: stepping
-	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision $(handoff_metal)
-	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision $(handoff_metal_eco)
-
-handoff-stepping-check: handoff-stepping
-	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision-check $(handoff_metal)
-	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision-check $(handoff_metal_eco)
 
 # The bad views are made from the base revision's
 handoff-check-bad: handoff

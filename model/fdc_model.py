@@ -317,7 +317,7 @@ def combine(estimates, spectra, noise, n):
 class Config:
     period: int = 16
     a: int = 0x8000
-    q: int = 0x000
+    q: int = 0x160
     r: int = 0x1E0
     p0: int = 0x3FF
     noise: int = 0x1E0
@@ -458,7 +458,7 @@ class Fdc:
             self.countdown = 2
         else:
             config = decode_payload(self.packet[1])
-            if config.period < 3 or config.a > 32768:
+            if config.period < 3 or config.a == 0 or config.a > 32768:
                 self._malformed()
                 return
             self.pending = config

@@ -369,6 +369,7 @@ def malformed_packets(config):
         sync_packet(check_flip=1 << 95),
         config_packet(replace(config, period=2)),
         config_packet(replace(config, period=0)),
+        config_packet(replace(config, a=0)),
         config_packet(replace(config, a=32769)),
         config_packet(replace(config, a=0xFFFF)),
     ]
@@ -429,6 +430,19 @@ def case_config():
     scenario.packet(config_packet(tracking_config(period=5, a=32768)))
     scenario.packet(config_packet(tracking_config(period=3, a=32768), check_flip=1 << 90))
     scenario.blocks(9)
+
+    # A core reset clears st_cfg_error, so that an a = 0 packet is the only
+    # malformed packet left to set it. Its other fields would show if it
+    # were taken, and a = 0 would zero every block but the pilot blocks.
+    scenario.samples(60)
+    scenario.reset(fdc.KIND_CORE_RESET)
+    scenario.samples(1)
+    scenario.packet(config_packet(good))
+    scenario.packet(sync_packet())
+    scenario.blocks(3)
+    scenario.samples(50)
+    scenario.packet(config_packet(replace(wrong, a=0)))
+    scenario.blocks(5)
     return scenario
 
 

@@ -11,6 +11,7 @@ import random
 import sys
 import tempfile
 import time
+from dataclasses import replace
 
 import numpy as np
 
@@ -473,6 +474,49 @@ def parser_rules():
     require(flags[:3] == [1, 0, 15], f"pilot countdown after synchronization {flags[:3]}")
     return (f"{len(malformed)} malformations dropped with the error flag, ignored words "
             f"until a sample word, interruptions, back-to-back packets, resets, synchronization")
+
+
+@check
+def config_a_zero():
+    scenario = gen.case_config()
+    entries, _ = scenario.build()
+    last = max(i for i, e in enumerate(entries) if e[1] == fdc.KIND_CORE_RESET)
+    model = fdc.run(entries[:last + 1])
+    tagged = []
+    raised = []
+    for entry in entries[last + 1:]:
+        error = model.cfg_error
+        fdc.run([entry], model)
+        tagged = tagged + [entry[2]] if entry[2] >> 96 else []
+        if model.cfg_error and not error:
+            raised.append(fdc.decode_payload(tagged[-2] & fdc.MASK96))
+    require(len(raised) == 1 and raised[0].a == 0,
+            f"after the last core reset the flag rises on {raised}, not on one a = 0 packet")
+    good = gen.tracking_config(a=32768)
+    require(model.active == good and model.pending is None, "a = 0 packet changed the configuration")
+    return "after the last core reset only the a = 0 packet sets the flag; the configuration stays"
+
+
+@check
+def reset_q_shows():
+    require(fdc.RESET_CONFIG.q == 0x160 and fp_real(0x160) == 0.0625, "q does not reset to 0.0625")
+    _, output = gen.case_reset_core().build()
+    saved = fdc.RESET_CONFIG
+    fdc.RESET_CONFIG = replace(saved, q=0)
+    try:
+        _, output_q0 = gen.case_reset_core().build()
+    finally:
+        fdc.RESET_CONFIG = saved
+    words = [item for item in output if item[0] == "word"]
+    words_q0 = [item for item in output_q0 if item[0] == "word"]
+    require(len(words) == len(words_q0), "q reset changes the number of words")
+    blocks = {}
+    for index, (word, word_q0) in enumerate(zip(words, words_q0)):
+        if word != word_q0:
+            blocks[index // fdc.SAMPLES_PER_BLOCK] = blocks.get(index // fdc.SAMPLES_PER_BLOCK, 0) + 1
+    require(blocks, "reset_core gives the same output with q reset to 0")
+    return ("reset_core differs from q reset to 0 in output blocks "
+            + ", ".join(f"{block} ({count} words)" for block, count in sorted(blocks.items())))
 
 
 # ===========================================================================

@@ -84,7 +84,7 @@ module fdc_parser (
 
   assign word_period   = tag_data[95:88];
   assign word_a        = tag_data[87:72];
-  assign payload_good  = (word_period >= 8'd3) & (word_a <= 16'h8000);
+  assign payload_good  = (word_period >= 8'd3) & (word_a <= 16'h8000) & (word_a != 16'd0);
 
   assign check_good    = &(checksum ^ tag_data);
   assign complete      = tag_valid & (state == Check) & check_good;
@@ -212,7 +212,7 @@ module fdc_parser (
     if (!rst_n) begin
       cfg_period <= 8'd16;
       cfg_a      <= 16'h8000;
-      cfg_q      <= 10'h000;
+      cfg_q      <= 10'h160;
       cfg_r      <= 10'h1E0;
       cfg_p0     <= 10'h3FF;
       cfg_noise  <= 10'h1E0;

@@ -1,165 +1,0 @@
-# ===========================================================================
-# fdc_metal.toml : sign-off of the release 1.2 metal stepping
-# ===========================================================================
-
-include  = "signoff/fdc_metal.limits.toml"
-name     = "fdc-metal"
-design   = "designs/fdc_metal.json"
-patience = 3
-
-# Build folders: the released base and the stepping's own, which holds
-# the patched sources, cases and netlist
-[vars]
-build = "build/fdc"
-metal = "build/fdc_metal"
-
-# ===========================================================================
-# Built files
-# ===========================================================================
-# The router's database format is its own, so the layout is given as the
-# routed DEF, which every check reads, and the GDS streamed from it. The
-# layout is the 1.1 die with the patch routed on the spares; files.synth
-# is the patched RTL synthesized again.
-[files]
-synth = "$metal/synth/fdc.v"
-def   = "$metal/route/fdc.def"
-gds   = "$metal/gds/fdc.gds"
-
-# ===========================================================================
-# Modes
-# ===========================================================================
-# One SDC serves both modes; SIGNOFF_MODE selects the case analysis.
-[[mode]]
-name = "func"
-sdc  = ["flow/constraints/fdc.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["flow/constraints/fdc.sdc"]
-
-# ===========================================================================
-# Macros
-# ===========================================================================
-# Run-time copy of the SRAM LEF with a gate area on each input, made by the
-# layout setup, so that the antenna check sees the macro's inputs. The
-# simulation model is the project's own, which fails a run where port 1
-# reads the word that port 0 writes at the same edge.
-[[macro]]
-name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef   = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = "tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"
-
-# ===========================================================================
-# Timing
-# ===========================================================================
-[[timing.macro_pin]]
-name   = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
-reason = "the SRAM's typical view limits these inputs to a 0.04 ns slew, which no cell meets at the slow corner; they are held to the SDC's max transition"
-
-# scan_en = 0 blocks the scan inputs in the functional mode. This budget,
-# the same share as in the shift mode, gives them the input delay that
-# every input must have.
-[[timing.port]]
-name      = ["scan_in*"]
-modes     = ["func"]
-input_pct = [0, 40]
-
-# ===========================================================================
-# Scan
-# ===========================================================================
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops replace the flops after the floorplan and the chains are stitched after placement; the RTL ties scan_out low"
-
-# ===========================================================================
-# Clock-domain crossings
-# ===========================================================================
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_fe_fifo.wr_gray*"]
-stages = 4
-reason = "Gray write pointer of the input FIFO into clk_core, four stages so that the front-end clear is seen first"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_fe_fifo.rd_gray*"]
-reason = "Gray read pointer of the input FIFO into clk_fe"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_fe_fifo.overflow_fe*"]
-reason = "sticky overflow flag of the FIFO write side, a level, into clk_core"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_fe_fifo.entry*"]
-reason = "FIFO words, read in clk_core through the read pointer only after the synchronized Gray write pointer shows them written"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["rst_fe_n"]
-to     = ["u_fe_fifo.u_fe_rst_sync.*"]
-modes  = ["func"]
-reason = "level of the front-end reset, synchronized into clk_core where it acts as a synchronous clear of the FIFO read side"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_fe_n"]
-modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through an fdc_rst_sync in each clock that it clears"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_fe_n"]
-modes  = ["shift"]
-reason = "scan_mode passes the reset ports around the reset synchronizers, so that the tester holds every reset pin; the ports are static during shift"
-
-# ===========================================================================
-# Power
-# ===========================================================================
-# The supplies are fed over the block pins, which the power grid script
-# places only at the west and east ends of the met5 straps, where the
-# chip's grid joins the block. No other feed point is given.
-[power]
-workload = "+test=workload +case=../../build/fdc_metal/cases/workload +seed=1"
-
-# ===========================================================================
-# Frozen layout
-# ===========================================================================
-# The stepping starts from the rebuilt 1.1 routed DEF, whose checksum make
-# holds to the released one. The patch is routed below met4, so met4,
-# met5 and the vias between met3 and met5 keep every shape of the start.
-[frozen]
-start  = "$build/route/fdc.def"
-layers = ["met4", "via3", "met5", "via4"]
-
-# ===========================================================================
-# Release 1.2 targets
-# ===========================================================================
-# The stepping uses spares that release 1.1 already counted, so its cell
-# area equals 1.1's; the bars of a metal change (under 3% of instances
-# touched, growth within 2%) are held by the stepping's own check. Area
-# and power are recorded without a bound.
-[[goal]]
-figure = "cell_area_um2"
-
-[[goal]]
-figure = "power_mw"
-
-[[goal]]
-figure = "logic_clock_power_mw"
-value  = "power_mw - macro_power_mw"
-
-# ===========================================================================
-# Faults
-# ===========================================================================
-# Each is planted in the patched copy of the RTL in the build.
-[[fault]]
-patch = "eco/faults/a_zero_accepted.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/q_reset_zero.patch"
-fails = "bench"
