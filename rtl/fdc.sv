@@ -178,6 +178,7 @@ module fdc #(
   fdc_input u_input (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .fifo_valid      (fifo_valid),
     .fifo_data       (fifo_data),
     .fifo_ready      (fifo_ready),
@@ -205,6 +206,7 @@ module fdc #(
   fdc_parser u_parser (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .fe_clear        (fe_clear),
     .tag_valid       (tag_valid),
     .tag_data        (tag_data),
@@ -229,6 +231,7 @@ module fdc #(
   fdc_sram u_ib0 (
     .clk     (clk_core),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (ib0_wr_en),
     .wr_addr (ib0_wr_addr),
     .wr_data (ib0_wr_data),
@@ -240,6 +243,7 @@ module fdc #(
   fdc_sram u_ib1 (
     .clk     (clk_core),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (ib1_wr_en),
     .wr_addr (ib1_wr_addr),
     .wr_data (ib1_wr_data),
@@ -258,6 +262,7 @@ module fdc #(
   fdc_sram u_bank0 (
     .clk     (clk_core),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (bank_wr_en[0]),
     .wr_addr (bank_wr_addr[8:0]),
     .wr_data (bank_wr_data[31:0]),
@@ -269,6 +274,7 @@ module fdc #(
   fdc_sram u_bank1 (
     .clk     (clk_core),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (bank_wr_en[1]),
     .wr_addr (bank_wr_addr[17:9]),
     .wr_data (bank_wr_data[63:32]),
@@ -280,6 +286,7 @@ module fdc #(
   fdc_sram u_bank2 (
     .clk     (clk_core),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (bank_wr_en[2]),
     .wr_addr (bank_wr_addr[26:18]),
     .wr_data (bank_wr_data[95:64]),
@@ -291,6 +298,7 @@ module fdc #(
   fdc_sram u_bank3 (
     .clk     (clk_core),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (bank_wr_en[3]),
     .wr_addr (bank_wr_addr[35:27]),
     .wr_data (bank_wr_data[127:96]),
@@ -315,6 +323,7 @@ module fdc #(
   fdc_sram u_ts0 (
     .clk     (clk_core),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (ts0_wr_en),
     .wr_addr (ts0_wr_addr),
     .wr_data (ts0_wr_data),
@@ -326,6 +335,7 @@ module fdc #(
   fdc_sram u_ts1 (
     .clk     (clk_core),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (ts1_wr_en),
     .wr_addr (ts1_wr_addr),
     .wr_data (ts1_wr_data),
@@ -530,6 +540,7 @@ module fdc #(
   fdc_coef u_coef (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .blk_start (blk_start),
     .blk_pilot (active_pilot),
     .cfg_a     (cfg_a),

@@ -5,6 +5,7 @@
 module fdc_coef (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        blk_start,
     input  logic        blk_pilot,
@@ -111,9 +112,25 @@ module fdc_coef (
     assign q_sum = 41'(q_fix) + rounded;
 
     // =======================================================================
+    // Clock gate
+    // =======================================================================
+    // Every register of the unit holds while it is idle and no block starts
+    logic busy_enable;
+    logic clk_busy;
+
+    assign busy_enable = (state != IDLE) | blk_start;
+
+    fdc_cg u_cg_busy (
+        .clk         (clk),
+        .enable      (busy_enable),
+        .test_enable (scan_en),
+        .clk_gated   (clk_busy)
+    );
+
+    // =======================================================================
     // Sequence
     // =======================================================================
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_busy or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             step <= STEP_A2;
@@ -165,7 +182,7 @@ module fdc_coef (
     // =======================================================================
     // Datapath
     // =======================================================================
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_busy) begin
         case (state)
             LOAD: begin
                 multiplicand <= first_multiplicand;
@@ -184,13 +201,13 @@ module fdc_coef (
     end
 
     // rnd(product, 15) of the 56-bit product
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_busy) begin
         if (state == ROUND) begin
             rounded <= 41'({product_high[39:0], product_low[15]}) + 41'(product_low[14]);
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_busy) begin
         if (state == STORE) begin
             case (step)
                 STEP_A2: a2 <= rounded[15:0];

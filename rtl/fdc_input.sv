@@ -5,6 +5,7 @@
 module fdc_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Front-end FIFO
   input  logic        fifo_valid,
@@ -80,10 +81,21 @@ module fdc_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_valid && fifo_ready) begin
-      word <= fifo_data;
-    end
+  // The word register is clocked only when a word is taken
+  logic word_enable;
+  logic clk_word;
+
+  assign word_enable = fifo_valid & fifo_ready;
+
+  fdc_cg u_cg_word (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .clk_gated   (clk_word)
+  );
+
+  always_ff @(posedge clk_word) begin
+    word <= fifo_data;
   end
 
   assign is_sample    = held & ~word[96] & ~fe_clear;

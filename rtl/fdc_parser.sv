@@ -5,6 +5,7 @@
 module fdc_parser (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        fe_clear,
 
   // Words from the input unit
@@ -153,19 +154,43 @@ module fdc_parser (
     end
   end
 
+  // -------------------------------------------------------------------------
+  // Clock gates
+  // -------------------------------------------------------------------------
+
+  // Packet registers load on tagged words, the active configuration only
+  // at a block start with a packet pending
+  logic active_enable;
+  logic clk_packet;
+  logic clk_active;
+
+  assign active_enable = cfg_apply & pending;
+
+  fdc_cg u_cg_packet (
+    .clk         (clk),
+    .enable      (tag_valid),
+    .test_enable (scan_en),
+    .clk_gated   (clk_packet)
+  );
+
+  fdc_cg u_cg_active (
+    .clk         (clk),
+    .enable      (active_enable),
+    .test_enable (scan_en),
+    .clk_gated   (clk_active)
+  );
+
   // Running XOR of the header and payload
-  always_ff @(posedge clk) begin
-    if (tag_valid) begin
-      if (state == Header) begin
-        checksum <= tag_data;
-      end else begin
-        checksum <= checksum ^ tag_data;
-      end
+  always_ff @(posedge clk_packet) begin
+    if (state == Header) begin
+      checksum <= tag_data;
+    end else begin
+      checksum <= checksum ^ tag_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_valid && state == Payload) begin
+  always_ff @(posedge clk_packet) begin
+    if (state == Payload) begin
       new_period <= tag_data[95:88];
       new_a      <= tag_data[87:72];
       new_q      <= tag_data[71:62];
@@ -192,7 +217,7 @@ module fdc_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_packet) begin
     if (complete && !is_sync) begin
       pend_period <= new_period;
       pend_a      <= new_a;
@@ -208,7 +233,7 @@ module fdc_parser (
   // Active configuration
   // -------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_active or negedge rst_n) begin
     if (!rst_n) begin
       cfg_period <= 8'd16;
       cfg_a      <= 16'h8000;
@@ -217,7 +242,7 @@ module fdc_parser (
       cfg_p0     <= 10'h3FF;
       cfg_noise  <= 10'h1E0;
       cfg_mmse   <= 1'b0;
-    end else if (cfg_apply && pending) begin
+    end else begin
       cfg_period <= pend_period;
       cfg_a      <= pend_a;
       cfg_q      <= pend_q;

@@ -5,6 +5,7 @@
 module fdc_sram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -20,6 +21,19 @@ module fdc_sram (
   logic [31:0] macro_dout0;
   logic [31:0] macro_dout1;
 
+  // Port registers' clock, on for a write request or a read in flight
+  logic port_enable;
+  logic clk_port;
+
+  assign port_enable = wr_en | rd_pending;
+
+  fdc_cg u_cg_port (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .clk_gated   (clk_port)
+  );
+
   // Write register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -29,7 +43,7 @@ module fdc_sram (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_port) begin
     if (wr_en) begin
       wr_addr_q <= wr_addr;
       wr_data_q <= wr_data;
@@ -48,7 +62,7 @@ module fdc_sram (
   // The macro drives port 1 after the falling edge, so this register has
   // half a period from the macro. It loads only after a read, so that an
   // idle macro output never reaches rd_data.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_port or negedge rst_n) begin
     if (!rst_n) begin
       rd_data <= '0;
     end else if (rd_pending) begin

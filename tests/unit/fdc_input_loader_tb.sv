@@ -50,7 +50,7 @@ module fdc_input_loader_tb;
   logic [127:0] ld_wr_data;
 
   fdc_input u_input (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
     .fifo_valid(fifo_valid), .fifo_data(fifo_data), .fifo_ready(fifo_ready), .fe_clear(fe_clear),
     .tag_valid(tag_valid), .tag_data(tag_data), .sample_valid(sample_valid),
     .sync_req(sync_req), .cfg_period_next(cfg_period_next),
@@ -61,16 +61,16 @@ module fdc_input_loader_tb;
   );
 
   fdc_parser u_parser (
-    .clk(clk), .rst_n(rst_n), .fe_clear(fe_clear),
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .fe_clear(fe_clear),
     .tag_valid(tag_valid), .tag_data(tag_data), .sample_valid(sample_valid), .cfg_apply(cfg_apply),
     .cfg_period(cfg_period), .cfg_period_next(cfg_period_next), .cfg_a(cfg_a), .cfg_q(cfg_q),
     .cfg_r(cfg_r), .cfg_p0(cfg_p0), .cfg_noise(cfg_noise), .cfg_mmse(cfg_mmse),
     .sync_req(sync_req), .cfg_error(cfg_error)
   );
 
-  fdc_sram u_ib0 (.clk(clk), .rst_n(rst_n), .wr_en(ib0_wr_en), .wr_addr(ib0_wr_addr), .wr_data(ib0_wr_data),
+  fdc_sram u_ib0 (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .wr_en(ib0_wr_en), .wr_addr(ib0_wr_addr), .wr_data(ib0_wr_data),
                   .rd_en(ib0_rd_en), .rd_addr(ib0_rd_addr), .rd_data(ib0_rd_data));
-  fdc_sram u_ib1 (.clk(clk), .rst_n(rst_n), .wr_en(ib1_wr_en), .wr_addr(ib1_wr_addr), .wr_data(ib1_wr_data),
+  fdc_sram u_ib1 (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .wr_en(ib1_wr_en), .wr_addr(ib1_wr_addr), .wr_data(ib1_wr_data),
                   .rd_en(ib1_rd_en), .rd_addr(ib1_rd_addr), .rd_data(ib1_rd_data));
 
   // The r1 run delays the load start to provoke the slot check

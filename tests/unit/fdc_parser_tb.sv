@@ -6,12 +6,13 @@
 module fdc_parser_tb;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        fe_clear = 1'b0;
   logic        tag_valid = 1'b0;
   logic [95:0] tag_data = '0;
   logic        sample_valid = 1'b0;
   logic        cfg_apply = 1'b0;
+  logic        scan_en = 1'b0;
   logic [7:0]  cfg_period;
   logic [7:0]  cfg_period_next;
   logic [15:0] cfg_a;
@@ -44,7 +45,7 @@ module fdc_parser_tb;
     logic        mmse;
   } config_t;
 
-  localparam config_t ResetConfig = '{8'd16, 16'h8000, 10'h000, 10'h1E0, 10'h3FF, 10'h1E0, 1'b0};
+  localparam config_t ResetConfig = '{8'd16, 16'h8000, 10'h160, 10'h1E0, 10'h3FF, 10'h1E0, 1'b0};
 
   config_t     m_active;
   config_t     m_pending;
@@ -83,7 +84,7 @@ module fdc_parser_tb;
       return;
     end
     if (kind == 8'h01 && m_words.size() == 2) begin
-      if (word[95:88] < 3 || word[87:72] > 16'h8000) model_drop(1);
+      if (word[95:88] < 3 || word[87:72] == 16'h0000 || word[87:72] > 16'h8000) model_drop(1);
       return;
     end
     sum = '0;
@@ -174,14 +175,14 @@ module fdc_parser_tb;
     logic [95:0] word;
     word = {$urandom, $urandom, $urandom};
     word[95:88] = 8'd3 + 8'($urandom % 253);
-    word[87:72] = 16'($urandom % 32769);
+    word[87:72] = 16'd1 + 16'($urandom % 32768);
     return word;
   endfunction
 
   typedef enum int {
     GoodConfig, GoodSync, BadType, BadLengthConfig, BadLengthSync, BadCheck,
     BadCheckSync, LowPeriod, HighA, CutAfterHeader, CutAfterPayload, CutSync,
-    StrayTag, Sample, FrontEndClear, CoreReset, EdgeConfig, EdgeA, Kinds
+    StrayTag, Sample, FrontEndClear, CoreReset, EdgeConfig, EdgeA, ZeroA, Kinds
   } kind_t;
 
   task automatic send_packet(kind_t kind);
@@ -221,8 +222,8 @@ module fdc_parser_tb;
         words.push_back({8'h01, 8'h01, 80'd0});
         words.push_back(payload);
       end
-      HighA, EdgeA: begin
-        payload[87:72] = (kind == EdgeA) ? 16'h8001 : 16'h8001 + 16'($urandom % 32767);
+      HighA, EdgeA, ZeroA: begin
+        payload[87:72] = (kind == ZeroA) ? 16'h0000 : (kind == EdgeA) ? 16'h8001 : 16'h8001 + 16'($urandom % 32767);
         words.push_back({8'h01, 8'h01, 80'd0});
         words.push_back(payload);
       end
@@ -282,7 +283,12 @@ module fdc_parser_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     model_reset();
-    #20;
+
+    // The reset falls after time zero, so that flops behind a clock gate
+    // that is off see its edge
+    #1;
+    rst_n = 1'b0;
+    #19;
     rst_n = 1'b1;
     @(posedge clk);
     #1;

@@ -10,7 +10,8 @@ UNIT_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TI
               --timescale 1ns/1ps --x-initial unique --x-assign unique
 
 UNIT_fdc_fe_fifo_tb        := rtl/fdc_fe_fifo.sv rtl/fdc_sync.sv rtl/fdc_rst_sync.sv
-UNIT_fdc_parser_tb         := rtl/fdc_parser.sv
+UNIT_fdc_parser_tb         := -DFUNCTIONAL -DUNIT_DELAY= rtl/fdc_parser.sv rtl/fdc_cg.sv \
+                              $(UNIT_CELLS)/primitives.v $(UNIT_CELLS)/sky130_fd_sc_hd.v
 UNIT_fdc_output_tb         := rtl/fdc_output.sv
 UNIT_fdc_input_loader_tb   := -DFUNCTIONAL -DUNIT_DELAY= rtl/fdc_input.sv rtl/fdc_parser.sv rtl/fdc_loader.sv \
                               rtl/fdc_ctrl.sv rtl/fdc_sram.sv rtl/fdc_cg.sv $(UNIT_SRAM) \
