@@ -289,12 +289,25 @@ proc balance_clock_roots {root_nets delay_cell step passes} {
         set added 0
         dict for {name mean} $means {
             if {$latest - $mean < $step} continue
-            set root [[[$block findNet $name] getFirstOutput] getInst]
-            set input [lindex [lmap term [$root getITerms] { if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} { set term } else continue }] 0]
-            set pin "[$root getName]/[[$input getMTerm] getName]"
+            set net [$block findNet $name]
+            set root [[$net getFirstOutput] getInst]
             set cell "[$root getName]_delay_$pass"
-            insert_buffer -buffer_cell $delay_cell -net [[$input getNet] getName] -load_pins [list [get_pins $pin]] \
-                -buffer_name $cell -net_name "${cell}_net"
+            if {[is_clock_gate $root]} {
+                # Below a gate copy, so that the delay cell is gated too
+                set load_terms [lmap term [$net getITerms] { if {[$term isOutputSignal]} continue; set term }]
+                set loads [lmap term $load_terms { get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]" }]
+                insert_buffer -buffer_cell $delay_cell -net $name -load_pins $loads \
+                    -buffer_name $cell -net_name "${cell}_net"
+                # The new names may get a number appended, so the net is read
+                # back from a load
+                set gated_net [[lindex $load_terms 0] getNet]
+                set root_nets [lmap root_net $root_nets { expr {$root_net eq $name ? [$gated_net getName] : $root_net} }]
+            } else {
+                set input [lindex [lmap term [$root getITerms] { if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} { set term } else continue }] 0]
+                set pin "[$root getName]/[[$input getMTerm] getName]"
+                insert_buffer -buffer_cell $delay_cell -net [[$input getNet] getName] -load_pins [list [get_pins $pin]] \
+                    -buffer_name $cell -net_name "${cell}_net"
+            }
             incr added
         }
         puts [format "clock balance: pass %d, latest mean %.3f ns, %d delay cells" $pass $latest $added]

@@ -93,7 +93,8 @@ close $report
 # Spares
 # ===================================================================
 set rows [dict values [dict get $::reset_rows]]
-insert_spares 11 $rows $out_dir/spares.txt
+set clusters [insert_spares 11 $rows $out_dir/spares.txt]
+insert_unit_spares {u_parser u_ctrl u_coef} 2 $clusters $out_dir/spares.txt
 detailed_placement
 fix_spares
 

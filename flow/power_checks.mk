@@ -14,7 +14,11 @@ POWER_BREAKDOWN = $(PYTHON) scripts/power_breakdown.py --signoff $(POWER_SIGNOFF
     --netlist $(POWER_NETLIST) --def $(ROUTED_DEF) --slow-lib $(POWER_SLOW_LIB) \
     --sram-lib $(POWER_SRAM_LIB) --limits signoff/fdc.limits.toml --selects $(POWER_SELECTS)
 
-.PHONY: power-breakdown power-breakdown-bad
+# CPUs of the workload simulations
+SIM_CPUS ?= 0-3
+
+.PHONY: power-breakdown power-breakdown-bad register-power register-power-bad gate-duty gate-duty-bad \
+    clock-inventory clock-inventory-bad
 
 # ===================================================================
 # Macro selects of the workload
@@ -29,7 +33,7 @@ SELECT_SOURCES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives
 $(POWER_SELECTS): UNIT_DELAY :=
 $(POWER_SELECTS): $(SELECT_SOURCES) tests/cases/workload/stim.hex tests/cases/workload/expect.hex
 	mkdir -p $(@D)
-	taskset -c 0-3 $(NETLIST_SIM) $(addprefix -I,$(RTL_INC)) $(SELECT_SOURCES) --top fdc_tb \
+	taskset -c $(SIM_CPUS) $(NETLIST_SIM) $(addprefix -I,$(RTL_INC)) $(SELECT_SOURCES) --top fdc_tb \
 	    +test=workload +seed=1 +period_ns=$(CORE_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	grep -q '^BENCH PASS' $@.run || { tail -20 $@.run; exit 1; }
 	mv $@.run $@
@@ -65,3 +69,116 @@ power-breakdown-bad: $(POWER_SELECTS)
 	grep -q "sign-off's power_mw" $(POWER_BAD)/sum.err
 	! grep -q 'unparsed row\|no row in\|not the sum' $(POWER_BAD)/sum.err
 	@echo "power-breakdown-bad: both tables failed as they must"
+
+# ===================================================================
+# Register power
+# ===================================================================
+# One row per RTL register of the routed layout, with its clock and
+# sign-off's power. The report can be written outside the build.
+REGISTER_POWER_RPT ?= $(POWER_DIR)/register_power.rpt
+REGISTER_BAD        = $(dir $(REGISTER_POWER_RPT))register_power_bad
+REGISTER_POWER      = $(PYTHON) scripts/register_power.py --signoff $(POWER_SIGNOFF) \
+    --netlist $(POWER_NETLIST) --lib $(POWER_SLOW_LIB)
+
+register-power:
+	mkdir -p $(dir $(REGISTER_POWER_RPT))
+	$(REGISTER_POWER) > $(REGISTER_POWER_RPT).new || { rm -f $(REGISTER_POWER_RPT).new; exit 1; }
+	mv $(REGISTER_POWER_RPT).new $(REGISTER_POWER_RPT)
+	sed -n '/^2 Totals/,$$p' $(REGISTER_POWER_RPT)
+
+# The report must fail on a power table with a checksum bit's row cut
+# short and a bank write data bit's row removed.
+register-power-bad:
+	rm -rf $(REGISTER_BAD) && mkdir -p $(REGISTER_BAD)
+	awk -F'\t' -v OFS='\t' 'index($$1, "u_parser.checksum[0]$$") == 1 { NF = 5 } \
+	    index($$1, "u_bank0.wr_data_q[0]$$") == 1 { next } { print }' \
+	    $(POWER_SIGNOFF)/power/instances.tsv > $(REGISTER_BAD)/rows.tsv
+	if $(REGISTER_POWER) --instances $(REGISTER_BAD)/rows.tsv > $(REGISTER_BAD)/rows.rpt 2> $(REGISTER_BAD)/rows.err; then \
+	    echo "register-power passed a table with a broken row and a register missing"; exit 1; fi
+	cat $(REGISTER_BAD)/rows.err
+	grep -q 'unparsed row' $(REGISTER_BAD)/rows.err
+	grep -q 'u_bank0.wr_data_q\[0\].*without a power row' $(REGISTER_BAD)/rows.err
+	@echo "register-power-bad: the table failed as it must"
+
+# ===================================================================
+# Clock gate duty
+# ===================================================================
+# Every fdc_cg instance announces itself at the start of the run and
+# prints its counts at the end, so a gate without counts shows.
+GATE_DUTY     = $(POWER_DIR)/gate_duty.log
+DUTY_BAD      = $(POWER_DIR)/gate_duty_bad
+DUTY_SOURCES  = $(filter-out tests/power/fdc_sram_select_monitor.sv,$(SELECT_SOURCES)) \
+                tests/power/fdc_gate_duty_monitor.sv
+DUTY_CHECK    = awk '$$1 == "BENCH" && $$2 == "PASS" { passed = 1 } \
+    $$1 == "DUTY_GATE" { gates[$$2] = 1; count++ } $$1 == "DUTY" { lines[$$2] = 1 } \
+    END { for (gate in gates) if (!(gate in lines)) { print "gate-duty: no duty line for " gate; failed = 1 } \
+          if (!passed) { print "gate-duty: the run did not end with BENCH PASS"; failed = 1 } \
+          if (!count) { print "gate-duty: no clock gate announced itself"; failed = 1 } \
+          exit failed }'
+
+$(GATE_DUTY): UNIT_DELAY :=
+$(GATE_DUTY): $(DUTY_SOURCES) tests/cases/workload/stim.hex tests/cases/workload/expect.hex
+	mkdir -p $(@D)
+	taskset -c $(SIM_CPUS) $(NETLIST_SIM) $(addprefix -I,$(RTL_INC)) $(DUTY_SOURCES) --top fdc_tb \
+	    +test=workload +seed=1 +period_ns=$(CORE_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	$(DUTY_CHECK) $@.run || { tail -20 $@.run; exit 1; }
+	mv $@.run $@
+
+gate-duty: $(GATE_DUTY)
+	grep '^DUTY ' $(GATE_DUTY)
+
+# The check must fail on the log with the line of one bank's gate removed
+gate-duty-bad: $(GATE_DUTY)
+	rm -rf $(DUTY_BAD) && mkdir -p $(DUTY_BAD)
+	grep -v '^DUTY [^ ]*\.u_bank0\.u_cg_port ' $(GATE_DUTY) > $(DUTY_BAD)/line.log
+	! cmp -s $(GATE_DUTY) $(DUTY_BAD)/line.log
+	if $(DUTY_CHECK) $(DUTY_BAD)/line.log > $(DUTY_BAD)/line.err; then \
+	    echo "gate-duty passed a log without a gate's line"; exit 1; fi
+	cat $(DUTY_BAD)/line.err
+	grep -q 'no duty line for [^ ]*\.u_bank0\.u_cg_port$$' $(DUTY_BAD)/line.err
+	@echo "gate-duty-bad: the log failed as it must"
+
+# ===================================================================
+# Clock gate inventory
+# ===================================================================
+# Registers and their power come from a layout without the gates under
+# study (CLOCK_BASE_REPORT, written by register-power), the gates and
+# their tap copies from the gated layout, and the enable duty from the
+# RTL workload. The gated layout's own power run is optional.
+CLOCK_BASE_REPORT ?= $(REGISTER_POWER_RPT)
+GATED_NETLIST     ?= $(POWER_NETLIST)
+GATED_SIGNOFF     ?=
+CLOCK_INVENTORY_RPT = $(POWER_DIR)/clock_inventory.rpt
+INVENTORY_BAD       = $(POWER_DIR)/clock_inventory_bad
+CLOCK_INVENTORY     = $(PYTHON) scripts/clock_inventory.py --design $(DESIGN_JSON) --lib $(POWER_SLOW_LIB) \
+    --gated-netlist $(GATED_NETLIST) $(if $(GATED_SIGNOFF),--gated-signoff $(GATED_SIGNOFF))
+
+# A failed inventory is kept as .failed for reading.
+clock-inventory: $(GATE_DUTY)
+	rm -f $(CLOCK_INVENTORY_RPT) $(CLOCK_INVENTORY_RPT).failed
+	$(CLOCK_INVENTORY) --registers $(CLOCK_BASE_REPORT) --duty $(GATE_DUTY) > $(CLOCK_INVENTORY_RPT).new \
+	    || { mv $(CLOCK_INVENTORY_RPT).new $(CLOCK_INVENTORY_RPT).failed; exit 1; }
+	mv $(CLOCK_INVENTORY_RPT).new $(CLOCK_INVENTORY_RPT)
+	cat $(CLOCK_INVENTORY_RPT)
+
+# The inventory must fail on a register report without the checksum,
+# which the gated netlist holds, and on a duty log without the line of
+# one bank's gate.
+clock-inventory-bad: $(GATE_DUTY)
+	rm -rf $(INVENTORY_BAD) && mkdir -p $(INVENTORY_BAD)
+	awk '$$2 == "u_parser.checksum" { next } { print }' $(CLOCK_BASE_REPORT) > $(INVENTORY_BAD)/registers.rpt
+	! cmp -s $(CLOCK_BASE_REPORT) $(INVENTORY_BAD)/registers.rpt
+	if $(CLOCK_INVENTORY) --registers $(INVENTORY_BAD)/registers.rpt --duty $(GATE_DUTY) \
+	    > $(INVENTORY_BAD)/registers.out 2> $(INVENTORY_BAD)/registers.err; then \
+	    echo "clock-inventory passed a register report without a register of the gated netlist"; exit 1; fi
+	cat $(INVENTORY_BAD)/registers.err
+	grep -q 'u_parser.checksum.*no power row' $(INVENTORY_BAD)/registers.err
+	grep -v '^DUTY [^ ]*\.u_bank0\.u_cg_port ' $(GATE_DUTY) > $(INVENTORY_BAD)/duty.log
+	! cmp -s $(GATE_DUTY) $(INVENTORY_BAD)/duty.log
+	if $(CLOCK_INVENTORY) --registers $(CLOCK_BASE_REPORT) --duty $(INVENTORY_BAD)/duty.log \
+	    > $(INVENTORY_BAD)/duty.out 2> $(INVENTORY_BAD)/duty.err; then \
+	    echo "clock-inventory passed a duty log without a gate's line"; exit 1; fi
+	cat $(INVENTORY_BAD)/duty.err
+	grep -q 'u_bank0.u_cg_port.*no duty line' $(INVENTORY_BAD)/duty.err
+	! grep -q 'no power row' $(INVENTORY_BAD)/duty.err
+	@echo "clock-inventory-bad: both inputs failed as they must"

@@ -19,11 +19,13 @@ STAGES = ("floorplan", "place", "cts", "route")
 # New instances are told apart by the names that the layout commands
 # give them. Taps and fill are physical only and stay out of the cell
 # area that the runs table gives. Timing-driven global placement names
-# its buffers as setup repair does, so the two share one cause.
+# its buffers as setup repair does, so the two share one cause. The
+# clock tree copies each clock gate, at the top or inside a unit, to the
+# taps with its registers as <gate>.u_gate_<column>_<row>.
 NAMED_CAUSES = (
     (r"TAP_", "taps"),
     (r"FILLER_", "fill"),
-    (r"clkbuf_|clkload\d+$|clk_core_|clk_fe_|u_cg_\w+\.u_gate_\w+$", "clock tree"),
+    (r"clkbuf_|clkload\d+$|clk_core_|clk_fe_|([\w\[\]]+\.)*u_cg_\w+\.u_gate_\w+$", "clock tree"),
     (r"input\d+$|output\d+$|scan_mode_buf\d*$", "port buffers"),
     (r"load_slew\d+$|max_cap\d+$|max_length\d+$|wire\d+$|fanout\d+$", "design repair buffers"),
     (r"rebuffer\d+$|split\d+$", "timing buffers"),

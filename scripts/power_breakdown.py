@@ -302,6 +302,13 @@ def read_netlist(path):
 # ===================================================================
 # Clock trace
 # ===================================================================
+# A clock gate cell is the u_gate of an RTL gate, or one of the copies
+# that the clock tree makes of it (u_gate_<column>_<row>), so the gate is
+# named by the RTL instance that holds it.
+def gate_instance(name):
+    return re.sub(r"\.u_gate(_\w+)?$", "", name)
+
+
 def trace_clocks(ports, instances, cells):
     """Clock tree cells and register clock pins reached from the clock ports."""
     sinks = collections.defaultdict(list)
@@ -333,7 +340,7 @@ def trace_clocks(ports, instances, cells):
                 branch = clock
             elif cell.clock_gate and pin in cell.gate_clock:
                 outputs = cell.gate_out
-                branch = f"{clock} via {name.split('.')[0]}"
+                branch = f"{clock} via {gate_instance(name)}"
             elif cell.register and pin in cell.clock_pins:
                 registers[name] = clock
                 continue
@@ -795,9 +802,10 @@ def report(args):
     title("2 Clock tree and registers by clock")
     print("The tree is traced from the clock ports through buffers, inverters and clock gates.")
     print()
-    print(f"{'clock':<28} {'tree cells':>10} {'tree mW':>10} {'registers':>10} {'register mW':>12}")
+    clock_width = max([28] + [len(clock) + 1 for clock in set(tree_clocks) | set(register_clocks)])
+    print(f"{'clock':<{clock_width}} {'tree cells':>10} {'tree mW':>10} {'registers':>10} {'register mW':>12}")
     for clock in sorted(set(tree_clocks) | set(register_clocks)):
-        print(f"{clock:<28} {tree_clocks[clock][0]:>10,d} {tree_clocks[clock][4]:>10.3f}"
+        print(f"{clock:<{clock_width}} {tree_clocks[clock][0]:>10,d} {tree_clocks[clock][4]:>10.3f}"
               f" {register_clocks[clock][0]:>10,d} {register_clocks[clock][4]:>12.3f}")
     print()
     register_units = new_rows()
@@ -806,9 +814,9 @@ def report(args):
         add(register_units[(unit, clock)], table[name][1])
     print("Registers by unit and clock are listed below, by power.")
     print()
-    print(f"{'unit':<16} {'clock':<28} {'registers':>10} {'total mW':>10} {'uW each':>9}")
+    print(f"{'unit':<16} {'clock':<{clock_width}} {'registers':>10} {'total mW':>10} {'uW each':>9}")
     for (unit, clock), row in sorted(register_units.items(), key=lambda item: -item[1][4]):
-        print(f"{unit:<16} {clock:<28} {row[0]:>10,d} {row[4]:>10.3f} {1e3 * row[4] / row[0]:>9.2f}")
+        print(f"{unit:<16} {clock:<{clock_width}} {row[0]:>10,d} {row[4]:>10.3f} {1e3 * row[4] / row[0]:>9.2f}")
     print()
     tree_masters = new_rows()
     for name in tree:

@@ -121,20 +121,19 @@ reason = "scan_mode passes the reset ports around the reset synchronizers, so th
 workload = "+test=workload +seed=1"
 
 # ===========================================================================
-# Release 1.1 targets
+# Release 2.0 targets
 # ===========================================================================
-# Cell area 4% below release 1.0 (504,553 um2), spares included.
+# Cell area at most release 1.1's 477,026 um2, spares included.
 [[goal]]
 figure = "cell_area_um2"
-max    = 484400
+max    = 477026
 
-# Power of logic and clock was to fall 10% below release 1.0 (29.3 mW) at
-# the same workload and corner, a bound of 100.6 mW on power_mw with the
-# macros' 74.2 mW. Three recovery steps left it above that (see the
-# release notes), so both figures are recorded without a bound.
 [[goal]]
 figure = "power_mw"
 
+# Logic and clock at the workload, typical corner: release 1.1's 26.4 mW
+# target, which clock gates in the RTL now reach.
 [[goal]]
 figure = "logic_clock_power_mw"
 value  = "power_mw - macro_power_mw"
+max    = 26.4

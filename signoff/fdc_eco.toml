@@ -141,11 +141,12 @@ reason = "scan_mode passes the reset ports around the reset synchronizers, so th
 workload = "+test=workload +seed=1"
 
 # ===========================================================================
-# Release 1.1 figures
+# Release 2.0 targets
 # ===========================================================================
 # The ECO revision's cell area is bounded by the ECO check (2% over its
-# base). Its area and power are recorded here without a bound; release 1.0
-# read 29.8 mW in logic and clock at 12.5 ns.
+# base) and recorded here. Logic and clock keep the base's 26.4 mW bound,
+# so the base leaves room below it for the ECO's cells and the shorter
+# period.
 [[goal]]
 figure = "cell_area_um2"
 
@@ -155,3 +156,4 @@ figure = "power_mw"
 [[goal]]
 figure = "logic_clock_power_mw"
 value  = "power_mw - macro_power_mw"
+max    = 26.4
