@@ -238,7 +238,9 @@ equiv-bad: $(PLACED_DB)
 SIGNOFF_CHECKS = check-scan check-scan-bad check-reset-known check-reset-known-bad \
     check-clock-slew check-clock-slew-bad check-floorplan-routed check-floorplan-routed-bad \
     equiv-routed equiv-routed-bad check-sync check-sync-bad reset-tree reset-tree-bad \
-    check-spares check-spares-bad area-growth area-growth-bad power-breakdown power-breakdown-bad
+    check-spares check-spares-bad area-growth area-growth-bad power-breakdown power-breakdown-bad \
+    register-power register-power-bad gate-duty-bad clock-inventory clock-inventory-bad \
+    gate-enable-slack gate-enable-slack-bad
 
 .PHONY: signoff signoff-run $(SIGNOFF_CHECKS)
 
@@ -431,3 +433,31 @@ unit-picture-bad: $(ROUTED_DEF)
 	grep -q 'no components' $(FDC_BUILD)/check/no_components.log
 	test ! -e $(FDC_BUILD)/check/no_components.png
 	cat $(FDC_BUILD)/check/no_components.log
+
+# Enable slack of every clock gate copy at both periods, from sign-off's
+# slow-corner extraction of the base layout, which the ECO revision of
+# this release keeps unchanged
+GATE_SLACK_SIGNOFF ?= build/signoff/fdc
+GATE_SLACK_RUN = GATE_DEF=$(1) GATE_SPEF=$(GATE_SLACK_SIGNOFF)/parasitics/ss_100C_1v60.spef \
+    GATE_SRAM_LEF=$(SRAM_LEF) GATE_SRAM_LIB=$(SRAM_LIB) GATE_SDC=$(2) GATE_REPORT=$(3) CORE_PERIOD=$(4) \
+    openroad -exit -no_init -no_splash -threads 4 scripts/gate_enable_slack.tcl
+
+.PHONY: gate-enable-slack gate-enable-slack-bad
+
+gate-enable-slack: $(ROUTED_DB)
+	mkdir -p $(CHECK_DIR)
+	for period in 13.0 12.5; do \
+	    rm -f $(CHECK_DIR)/gate_slack_$$period.rpt; \
+	    $(call GATE_SLACK_RUN,$(ROUTED_DEF),$(FDC_SDC),$(CHECK_DIR)/gate_slack_$$period.rpt,$$period) \
+	        > $(CHECK_DIR)/gate_slack_$$period.log 2>&1 || { tail -5 $(CHECK_DIR)/gate_slack_$$period.log; exit 1; }; \
+	    tail -1 $(CHECK_DIR)/gate_slack_$$period.rpt; \
+	done
+
+# The report must fail when the constraints leave the enables untimed
+gate-enable-slack-bad: $(ROUTED_DB)
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/gate_slack_bad.rpt
+	{ cat $(FDC_SDC); echo 'set_false_path -to [get_pins */GATE]'; } > $(CHECK_DIR)/gate_slack_bad.sdc
+	if $(call GATE_SLACK_RUN,$(ROUTED_DEF),$(CHECK_DIR)/gate_slack_bad.sdc,$(CHECK_DIR)/gate_slack_bad.rpt,13.0) \
+	    > $(CHECK_DIR)/gate_slack_bad.log 2>&1; then echo "gate-enable-slack passed untimed enables"; exit 1; fi
+	grep 'is not timed' $(CHECK_DIR)/gate_slack_bad.log | head -1

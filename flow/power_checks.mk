@@ -142,12 +142,13 @@ gate-duty-bad: $(GATE_DUTY)
 # Clock gate inventory
 # ===================================================================
 # Registers and their power come from a layout without the gates under
-# study (CLOCK_BASE_REPORT, written by register-power), the gates and
+# study (CLOCK_BASE_REPORT, written by register-power; the committed one
+# is of the layout of release 2.0's first commit, run 024), the gates and
 # their tap copies from the gated layout, and the enable duty from the
 # RTL workload. The gated layout's own power run is optional.
-CLOCK_BASE_REPORT ?= $(REGISTER_POWER_RPT)
+CLOCK_BASE_REPORT ?= runs/024-register-power.txt
 GATED_NETLIST     ?= $(POWER_NETLIST)
-GATED_SIGNOFF     ?=
+GATED_SIGNOFF     ?= $(POWER_SIGNOFF)
 CLOCK_INVENTORY_RPT = $(POWER_DIR)/clock_inventory.rpt
 INVENTORY_BAD       = $(POWER_DIR)/clock_inventory_bad
 CLOCK_INVENTORY     = $(PYTHON) scripts/clock_inventory.py --design $(DESIGN_JSON) --lib $(POWER_SLOW_LIB) \
