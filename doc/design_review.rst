@@ -524,3 +524,105 @@ fix, the test or run that shows it and its result.
      - ``stepping-check-spares`` and ``stepping-check-spares-bad`` (a used
        spare left off the list).
      - passed with 10 used spares, and the list without the mux2 fails (run 022)
+
+5 Release 2.0 review
+====================
+
+The plan of release 2.0 (clock gates in the RTL for power, on a new base
+of both speed grades with the stepping's two changes in the RTL) was read
+against the designed clock tree, the power and area figures of release
+1.1, the lock and the project's own checks. Its findings (X) are listed in
+the table below, each with its fix, the test or run that shows it and its
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - X1
+     - Gates placed beside their flops get no tree, and the designed tree
+       copies every gate to each tap where it has registers, with balance
+       cells ahead of each copy. A copy costs about 20 uW, more than an
+       8-bit group at half duty saves, so small groups would add power.
+     - serious
+     - The gates follow the tap-copy scheme. A group is gated only where
+       its saving clears its copies' cost with margin, on unit enables
+       that span few taps. Balance cells of an early gate copy go below
+       the copy. Enable paths are timed from the copy's clock pin.
+     - Clock-gate inventory with each gate's saving and cost; gating and
+       setup checks of both revisions; clock slew, skew and latency on
+       the gated branches.
+     - passed: every new gate clears its cost (net 59 to 989 uW, run 024); gating and setup checks pass at both periods, worst enable slack +2.549 and +2.064 ns; tree targets met at every corner (run 026)
+   * - X2
+     - A 26.4 mW bound on both revisions is not budgeted: the same layout
+       reads 1.9% more at 12.5 ns, and ECO rounds only add cells.
+     - serious
+     - The bound stays on both configurations. The base aims at about
+       25.9 mW less a reserve for ECO cells, checked from the inventory
+       before the final layout.
+     - Power goal of ``fdc`` and ``fdc_eco`` in the ``--release`` runs.
+     - passed: 23.89 mW at 13.0 ns and 24.19 mW at 12.5 ns (runs 026 and 027)
+   * - X3
+     - The lock's cases follow release 1.2's function, so CI fails on lock
+       until C1, C2 and the new cases land, and that landing breaks the
+       stepping's patches in ``make ci``. A sign-off run at the 1.1 or 1.2
+       release commit stops at lock.
+     - serious
+     - C1 and C2 in RTL and model, the cases written again and the
+       stepping taken out of ``ci`` and ``signoff`` in one commit. The
+       README says how 1.1 and 1.2 rebuild and that their sign-off now
+       stops at lock.
+     - CI of the landing; README.
+     - passed: commit 5c964fa alone failed the parser's unit testbench, which still expected q to reset to 0, fixed in ded3cd3; CI passed at cb21025 and at the release commit
+   * - X4
+     - Removing recirculation muxes lowers the area, and 1.1 placed only
+       about 17,000 um2 above the floorplan check's 45% floor.
+     - serious
+     - Utilization is read from the first gated synthesis and placement;
+       no cell is added to hold it.
+     - Floorplan check on the 2.0 layout, and once on a bad input.
+     - passed: synthesized 43.9% and placed 45.1% of the core, read from the first gated layout (run 025), no cell added; the damaged layout fails the check (run 026)
+   * - X5
+     - The area-growth table found gate copies by their top-level name
+       only and stops on a cell it cannot classify.
+     - minor
+     - The table takes gate copies inside units too.
+     - ``make area-growth`` on the 2.0 layout.
+     - passed: the table classifies every cell of the 2.0 layout, 17,987 um2 of clock tree (run 026)
+   * - X6
+     - The ECO trial's period and hold uncertainty were set on 1.1's base.
+     - minor
+     - Set again on the 2.0 base so that setup and hold repair both run
+       within the bars.
+     - ECO trial of 2.0.
+     - passed: 12.2 ns and 0.18 ns, 17 setup and 144 hold ends at round 0, 1.75% touched and 0.70% growth in round 1 (runs 025 and 026)
+   * - X7
+     - The ECO configuration freezes the netlist, which holds only if the
+       rounds change nothing.
+     - minor
+     - If the rounds change the layout, the frozen table takes its
+       changed-layout form.
+     - Sign-off ``frozen`` of ``fdc_eco``.
+     - passed: the rounds touched nothing, so the netlist form stands (run 026)
+   * - X8
+     - The inventory's power came from run 017, whose table the tree can
+       no longer make once the RTL changes.
+     - minor
+     - The power by register comes from the layout of the first landing
+       (C1 and C2 in, no new gate), with its generator committed.
+     - ``runs/024-register-power.txt`` and ``scripts/register_power.py``.
+     - passed: 1,832 registers on the free core clock, 6.69 mW, from the layout of commit 5c964fa (run 024)
+   * - X9
+     - The bench and cases are locked, so a mutant that survives in the
+       new enable logic cannot get a new test before release.
+     - minor
+     - Enables are kept to one expression a gate, the mutant draw runs on
+       the first gated RTL, and a survivor is listed as a miss.
+     - Mutant results of 2.0.
+     - passed: 29 of 30 and 16 of 20, two enable mutants drawn, one caught and one equivalent; survivors listed as misses in the testbench notes

@@ -372,6 +372,21 @@ hold ends of each mode and corner within 0.000 ns, with a total
 capacitance of 495.6, 459.1 and 408.0 pF at the slow, typical and fast
 corners (495.3, 458.8 and 407.8 pF in release 1.1).
 
+9.2 Release 2.0
+---------------
+
+Release 2.0 is a new layout of the same outline, pins, pin order, power
+grid, macro placement and clock tree plan, with clock gates in the RTL
+(FDC release 2.0 notes). The host sees the two changes of release 1.2. The
+chip takes the 2.0 views of both revisions, which stand in
+``build/fdc/handoff`` and ``build/fdc_eco/handoff``: the abstract keeps
+the pins, the timing models and netlists are new. The ECO revision's
+layout is again the base's own (run 026). Both passed the hand-off
+checks: every SPEF gives sign-off's slack at the 100 worst setup and hold
+ends of each mode and corner within 0.000 ns, with a total capacitance of
+488.7, 452.1 and 403.5 pF at the slow, typical and fast corners, and the
+models' clock-to-output figures lie within 0.03 ns of the SPEF timing.
+
 10 Hand-off views
 =================
 

@@ -619,6 +619,60 @@ starts their phase until the edge that ends their done cycle, because a
 done pulse must also fall on a clock edge. They are also enabled while the
 core reset is asserted (section 14).
 
+12.3 Clock gates
+----------------
+
+Every clock gate is an ``fdc_cg``, the library's latch-based gate with a
+test enable, and ``scan_en`` holds every gate open in scan shift. The five
+phase gates of section 12.2 stand at the top level and take their enables
+from ``fdc_ctrl``. From release 2.0 twelve unit gates stand inside the
+units whose registers load rarely, each on an enable that is the union of
+its registers' load conditions. A register whose load condition equals its
+gate's enable loads on every gated edge, so it has no recirculation mux.
+The gates are listed in the table below with their share of open cycles in
+the workload run (``make gate-duty``, 81,327 cycles).
+
+=========================  ============================================  =====  =========================  ======
+Gate                       Registers                                     Bits   Enable                     Open
+=========================  ============================================  =====  =========================  ======
+``u_cg_bfly``              butterfly units                               992    ``cg_en_bfly``             50.0%
+``u_cg_track``             tracker lanes                                 1,073  ``cg_en_track``            9.2%
+``u_cg_comb``              weights and combiner                          1,828  ``cg_en_comb``             9.2%
+``u_cg_load``              loader                                        204    ``cg_en_load``             8.9%
+``u_cg_out``               output stage                                  337    ``cg_en_out``              12.3%
+``u_coef.u_cg_busy``       every register of the unit                    323    busy or block start        1.34%
+``u_parser.u_cg_packet``   check sum, payload, pending configuration     226    ``tag_valid``              0.01%
+``u_parser.u_cg_active``   active configuration                          65     apply with a packet        0.001%
+                                                                                pending
+``u_input.u_cg_word``      input word                                    97     word taken from the FIFO   2.21%
+``u_ib*.u_cg_port``        write address and data, read data             65     write request or read in   12.8%
+                                                                                flight
+``u_bank*.u_cg_port``      write address and data, read data             73     write request or read in   58.7%
+                                                                                flight
+``u_ts*.u_cg_port``        write address and data, read data             73     write request or read in   8.8%
+                                                                                flight
+=========================  ============================================  =====  =========================  ======
+
+The layout copies each gate to every clock tap where it has registers
+(section 13), so a gate costs its copies and their balance cells, about
+20 uW a copy at the workload. A group is gated only where its registers'
+saving clears that cost with margin. The registers left on the free core
+clock (553 bits) are listed with a reason each in the clock-gate
+inventory of run 024: synchronizer stages, registers that load every
+cycle (the transform sequencer's pipeline, the bank crossbar's write
+registers, the request flags of the SRAM wrappers, the parser's pulse
+outputs), registers whose enable fires on every input word, the phase
+state and gate enables of ``fdc_ctrl``, which could not open their own
+gate, the transform counters (about 31 uW to save against a 20 uW copy),
+and groups too small for a copy.
+
+The unit gates are closed during a core reset. Every register behind
+them that must hold a value after the reset has an asynchronous reset,
+and the others (the check sum, payloads, write address and data, the
+coefficient unit's datapath) are loaded before they are read. A
+simulation must therefore lower the reset after time zero, so that those
+flops see its falling edge.
+
 13 Floorplan
 ============
 
@@ -702,10 +756,15 @@ only a wire between them has in either clock.
 13.2 Spare cells
 ----------------
 
-The block carries 396 spare cells, about 1% of its logic cells, in 33
-clusters of 12 spread along the north strip, the central channel and the
-south strip (11 clusters in each, evenly spaced over the length of the
-macro rows, where the logic stands). A cluster holds a
+The block carries 468 spare cells, about 1.2% of its logic cells, in 39
+clusters of 12. Thirty-three are spread along the north strip, the
+central channel and the south strip (11 clusters in each, evenly spaced
+over the length of the macro rows, where the logic stands). Release 2.0
+adds two clusters at the middle of each control unit (``u_parser``,
+``u_ctrl``, ``u_coef``), 30 um to the west and east of it, because
+functional changes land there. In release 1.2 the nearest clusters held
+two inverters each, and the changed nets ran 100 to 140 um. A cluster
+holds a
 ``conb_1`` tie cell and the spares in the mix below. Every spare input
 is tied to the cluster's low tie output, and no spare output drives a
 load. The gates and tie cells are dont_touch and fixed, so that repair
@@ -717,14 +776,14 @@ scan chain.
 ==================  ======  ============================
 Cell                Count   Use
 ==================  ======  ============================
-``inv_2``           66      inverter
-``nand2_2``         66      two-input NAND
-``nor2_2``          66      two-input NOR
-``a21oi_2``         33      AND-OR-invert
-``a22o_2``          33      AND-OR
-``mux2_2``          33      2:1 multiplexer
-``sdfxtp_1``        66      scan flop
-``conb_1``          33      tie cell
+``inv_2``           78      inverter
+``nand2_2``         78      two-input NAND
+``nor2_2``          78      two-input NOR
+``a21oi_2``         39      AND-OR-invert
+``a22o_2``          39      AND-OR
+``mux2_2``          39      2:1 multiplexer
+``sdfxtp_1``        78      scan flop
+``conb_1``          39      tie cell
 ==================  ======  ============================
 
 The floorplan and scan check takes the spare list. It still requires
@@ -766,18 +825,22 @@ and the tree builder adds only the local trees:
   (about 650 um).
 * Taps: at each of the nine taps, one ``clkbuf_16`` root for the free
   registers and macro clock pins there, and one copy of each clock gate
-  that has registers there (18 copies of the five gates of section 12).
-  Each copy takes the gate's enable and its test enable on ``scan_en``.
-* Local trees: built by the tree builder below each of the 27 tap roots
-  (``clkbuf_8`` and ``clkbuf_16``, 0.18 ns slew aim), one to four levels.
+  that has registers there (49 copies of the 17 gates of section 12.3 in
+  release 2.0, 18 copies of five gates before). Each copy takes the
+  gate's enable and its test enable on ``scan_en``.
+* Local trees: built by the tree builder below each of the tap roots
+  (58 in release 2.0, 27 before; ``clkbuf_8`` and ``clkbuf_16``, 0.18 ns
+  slew aim), one to four levels.
 * Balance: a root whose registers are clocked more than 0.15 ns before the
-  latest root gets ``clkbuf_2`` delay cells ahead of it, because the
-  middle column and the channel rows have no long wire and the local
-  trees differ in depth.
+  latest root gets ``clkbuf_2`` delay cells, because the middle column and
+  the channel rows have no long wire and the local trees differ in depth.
+  A free root gets them ahead of it. A gate copy gets them below it, so
+  that they are gated too and the copy's clock pin, where its enable is
+  checked, stays early.
 
 The trunk, column and row nets keep twice the usual spacing on met3 and
 met4, which lowers their coupling capacitance and the slew at their far
-end. The arrival at each level on the routed layout (slow corner,
+end. The arrival at each level on the routed layout of release 1.1 (run 017,
 sign-off's extraction rules) is given in the table below.
 
 ==============================  ====================  ====================
@@ -891,7 +954,16 @@ Front-end inputs                           12 ns input delay at 31.25 ns
 ``dm_*`` and ``st_*`` outputs              40% of the core period output delay
 Gray pointers, FIFO words, synchronizers   set_max_delay of at most 12.5 ns, no hold check
 Reset inputs                               set_max_delay of at most 12.5 ns to the synchronizers
+Clock gate enables                         the period less up to 2.05 ns, to the gate copy's clock pin
 =========================================  ==========================================================
+
+A gate's enable is checked at its copy's clock pin, which the row driver
+reaches 1.68 to 2.05 ns before the registers' mean arrival at the slow
+corner, so an enable has that much less time than a path between
+registers. Every enable therefore comes from a register or from a few
+gates after one (section 12.3). In release 2.0 the worst enable slack is
++2.549 ns at 13.0 ns and +2.064 ns at 12.5 ns, at a bank's port gate,
+whose enable is the bank's write request from the crossbar.
 
 The path from ``dm_ready`` to the output data registers carries the
 largest input budget, so it is the tightest port path. It passes the
@@ -948,3 +1020,15 @@ counts it. At 3:1 that is a core of 4,313 x 1,438 um and a die of about
 outline (core 4,313.0 x 1,438.9 um on the placement grid). Its routed
 cell area is 504,553 um2, less than at the freeze because the balanced
 clock tree needs few hold cells, so its utilization is 45.8%.
+
+Release 2.0 changes the frozen RTL for two reasons: the two functional
+changes of the release 1.2 stepping (section 10), and the clock gates of
+section 12.3, which the power breakdown of release 1.1 asked for (1,832
+registers on the free core clock took 6.7 mW, and the power of logic and
+clock missed its 26.4 mW target). The outline stays, and 46% remains the
+RTL-freeze figure of that outline. The gated RTL synthesizes to
+382,019 um2 of cells against 384,471 um2 before, because the gated
+registers lost their recirculation muxes, and its routed layout (run
+026) holds 475,860 um2 of cells, 45.4% as sign-off counts it and 45.1%
+of the frozen core as the floorplan check counts placed cells, within
+the check's 45.0 to 47.0%.

@@ -16,8 +16,9 @@ routing stops the flow on overflow, so every routed run had none. A run
 marked "working" was made on a working tree ahead of the last commit.
 Runs 011 on are at the frozen outline; 011 is the trial layout of the
 designed clock tree, and 012a failed the check ``crossings`` (run 012).
-Runs 020 on are of the release 1.2 metal-only stepping, whose cells and
-cell area are the release 1.1 die's.
+Runs 020 to 023 are of the release 1.2 metal-only stepping, whose cells
+and cell area are the release 1.1 die's. Runs 024 on are of release 2.0;
+025b's ECO figure is the round 0 timing at 12.5 ns.
 
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================
 Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Overflow  DRC       Cell area (um2)
@@ -69,4 +70,10 @@ Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Ov
                checkout, four
                configurations,
                release
+024   5c964fa  routed, power only      +0.476 router    0.000      +0.111     0         0 router  not measured
+025a  ded3cd3  routed, power only      +0.369 router    0.000      +0.103     0         0 router  not measured
+025b  working  whole sign-off, ECO     +0.613, +0.127   0.000      +0.100     0         0         475,860
+               rounds, trial
+026   78ed056  make signoff, both      +0.613, +0.128   0.000      +0.100     0         0         475,860
+               revisions, recorded
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================

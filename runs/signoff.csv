@@ -1,34 +1,34 @@
 name,figure,value
 fdc,bench_block_cycles,4096
-fdc,cell_area_um2,477026
+fdc,cell_area_um2,475860
 fdc,core_area_um2,6.20583e+06
 fdc,die_area_um2,6.32925e+06
 fdc,excepted_endpoints,2512
 fdc,exceptions,14
-fdc,hold_slack_ns,0.089933
-fdc,logic_clock_power_mw,28.9452
+fdc,hold_slack_ns,0.09985
+fdc,logic_clock_power_mw,23.8909
 fdc,max_delays_ns,12.5
 fdc,period_ns,13
-fdc,power_mw,103.155
-fdc,setup_slack_ns,0.723244
-fdc,synth_cells,38626
-fdc,timed_endpoints,31197
-fdc,wire_length_um,2.61512e+06
+fdc,power_mw,98.0962
+fdc,setup_slack_ns,0.61301
+fdc,synth_cells,38216
+fdc,timed_endpoints,31257
+fdc,wire_length_um,2.62139e+06
 fdc-eco,bench_block_cycles,4096
-fdc-eco,cell_area_um2,477026
+fdc-eco,cell_area_um2,475860
 fdc-eco,core_area_um2,6.20583e+06
 fdc-eco,die_area_um2,6.32925e+06
 fdc-eco,excepted_endpoints,2512
 fdc-eco,exceptions,14
-fdc-eco,hold_slack_ns,0.089933
-fdc-eco,logic_clock_power_mw,29.5007
+fdc-eco,hold_slack_ns,0.09985
+fdc-eco,logic_clock_power_mw,24.1926
 fdc-eco,max_delays_ns,12.5
 fdc-eco,period_ns,12.5
-fdc-eco,power_mw,105.071
-fdc-eco,setup_slack_ns,0.238243
-fdc-eco,synth_cells,38626
-fdc-eco,timed_endpoints,31197
-fdc-eco,wire_length_um,2.61512e+06
+fdc-eco,power_mw,99.7578
+fdc-eco,setup_slack_ns,0.12801
+fdc-eco,synth_cells,38216
+fdc-eco,timed_endpoints,31257
+fdc-eco,wire_length_um,2.62139e+06
 fdc-metal,bench_block_cycles,4096
 fdc-metal,cell_area_um2,477026
 fdc-metal,core_area_um2,6.20583e+06
