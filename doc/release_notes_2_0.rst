@@ -109,6 +109,20 @@ Spare cells                       396                396               468      
 ECO instances touched                                0                                    0
 ================================  =================  ================  =================  ================
 
+The worst setup and hold slack of each mode and corner is given below
+(run 026). The total negative slack is 0 in every one.
+
+=====  ============  ==============  =============  ==============  =============
+Mode   Corner        Setup, 13.0 ns  Hold, 13.0 ns  Setup, 12.5 ns  Hold, 12.5 ns
+=====  ============  ==============  =============  ==============  =============
+func   ss_100C_1v60  +0.613 ns       +0.418 ns      +0.128 ns       +0.418 ns
+func   tt_025C_1v80  +4.074 ns       +0.190 ns      +3.813 ns       +0.190 ns
+func   ff_n40C_1v95  +4.728 ns       +0.100 ns      +4.493 ns       +0.100 ns
+shift  ss_100C_1v60  +8.157 ns       +0.418 ns      +8.157 ns       +0.418 ns
+shift  tt_025C_1v80  +10.072 ns      +0.190 ns      +10.072 ns      +0.190 ns
+shift  ff_n40C_1v95  +10.932 ns      +0.100 ns      +10.932 ns      +0.100 ns
+=====  ============  ==============  =============  ==============  =============
+
 4 Targets of the release
 ========================
 
@@ -132,6 +146,28 @@ cells. The inventory's estimate for the new gates was a net 3.03 mW, which
 put the base near 25.4 mW; the first gated layout measured 24.21 mW (run
 025) and the final one 23.89 mW. The ECO rounds found the base met at
 12.5 ns and touched nothing, so no reserve was used.
+
+4.1 ECO rounds
+--------------
+
+The ECO rounds time the routed base at 12.5 ns with sign-off's
+parasitics and repair only while timing fails and the round before
+gained. Their record (``make eco``, run 026) is given below with the
+trial's, which runs the same rounds on a copy of the base at 12.2 ns with
+the hold uncertainty of every clock raised to 0.18 ns, so that both
+setup and hold repair are exercised.
+
+==============  =====  ==========  ==========  ===========  =======  ================
+Run             Round  Setup WNS   Hold WNS    Setup TNS    Touched  Cell-area growth
+==============  =====  ==========  ==========  ===========  =======  ================
+ECO, 12.5 ns    0      +0.127 ns   +0.100 ns   0            0        0.00%
+Trial, 12.2 ns  0      -0.164 ns   -0.030 ns   -1.061 ns    0        0.00%
+Trial, 12.2 ns  1      +0.033 ns   +0.022 ns   0            787      +0.70%
+==============  =====  ==========  ==========  ===========  =======  ================
+
+The base meets 12.5 ns in round 0, so the ECO revision is the base
+layout and its frozen table keeps the netlist form. The trial's round 1
+touched 1.75% of the instances, under the 3% bar.
 
 5 Area and power by cause
 =========================

@@ -888,8 +888,12 @@ is 0.5 ns.
 The macros' port 1 clock pins face the channel and are clocked from the
 channel taps, with the registers that capture their read data, because
 that skew comes out of the half-period read budget. The flow reports it
-for each macro after the tree and after routing. The gate enables are high during a core reset, so that every
-gated register sees clock edges while its reset is asserted.
+for each macro after the tree and after routing.
+
+The enables of the five phase gates are high during a core reset, so
+that their registers see clock edges while the reset is asserted. The
+unit gates of section 12.3 are closed then, and their registers need no
+edge.
 
 14.1 Reset distribution
 -----------------------
