@@ -579,7 +579,7 @@ result.
        README says how 1.1 and 1.2 rebuild and that their sign-off now
        stops at lock.
      - CI of the landing; README.
-     - passed: commit 5c964fa alone failed the parser's unit testbench, which still expected q to reset to 0, fixed in ded3cd3; CI passed at cb21025 and at the release commit
+     - passed: commit 5c964fa alone failed the parser's unit testbench, which still expected q to reset to 0, fixed in ded3cd3; CI passed at cb21025 and e71c4ec
    * - X4
      - Removing recirculation muxes lowers the area, and 1.1 placed only
        about 17,000 um2 above the floorplan check's 45% floor.

@@ -76,4 +76,6 @@ Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Ov
                rounds, trial
 026   78ed056  make signoff, both      +0.613, +0.128   0.000      +0.100     0         0         475,860
                revisions, recorded
+027   e71c4ec  make signoff, clean     +0.613, +0.128   0.000      +0.100     0         0         475,860
+               checkout, release
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================
