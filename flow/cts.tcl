@@ -43,7 +43,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # alone. Sizing every cell together, the repair's default before
 # detailed routing, bought slack that the base does not need with
 # about 9,000 um2 of larger cells.
-repair_timing -setup -setup_margin 0.05 -few_cells
+if {$::env(FDC_SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin 0.05 -few_cells
+}
 repair_timing -hold  -hold_margin 0.10
 detailed_placement
 check_placement -verbose

@@ -114,7 +114,10 @@ set_opt_config -default_max_fanout 0
 # ===================================================================
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+# A trial without setup repair shows the RTL's own long stages
+if {$::env(FDC_SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin 0.0
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
