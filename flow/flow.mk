@@ -8,7 +8,11 @@ PYTHON      ?= python3
 PYTHON_EXE  ?= $(PYTHON)
 SIGNOFF     ?= signoff
 DESIGN_JSON ?= design.json
-CORE_PERIOD ?= 13.0
+# The one layout closes at the 100 MHz grade's period and is signed off
+# at 13.0, 12.5 (after the ECO rounds) and 10.0 ns.
+CORE_PERIOD ?= 10.0
+BASE_PERIOD  = 13.0
+FAST_PERIOD  = 10.0
 SETUP_REPAIR ?= 1
 FDC_BUILD   ?= build/fdc
 FDC_SDC     := flow/constraints/fdc.sdc
@@ -242,15 +246,16 @@ SIGNOFF_CHECKS = check-scan check-scan-bad check-reset-known check-reset-known-b
     equiv-routed equiv-routed-bad check-sync check-sync-bad reset-tree reset-tree-bad \
     check-spares check-spares-bad area-growth area-growth-bad power-breakdown power-breakdown-bad \
     register-power register-power-bad gate-duty-bad clock-inventory clock-inventory-bad \
-    gate-enable-slack gate-enable-slack-bad
+    gate-enable-slack gate-enable-slack-bad frozen-footprint-bad bench-fast bench-fast-bad
 
 .PHONY: signoff signoff-run $(SIGNOFF_CHECKS)
 
 signoff-run: $(FINAL_GDS)
 	$(SIGNOFF) run signoff/fdc.toml
+	$(SIGNOFF) run signoff/fdc_fast.toml
 
 # The ECO rounds read the base's sign-off extraction, so they follow the
-# base's sign-off run, and the hand-off views of both revisions come
+# base's sign-off run, and the hand-off views of the three clocks come
 # last.
 ECO_CHECKS     = eco eco-check-bad eco-equiv eco-equiv-bad eco-trial eco-trial-check-bad eco-trial-equiv
 HANDOFF_CHECKS = handoff-check handoff-check-bad
@@ -261,6 +266,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) run signoff/fdc.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/fdc_fast.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
@@ -436,7 +442,7 @@ unit-picture-bad: $(ROUTED_DEF)
 	test ! -e $(FDC_BUILD)/check/no_components.png
 	cat $(FDC_BUILD)/check/no_components.log
 
-# Enable slack of every clock gate copy at both periods, from sign-off's
+# Enable slack of every clock gate copy at the three periods, from sign-off's
 # slow-corner extraction of the base layout, which the ECO revision of
 # this release keeps unchanged
 GATE_SLACK_SIGNOFF ?= build/signoff/fdc
@@ -448,7 +454,7 @@ GATE_SLACK_RUN = GATE_DEF=$(1) GATE_SPEF=$(GATE_SLACK_SIGNOFF)/parasitics/ss_100
 
 gate-enable-slack: $(ROUTED_DB)
 	mkdir -p $(CHECK_DIR)
-	for period in 13.0 12.5; do \
+	for period in 13.0 12.5 10.0; do \
 	    rm -f $(CHECK_DIR)/gate_slack_$$period.rpt; \
 	    $(call GATE_SLACK_RUN,$(ROUTED_DEF),$(FDC_SDC),$(CHECK_DIR)/gate_slack_$$period.rpt,$$period) \
 	        > $(CHECK_DIR)/gate_slack_$$period.log 2>&1 || { tail -5 $(CHECK_DIR)/gate_slack_$$period.log; exit 1; }; \

@@ -1,5 +1,5 @@
 # ===================================================================
-# handoff.mk : hand-off views of the base and ECO revisions
+# handoff.mk : hand-off views of the three clocks
 # ===================================================================
 
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -17,6 +17,7 @@ HANDOFF_EXTRACT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/
 # hand-off checks.
 HANDOFF_SIGNOFF_BASE      ?= build/signoff/fdc
 HANDOFF_SIGNOFF_ECO       ?= build/signoff/fdc-eco
+HANDOFF_SIGNOFF_FAST      ?= build/signoff/fdc-fast
 
 # Extraction rules of each corner
 rc_ss_100C_1v60 = max
@@ -32,8 +33,12 @@ rc_ff_n40C_1v95 = min
 # flow/eco.mk is read after this file, so a revision's settings are
 # expanded in recipes only, and each revision's views are made by a
 # make call of its own. The routed layouts are made here first, and
-# that call takes them as they are (-o).
-handoff_base = HANDOFF_BUILD=$(FDC_BUILD) HANDOFF_PERIOD=$(CORE_PERIOD) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_BASE) \
+# that call takes them as they are (-o). The base layout is handed off at
+# 13.0 ns and, in a folder of its own, at 10.0 ns.
+handoff_base = HANDOFF_BUILD=$(FDC_BUILD) HANDOFF_PERIOD=$(BASE_PERIOD) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_BASE) \
+    HANDOFF_SOURCE_DB=$(ROUTED_DB) HANDOFF_SOURCE_DEF=$(ROUTED_DEF) HANDOFF_SOURCE_GDS=$(FINAL_GDS) \
+    -o $(ROUTED_DB) -o $(ROUTED_DEF) -o $(FINAL_GDS)
+handoff_fast = HANDOFF_BUILD=$(FDC_BUILD)/fast HANDOFF_PERIOD=$(FAST_PERIOD) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_FAST) \
     HANDOFF_SOURCE_DB=$(ROUTED_DB) HANDOFF_SOURCE_DEF=$(ROUTED_DEF) HANDOFF_SOURCE_GDS=$(FINAL_GDS) \
     -o $(ROUTED_DB) -o $(ROUTED_DEF) -o $(FINAL_GDS)
 handoff_eco  = HANDOFF_BUILD=$(ECO_BUILD) HANDOFF_PERIOD=$(ECO_PERIOD) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_ECO) \
@@ -45,10 +50,12 @@ HANDOFF_MAKEFLAGS = --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 handoff: gds eco-gds
 	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision $(handoff_base)
 	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision $(handoff_eco)
+	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision $(handoff_fast)
 
 handoff-check: handoff
 	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision-check $(handoff_base)
 	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision-check $(handoff_eco)
+	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision-check $(handoff_fast)
 
 # The bad views are made from the base revision's
 handoff-check-bad: handoff

@@ -148,3 +148,33 @@ check-spares-bad: $(ROUTED_CONNECTIONS) $(SPARE_LIST)
 	grep -q "^FAIL  spare inputs: .*floating: $$spare/A" $(CHECK_DIR)/spares_bad.log || exit 1; \
 	grep -q "^FAIL  spare outputs: .*$$spare/Y drives $$load/A" $(CHECK_DIR)/spares_bad.log || exit 1
 	grep '^FAIL\|^spares' $(CHECK_DIR)/spares_bad.log
+
+# ===================================================================
+# Footprint of release 2.0
+# ===================================================================
+# The 100 MHz grade keeps release 2.0's die, rows, macros and pins. The
+# committed start is cut from 2.0's routed DEF (FOOTPRINT_FROM, a build
+# of the 2.0 commit).
+FOOTPRINT_DEF     = signoff/footprint/fdc_2_0.def
+FOOTPRINT_RELEASE = 2.0 (run 026, commit 78ed056)
+FOOTPRINT_FROM   ?= build/fdc_2_0/route/fdc.def
+FROZEN_BAD        = $(FDC_BUILD)/check/frozen_bad
+
+.PHONY: footprint frozen-footprint-bad
+
+footprint:
+	$(PYTHON) scripts/footprint_def.py $(FOOTPRINT_FROM) --release "$(FOOTPRINT_RELEASE)" --out $(FOOTPRINT_DEF)
+
+# Sign-off's frozen check must fail on the layout with fe_valid moved
+# one track (0.46 um) along the south edge
+frozen-footprint-bad: $(ROUTED_DEF)
+	rm -rf $(FROZEN_BAD) && mkdir -p $(FROZEN_BAD)/route
+	ln -s $$(realpath $(FDC_BUILD)/views) $(FROZEN_BAD)/views
+	perl -pe 'if (/^ *- fe_valid \+ NET/ .. /;\s*$$/) { s/(FIXED|PLACED) \( (\d+) (\d+) \)/"$$1 ( " . ($$2 + 460) . " $$3 )"/e }' \
+	    $(ROUTED_DEF) > $(FROZEN_BAD)/route/fdc.def
+	! cmp -s $(ROUTED_DEF) $(FROZEN_BAD)/route/fdc.def
+	if $(SIGNOFF) run signoff/fdc_fast.toml --only frozen -D build=$(FROZEN_BAD) --out $(FROZEN_BAD)/signoff \
+	    > $(FROZEN_BAD)/signoff.log 2>&1; then \
+	    cat $(FROZEN_BAD)/signoff.log; echo "frozen check passed a moved pin"; exit 1; fi
+	grep -A3 'frozen' $(FROZEN_BAD)/signoff.log | head -8
+	grep -q 'fail pins: 1 changes: fe_valid' $(FROZEN_BAD)/signoff.log

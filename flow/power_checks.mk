@@ -34,7 +34,7 @@ $(POWER_SELECTS): UNIT_DELAY :=
 $(POWER_SELECTS): $(SELECT_SOURCES) tests/cases/workload/stim.hex tests/cases/workload/expect.hex
 	mkdir -p $(@D)
 	taskset -c $(SIM_CPUS) $(NETLIST_SIM) $(addprefix -I,$(RTL_INC)) $(SELECT_SOURCES) --top fdc_tb \
-	    +test=workload +seed=1 +period_ns=$(CORE_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	    +test=workload +seed=1 +period_ns=$(BASE_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	grep -q '^BENCH PASS' $@.run || { tail -20 $@.run; exit 1; }
 	mv $@.run $@
 
@@ -120,7 +120,7 @@ $(GATE_DUTY): UNIT_DELAY :=
 $(GATE_DUTY): $(DUTY_SOURCES) tests/cases/workload/stim.hex tests/cases/workload/expect.hex
 	mkdir -p $(@D)
 	taskset -c $(SIM_CPUS) $(NETLIST_SIM) $(addprefix -I,$(RTL_INC)) $(DUTY_SOURCES) --top fdc_tb \
-	    +test=workload +seed=1 +period_ns=$(CORE_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	    +test=workload +seed=1 +period_ns=$(BASE_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	$(DUTY_CHECK) $@.run || { tail -20 $@.run; exit 1; }
 	mv $@.run $@
 
@@ -183,3 +183,36 @@ clock-inventory-bad: $(GATE_DUTY)
 	grep -q 'u_bank0.u_cg_port.*no duty line' $(INVENTORY_BAD)/duty.err
 	! grep -q 'no power row' $(INVENTORY_BAD)/duty.err
 	@echo "clock-inventory-bad: both inputs failed as they must"
+
+# ===================================================================
+# Workload at the 100 MHz grade's rate
+# ===================================================================
+# The locked bench on the 2.5 Msps case at 10.0 ns, every word compared,
+# and the block cycles held to 5,120. At 13.0 ns the same stream
+# outruns the core, which the bad run must show.
+FAST_BENCH_SOURCES = $(RTL_FILES) tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/fdc_tb.sv
+FAST_BENCH_DIR     = $(FDC_BUILD)/bench_fast
+FAST_BENCH_RUN     = taskset -c $(SIM_CPUS) $(NETLIST_SIM) $(addprefix -I,$(RTL_INC)) \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+    $(FAST_BENCH_SOURCES) --top fdc_tb +test=workload +case=workload_fast +seed=1
+FAST_BLOCK_CHECK = awk '$$1 == "BENCH" && $$2 == "PASS" { passed = 1 } $$1 == "FIGURE" && $$2 == "block_cycles" { cycles = $$3 } \
+    END { if (!passed) { print "bench-fast: no BENCH PASS"; exit 1 } \
+          if (cycles == "") { print "bench-fast: no block_cycles figure"; exit 1 } \
+          if (cycles > 5120) { print "bench-fast: " cycles " block cycles, limit 5120"; exit 1 } \
+          print "bench-fast: BENCH PASS, " cycles " block cycles at 2.5 Msps" }'
+
+.PHONY: bench-fast bench-fast-bad
+
+bench-fast: UNIT_DELAY :=
+bench-fast: $(FAST_BENCH_SOURCES) tests/cases/workload_fast/stim.hex tests/cases/workload_fast/expect.hex
+	mkdir -p $(FAST_BENCH_DIR)
+	$(FAST_BENCH_RUN) +period_ns=$(FAST_PERIOD) > $(FAST_BENCH_DIR)/run.log 2>&1 || { tail -20 $(FAST_BENCH_DIR)/run.log; exit 1; }
+	$(FAST_BLOCK_CHECK) $(FAST_BENCH_DIR)/run.log
+
+bench-fast-bad: UNIT_DELAY :=
+bench-fast-bad: $(FAST_BENCH_SOURCES) tests/cases/workload_fast/stim.hex tests/cases/workload_fast/expect.hex
+	mkdir -p $(FAST_BENCH_DIR)
+	$(FAST_BENCH_RUN) +period_ns=$(BASE_PERIOD) > $(FAST_BENCH_DIR)/bad.log 2>&1 || true
+	if $(FAST_BLOCK_CHECK) $(FAST_BENCH_DIR)/bad.log; then echo "bench-fast passed the 2.5 Msps stream at 13.0 ns"; exit 1; fi
+	grep -m 3 'BENCH FAIL\|block_cycles' $(FAST_BENCH_DIR)/bad.log

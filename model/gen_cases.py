@@ -16,9 +16,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import fdc_model as fdc  # noqa: E402
 
 CORE_PERIOD = Fraction("13.0")
+FAST_CORE_PERIOD = Fraction("10.0")
 FE_PERIOD = Fraction("31.25")
 SAMPLE_INTERVAL = 40 * CORE_PERIOD / FE_PERIOD
-BLOCK_FE_CYCLES = math.ceil(fdc.SAMPLES_PER_BLOCK * SAMPLE_INTERVAL)
+FAST_SAMPLE_INTERVAL = 40 * FAST_CORE_PERIOD / FE_PERIOD
 RESET_GAP = 40
 END_GAP = 2500
 
@@ -97,7 +98,7 @@ class Scenario:
     """A stream of operations with the transmitted signal behind it."""
 
     def __init__(self, seed, pilot_level=400.0, data_level=None, noise=0.0, suffix=0,
-                 full_scale=False):
+                 full_scale=False, sample_interval=SAMPLE_INTERVAL):
         self.data_rng = random.Random(seed)
         self.noise_rng = random.Random(seed + 7919)
         self.pilot = pilot_sequence(pilot_level)
@@ -105,6 +106,7 @@ class Scenario:
         self.noise = noise
         self.suffix = suffix
         self.full_scale = full_scale
+        self.sample_interval = sample_interval
         self.pilot_off = False
         self.control = fdc.Fdc(process=False)
         self.operations = []
@@ -225,7 +227,7 @@ class Scenario:
                 if anchor is None:
                     anchor = now + 1 + max(minimum, 16)
                     count = 0
-                target = anchor + math.floor(count * SAMPLE_INTERVAL)
+                target = anchor + math.floor(count * self.sample_interval)
                 count += 1
                 gap = max(minimum, target - now - 1)
                 data = pack_sample_word(received[operation[1]])
@@ -253,9 +255,10 @@ class Scenario:
         # A block cut short by a core reset is not measured
         reset_times = [t for t, e in zip(times, entries)
                        if e[1] in (fdc.KIND_CORE_RESET, fdc.KIND_BOTH_RESETS)]
+        block_fe_cycles = math.ceil(fdc.SAMPLES_PER_BLOCK * self.sample_interval)
         for t, entry in zip(times, entries):
             if entry[1] == fdc.KIND_LAST_SAMPLE:
-                if any(t < r <= t + BLOCK_FE_CYCLES for r in reset_times):
+                if any(t < r <= t + block_fe_cycles for r in reset_times):
                     entry[1] = fdc.KIND_WORD
 
         self.model = model
@@ -333,6 +336,15 @@ def tracking_config(**fields):
 
 def case_workload():
     scenario = Scenario(seed=11, pilot_level=400.0, noise=12.0)
+    scenario.set_channels(WORKLOAD_CHANNELS)
+    scenario.start(tracking_config())
+    scenario.blocks(14)
+    return scenario
+
+
+def case_workload_fast():
+    """The workload's blocks at the 100 MHz grade's rate of 2.5 Msps."""
+    scenario = Scenario(seed=11, pilot_level=400.0, noise=12.0, sample_interval=FAST_SAMPLE_INTERVAL)
     scenario.set_channels(WORKLOAD_CHANNELS)
     scenario.start(tracking_config())
     scenario.blocks(14)
@@ -542,6 +554,7 @@ def case_reset_both():
 
 CASES = {
     "workload": case_workload,
+    "workload_fast": case_workload_fast,
     "mmse": case_mmse,
     "config": case_config,
     "fullscale": case_fullscale,
@@ -551,6 +564,10 @@ CASES = {
     "reset_fe": case_reset_fe,
     "reset_both": case_reset_both,
 }
+
+
+# Word interval of the cases that do not stream at the 13.0 ns rate
+CASE_INTERVALS = {"workload_fast": FAST_SAMPLE_INTERVAL}
 
 
 # ===========================================================================

@@ -555,6 +555,7 @@ def check_vector_rules(name, folder, entries):
                 f"{name}/{file_name}: line width")
     require(entries[-1][1] == fdc.KIND_END, f"{name}: no end entry")
     resets = (fdc.KIND_FE_RESET, fdc.KIND_CORE_RESET, fdc.KIND_BOTH_RESETS)
+    minimum = float(gen.CASE_INTERVALS.get(name, gen.SAMPLE_INTERVAL)) - 0.14
     run_length = 0
     run_cycles = 0
     in_packet = False
@@ -576,7 +577,7 @@ def check_vector_rules(name, folder, entries):
                 run_length += 1
         if run_length >= 256:
             rate = run_cycles / run_length
-            require(rate >= 16.5, f"{name}: sample words every {rate:.2f} cycles")
+            require(rate >= minimum, f"{name}: sample words every {rate:.2f} cycles")
         previous_kind = kind
 
 

@@ -121,18 +121,19 @@ reason = "scan_mode passes the reset ports around the reset synchronizers, so th
 workload = "+test=workload +seed=1"
 
 # ===========================================================================
-# Release 2.0 targets
+# Release 3.0 targets
 # ===========================================================================
-# Cell area at most release 1.1's 477,026 um2, spares included.
+# The layout closes at 10.0 ns and is signed off here at 13.0 ns. Cell
+# area at most release 2.0's 475,860 um2 plus 10%, spares included.
 [[goal]]
 figure = "cell_area_um2"
-max    = 477026
+max    = 523400
 
 [[goal]]
 figure = "power_mw"
 
-# Logic and clock at the workload, typical corner: release 1.1's 26.4 mW
-# target, which clock gates in the RTL now reach.
+# Logic and clock at the workload, typical corner: release 2.0's bound,
+# which the faster layout must keep at the base clock.
 [[goal]]
 figure = "logic_clock_power_mw"
 value  = "power_mw - macro_power_mw"

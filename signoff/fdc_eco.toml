@@ -141,7 +141,7 @@ reason = "scan_mode passes the reset ports around the reset synchronizers, so th
 workload = "+test=workload +seed=1"
 
 # ===========================================================================
-# Release 2.0 targets
+# Release 3.0 targets
 # ===========================================================================
 # The ECO revision's cell area is bounded by the ECO check (2% over its
 # base) and recorded here. Logic and clock keep the base's 26.4 mW bound,

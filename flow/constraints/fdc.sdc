@@ -141,18 +141,20 @@ set_output_delay {*}$core_reference -min 0.0                          $core_scan
 # ===================================================================
 # Asynchronous inputs and clock crossings
 # ===================================================================
+# Crossings and reset inputs are bound to one period of the 100 MHz
+# grade, which every configuration of the one layout shares.
+set crossing_bound 10.0
+
 # The resets assert asynchronously and are released through fdc_rst_sync,
-# and in shift mode they reach every register through its bypass. A bound
-# of one ECO core period keeps their tree short, and removal is left to
-# the synchronizers.
+# and in shift mode they reach every register through its bypass. The
+# bound keeps their tree short, and removal is left to the synchronizers.
 set resets [get_ports {rst_core_n rst_fe_n}]
-set_max_delay 12.5 -ignore_clock_latency -from $resets
+set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # The two clocks are asynchronous, and four sets of registers cross
-# between them. Each crossing keeps a bound of one ECO core period, so
-# that the bits of a Gray pointer arrive within one destination cycle,
-# and no hold check.
+# between them. Each crossing keeps the bound, so that the bits of a Gray
+# pointer arrive within one destination cycle, and no hold check.
 #   Gray write pointer into its four-stage fdc_sync in clk_core
 #   Gray read pointer into its two-stage fdc_sync in clk_fe
 #   Overflow flag into its two-stage fdc_sync in clk_core
@@ -174,22 +176,22 @@ set rd_gray_sync  [get_cells u_fe_fifo${sep}u_rd_gray_sync${sep}stage\[0\]*]
 set overflow_sync [get_cells u_fe_fifo${sep}u_overflow_sync${sep}stage\[0\]*]
 
 # Gray write pointer into clk_core
-set_max_delay 12.5 -ignore_clock_latency -from $wr_gray -to $wr_gray_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from $wr_gray -to $wr_gray_sync
 # Gray write pointer, no hold check across the clocks
 set_false_path -hold -from $wr_gray -to $wr_gray_sync
 
 # Gray read pointer into clk_fe
-set_max_delay 12.5 -ignore_clock_latency -from $rd_gray -to $rd_gray_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from $rd_gray -to $rd_gray_sync
 # Gray read pointer, no hold check across the clocks
 set_false_path -hold -from $rd_gray -to $rd_gray_sync
 
 # Overflow flag into clk_core
-set_max_delay 12.5 -ignore_clock_latency -from $overflow_fe -to $overflow_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from $overflow_fe -to $overflow_sync
 # Overflow flag, no hold check across the clocks
 set_false_path -hold -from $overflow_fe -to $overflow_sync
 
 # FIFO words read in clk_core
-set_max_delay 12.5 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
 # FIFO words, no hold check across the clocks
 set_false_path -hold -from $fifo_words -to [get_clocks clk_core]
 
