@@ -68,6 +68,101 @@ module fdc_tracker (
     end
 
     // =======================================================================
+    // Sums
+    // =======================================================================
+    // Synthesis maps a plain sum to a ripple of full adders wherever its own
+    // estimate allows, which the placed lane then misses at 10 ns. The sums
+    // of the lane are therefore written as carry-save rows and a Kogge-Stone
+    // carry tree.
+    function automatic logic [26:0] tree_sum(
+        input logic [26:0] x,
+        input logic [26:0] y
+    );
+        logic [26:0] carry_generate;
+        logic [26:0] carry_propagate;
+        carry_generate = x & y;
+        carry_propagate = x ^ y;
+        for (int span = 1; span < 27; span = span * 2) begin
+            for (int i = 26; i >= span; i--) begin
+                carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i-span]);
+                carry_propagate[i] = carry_propagate[i] & carry_propagate[i-span];
+            end
+        end
+        tree_sum = x ^ y ^ {carry_generate[25:0], 1'b0};
+    endfunction
+
+    function automatic logic [53:0] compress(
+        input logic [26:0] x,
+        input logic [26:0] y,
+        input logic [26:0] z
+    );
+        compress = {x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1};
+    endfunction
+
+    function automatic logic [26:0] tree_sum3(
+        input logic [26:0] x,
+        input logic [26:0] y,
+        input logic [26:0] z
+    );
+        logic [53:0] rows;
+        rows = compress(x, y, z);
+        tree_sum3 = tree_sum(rows[53:27], rows[26:0]);
+    endfunction
+
+    // state times one byte of c, eight rows reduced to two
+    function automatic logic [19:0] byte_product(
+        input logic signed [10:0] state,
+        input logic [7:0]         factor
+    );
+        logic [26:0] row [8];
+        logic [53:0] first_a;
+        logic [53:0] first_b;
+        logic [53:0] second_a;
+        logic [53:0] second_b;
+        logic [53:0] third;
+        logic [53:0] fourth;
+        for (int k = 0; k < 8; k++) begin
+            row[k] = factor[k] ? (27'(state) << k) : 27'd0;
+        end
+        first_a = compress(row[0], row[1], row[2]);
+        first_b = compress(row[3], row[4], row[5]);
+        second_a = compress(first_a[53:27], first_a[26:0], first_b[53:27]);
+        second_b = compress(first_b[26:0], row[6], row[7]);
+        third = compress(second_a[53:27], second_a[26:0], second_b[53:27]);
+        fourth = compress(third[53:27], third[26:0], second_b[26:0]);
+        byte_product = 20'(tree_sum(fourth[53:27], fourth[26:0]));
+    endfunction
+
+    // =======================================================================
+    // Pass constants
+    // =======================================================================
+    // The block scalars, the configuration and state_init stay unchanged from
+    // before the first issue of a pass until after its last write-back, so
+    // the lane times them from local copies. The copies of state_init and r
+    // are duplicated for fanout.
+    (* keep *) logic init_i;
+    (* keep *) logic init_q;
+    (* keep *) logic init_p;
+    logic [15:0] pass_c;
+    logic [9:0]  pass_c2;
+    logic [9:0]  pass_qf;
+    (* keep *) logic [9:0] pass_r_sum;
+    (* keep *) logic [9:0] pass_r_update;
+    logic [9:0]  pass_p0;
+
+    always_ff @(posedge clk) begin
+        init_i <= state_init;
+        init_q <= state_init;
+        init_p <= state_init;
+        pass_c <= coef_c;
+        pass_c2 <= coef_c2;
+        pass_qf <= coef_qf;
+        pass_r_sum <= cfg_r;
+        pass_r_update <= cfg_r;
+        pass_p0 <= cfg_p0;
+    end
+
+    // =======================================================================
     // Stage 1: initial state, c^2 P, c h first half
     // =======================================================================
     logic signed [10:0] state_i;
@@ -75,86 +170,114 @@ module fdc_tracker (
     logic [9:0]         state_p;
     logic [9:0]         scaled_p;
 
-    assign state_i = state_init ? 11'sd0 : $signed(ts_rd_data[31:21]);
-    assign state_q = state_init ? 11'sd0 : $signed(ts_rd_data[20:10]);
-    assign state_p = state_init ? cfg_p0 : ts_rd_data[9:0];
+    assign state_i = init_i ? 11'sd0 : $signed(ts_rd_data[31:21]);
+    assign state_q = init_q ? 11'sd0 : $signed(ts_rd_data[20:10]);
+    assign state_p = init_p ? pass_p0 : ts_rd_data[9:0];
 
     fdc_fp10_mul u_scale (
-        .x      (coef_c2),
+        .x      (pass_c2),
         .y      (state_p),
         .result (scaled_p)
     );
 
     // c h as two 11 x 8 products, one per byte of c
-    logic [9:0]         s1_p;
-    logic signed [19:0] s1_i_low;
-    logic signed [19:0] s1_i_high;
-    logic signed [19:0] s1_q_low;
-    logic signed [19:0] s1_q_high;
+    logic signed [19:0] low_i;
+    logic signed [19:0] high_i;
+    logic signed [19:0] low_q;
+    logic signed [19:0] high_q;
+
+    assign low_i = byte_product(state_i, pass_c[7:0]);
+    assign high_i = byte_product(state_i, pass_c[15:8]);
+    assign low_q = byte_product(state_q, pass_c[7:0]);
+    assign high_q = byte_product(state_q, pass_c[15:8]);
+
+    // Bits 7:0 of the low product and 19:18 of the high one never reach h'
+    logic [9:0]  s1_p;
+    logic [11:0] s1_i_low;
+    logic [17:0] s1_i_high;
+    logic [11:0] s1_q_low;
+    logic [17:0] s1_q_high;
 
     always_ff @(posedge clk) begin
         s1_p <= scaled_p;
-        s1_i_low <= state_i * $signed({1'b0, coef_c[7:0]});
-        s1_i_high <= state_i * $signed({1'b0, coef_c[15:8]});
-        s1_q_low <= state_q * $signed({1'b0, coef_c[7:0]});
-        s1_q_high <= state_q * $signed({1'b0, coef_c[15:8]});
+        s1_i_low <= low_i[19:8];
+        s1_i_high <= high_i[17:0];
+        s1_q_low <= low_q[19:8];
+        s1_q_high <= high_q[17:0];
     end
 
     // =======================================================================
-    // Stage 2: P' and h'
+    // Stage 2: P' and the rounding carry of h'
     // =======================================================================
-    logic [9:0]         predicted_p;
-    logic signed [28:0] product_i;
-    logic signed [28:0] product_q;
+    // h' is bits 25:15 of (high << 8) + low + 2^14. Low bits 7:0 carry
+    // nothing, so the sum splits at bit 15: the carry out of bits 14:8 is
+    // formed here (0 to 2) and the 11 bits above it in stage 3.
+    logic [9:0] predicted_p;
+    logic [8:0] rounding_i;
+    logic [8:0] rounding_q;
 
     fdc_fp10_add u_predict (
         .x      (s1_p),
-        .y      (coef_qf),
+        .y      (pass_qf),
         .result (predicted_p)
     );
 
-    assign product_i = (29'(s1_i_high) <<< 8) + 29'(s1_i_low) + 29'sd16384;
-    assign product_q = (29'(s1_q_high) <<< 8) + 29'(s1_q_low) + 29'sd16384;
+    assign rounding_i = {2'b00, s1_i_high[6:0]} + {2'b00, s1_i_low[6:0]} + 9'd64;
+    assign rounding_q = {2'b00, s1_q_high[6:0]} + {2'b00, s1_q_low[6:0]} + 9'd64;
 
-    logic [9:0]         s2_p;
-    logic signed [10:0] s2_i;
-    logic signed [10:0] s2_q;
+    logic [9:0]  s2_p;
+    logic [10:0] s2_i_high;
+    logic [4:0]  s2_i_low;
+    logic [1:0]  s2_i_carry;
+    logic [10:0] s2_q_high;
+    logic [4:0]  s2_q_low;
+    logic [1:0]  s2_q_carry;
 
     always_ff @(posedge clk) begin
         s2_p <= predicted_p;
-        s2_i <= product_i[25:15];
-        s2_q <= product_q[25:15];
+        s2_i_high <= s1_i_high[17:7];
+        s2_i_low <= s1_i_low[11:7];
+        s2_i_carry <= rounding_i[8:7];
+        s2_q_high <= s1_q_high[17:7];
+        s2_q_low <= s1_q_low[11:7];
+        s2_q_carry <= rounding_q[8:7];
     end
 
     // =======================================================================
-    // Stage 3: P' + r and the innovation
+    // Stage 3: P' + r, h' and the observation
     // =======================================================================
-    logic [9:0] innovation_p;
+    logic [9:0]  innovation_p;
+    logic [26:0] predicted_i;
+    logic [26:0] predicted_q;
 
     fdc_fp10_add u_innovation (
         .x      (s2_p),
-        .y      (cfg_r),
+        .y      (pass_r_sum),
         .result (innovation_p)
     );
 
+    assign predicted_i = tree_sum3({16'd0, s2_i_high}, {{22{s2_i_low[4]}}, s2_i_low}, {25'd0, s2_i_carry});
+    assign predicted_q = tree_sum3({16'd0, s2_q_high}, {{22{s2_q_low[4]}}, s2_q_low}, {25'd0, s2_q_carry});
+
+    // The observation is valid in this cycle only
     logic [9:0]         s3_p;
     logic [9:0]         s3_s;
     logic signed [10:0] s3_i;
     logic signed [10:0] s3_q;
-    logic signed [14:0] s3_error_i;
-    logic signed [14:0] s3_error_q;
+    logic signed [14:0] s3_obs_i;
+    logic signed [14:0] s3_obs_q;
 
     always_ff @(posedge clk) begin
         s3_p <= s2_p;
         s3_s <= innovation_p;
-        s3_i <= s2_i;
-        s3_q <= s2_q;
-        s3_error_i <= $signed(obs_i) - 15'(s2_i);
-        s3_error_q <= $signed(obs_q) - 15'(s2_q);
+        s3_i <= $signed(predicted_i[10:0]);
+        s3_q <= $signed(predicted_q[10:0]);
+        s3_obs_i <= $signed(obs_i);
+        s3_obs_q <= $signed(obs_q);
     end
 
     // =======================================================================
-    // Stage 4: reciprocal and the product of K
+    // Stage 4: reciprocal, the product of K and the innovation
     // =======================================================================
     logic signed [6:0] reciprocal_exponent;
     logic [4:0]        reciprocal_fraction;
@@ -186,12 +309,12 @@ module fdc_tracker (
         s4_product <= gain_product;
         s4_i <= s3_i;
         s4_q <= s3_q;
-        s4_error_i <= s3_error_i;
-        s4_error_q <= s3_error_q;
+        s4_error_i <= 15'(tree_sum3(27'(s3_obs_i), ~27'(s3_i), 27'd1));
+        s4_error_q <= 15'(tree_sum3(27'(s3_obs_q), ~27'(s3_q), 27'd1));
     end
 
     // =======================================================================
-    // Stage 5: K and its fixed-point form
+    // Stage 5: K, its fixed-point form and 3 e
     // =======================================================================
     logic [9:0] gain;
     logic [5:0] gain_mantissa;
@@ -210,67 +333,109 @@ module fdc_tracker (
         .shift    (gain_shift)
     );
 
-    logic [9:0]         s5_gain;
-    logic [5:0]         s5_mantissa;
-    logic [3:0]         s5_shift;
-    logic signed [10:0] s5_i;
-    logic signed [10:0] s5_q;
-    logic signed [14:0] s5_error_i;
-    logic signed [14:0] s5_error_q;
+    // The mantissa and shift are duplicated per component for fanout
+    logic [9:0]             s5_gain;
+    (* keep *) logic [5:0]  s5_mantissa_i;
+    (* keep *) logic [5:0]  s5_mantissa_q;
+    (* keep *) logic [3:0]  s5_shift_i;
+    (* keep *) logic [3:0]  s5_shift_q;
+    logic signed [10:0]     s5_i;
+    logic signed [10:0]     s5_q;
+    logic signed [14:0]     s5_error_i;
+    logic signed [14:0]     s5_error_q;
+    logic signed [16:0]     s5_triple_i;
+    logic signed [16:0]     s5_triple_q;
 
     always_ff @(posedge clk) begin
         s5_gain <= gain;
-        s5_mantissa <= gain_mantissa;
-        s5_shift <= gain_shift;
+        s5_mantissa_i <= gain_mantissa;
+        s5_mantissa_q <= gain_mantissa;
+        s5_shift_i <= gain_shift;
+        s5_shift_q <= gain_shift;
         s5_i <= s4_i;
         s5_q <= s4_q;
         s5_error_i <= s4_error_i;
         s5_error_q <= s4_error_q;
+        s5_triple_i <= 17'(tree_sum(27'(s4_error_i) << 1, 27'(s4_error_i)));
+        s5_triple_q <= 17'(tree_sum(27'(s4_error_q) << 1, 27'(s4_error_q)));
     end
 
     // =======================================================================
-    // Stage 6: K r and the mantissa products of K e
+    // Stage 6: K r and the scaled sum of h' and Kf e
     // =======================================================================
-    logic [9:0] updated_p;
+    // The update h' + rnd(Kf e, 15) with Kf = m << s is formed as
+    // v = m e + (2 h' + 1) 2^(14-s), and stage 7 takes v >> (15 - s). Both
+    // are exact for s <= 10, and m e is the sum of three radix-4 digits of
+    // m times e, 2 e or 3 e.
+    function automatic logic signed [16:0] digit_product(
+        input logic [1:0]         digit,
+        input logic signed [14:0] error,
+        input logic signed [16:0] triple
+    );
+        case (digit)
+            2'd0:    digit_product = 17'sd0;
+            2'd1:    digit_product = 17'(error);
+            2'd2:    digit_product = 17'(error) <<< 1;
+            default: digit_product = triple;
+        endcase
+    endfunction
+
+    logic [9:0]         updated_p;
+    logic signed [25:0] estimate_term_i;
+    logic signed [25:0] estimate_term_q;
+    logic signed [26:0] value_i;
+    logic signed [26:0] value_q;
 
     fdc_fp10_mul u_update_p (
         .x      (s5_gain),
-        .y      (cfg_r),
+        .y      (pass_r_update),
         .result (updated_p)
     );
 
-    logic [9:0]         s6_p;
-    logic [3:0]         s6_shift;
-    logic signed [10:0] s6_i;
-    logic signed [10:0] s6_q;
-    logic signed [20:0] s6_step_i;
-    logic signed [20:0] s6_step_q;
+    assign estimate_term_i = $signed({s5_i, 1'b1, 14'd0}) >>> s5_shift_i;
+    assign estimate_term_q = $signed({s5_q, 1'b1, 14'd0}) >>> s5_shift_q;
+
+    assign value_i = 27'(digit_product(s5_mantissa_i[1:0], s5_error_i, s5_triple_i))
+                   + (27'(digit_product(s5_mantissa_i[3:2], s5_error_i, s5_triple_i)) <<< 2)
+                   + (27'(digit_product(s5_mantissa_i[5:4], s5_error_i, s5_triple_i)) <<< 4)
+                   + 27'(estimate_term_i);
+    assign value_q = 27'(digit_product(s5_mantissa_q[1:0], s5_error_q, s5_triple_q))
+                   + (27'(digit_product(s5_mantissa_q[3:2], s5_error_q, s5_triple_q)) <<< 2)
+                   + (27'(digit_product(s5_mantissa_q[5:4], s5_error_q, s5_triple_q)) <<< 4)
+                   + 27'(estimate_term_q);
+
+    logic [9:0]             s6_p;
+    (* keep *) logic [3:0]  s6_shift_i;
+    (* keep *) logic [3:0]  s6_shift_q;
+    logic signed [10:0]     s6_i;
+    logic signed [10:0]     s6_q;
+    logic signed [26:0]     s6_value_i;
+    logic signed [26:0]     s6_value_q;
 
     always_ff @(posedge clk) begin
         s6_p <= updated_p;
-        s6_shift <= s5_shift;
+        s6_shift_i <= s5_shift_i;
+        s6_shift_q <= s5_shift_q;
         s6_i <= s5_i;
         s6_q <= s5_q;
-        s6_step_i <= s5_error_i * $signed({1'b0, s5_mantissa});
-        s6_step_q <= s5_error_q * $signed({1'b0, s5_mantissa});
+        s6_value_i <= value_i;
+        s6_value_q <= value_q;
     end
 
     // =======================================================================
     // Stage 7: update of h
     // =======================================================================
-    // h' + rnd(Kf e, 15) is one sum: h' enters above bit 15 together with
-    // the rounding constant, so no carry is lost between the two.
-    logic signed [31:0] sum_i;
-    logic signed [31:0] sum_q;
+    logic signed [37:0] scaled_i;
+    logic signed [37:0] scaled_q;
     logic signed [16:0] updated_i;
     logic signed [16:0] updated_q;
     logic signed [10:0] next_i;
     logic signed [10:0] next_q;
 
-    assign sum_i = (32'(s6_step_i) <<< s6_shift) + {{6{s6_i[10]}}, s6_i, 15'h4000};
-    assign sum_q = (32'(s6_step_q) <<< s6_shift) + {{6{s6_q[10]}}, s6_q, 15'h4000};
-    assign updated_i = sum_i[31:15];
-    assign updated_q = sum_q[31:15];
+    assign scaled_i = 38'(s6_value_i) <<< s6_shift_i;
+    assign scaled_q = 38'(s6_value_q) <<< s6_shift_q;
+    assign updated_i = scaled_i[31:15];
+    assign updated_q = scaled_q[31:15];
 
     always_comb begin
         if (updated_i > 17'sd1023) begin
@@ -344,5 +509,12 @@ module fdc_tracker (
             read_after_write: assert (!(ts_rd_en && last_wr_en && ts_rd_addr == last_wr_addr));
         end
     end
+
+    // Pass constants against their sources while a bin is in the lane
+    pass_constants: assert property (@(posedge clk) disable iff (!rst_n)
+        (issue_valid || tag_valid != '0) |->
+            (init_i == state_init && init_q == state_init && init_p == state_init
+             && pass_c == coef_c && pass_c2 == coef_c2 && pass_qf == coef_qf
+             && pass_r_sum == cfg_r && pass_r_update == cfg_r && pass_p0 == cfg_p0));
 
 endmodule
