@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/layout_checks.mk
+include flow/sync_mtbf.mk
 include flow/power_checks.mk
 include tests/unit/unit.mk
 

@@ -246,7 +246,8 @@ SIGNOFF_CHECKS = check-scan check-scan-bad check-reset-known check-reset-known-b
     equiv-routed equiv-routed-bad check-sync check-sync-bad reset-tree reset-tree-bad \
     check-spares check-spares-bad area-growth area-growth-bad power-breakdown power-breakdown-bad \
     register-power register-power-bad gate-duty-bad clock-inventory clock-inventory-bad \
-    gate-enable-slack gate-enable-slack-bad frozen-footprint-bad bench-fast bench-fast-bad
+    gate-enable-slack gate-enable-slack-bad frozen-footprint-bad bench-fast bench-fast-bad \
+    check-sync-configs sync-mtbf-bad-base
 
 .PHONY: signoff signoff-run $(SIGNOFF_CHECKS)
 

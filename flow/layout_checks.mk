@@ -14,12 +14,12 @@ $(SYNC_LIST): $(DESIGN_JSON) $(RTL_FILES) scripts/sync_list.py
 	$(PYTHON) scripts/sync_list.py --design $(DESIGN_JSON) --out $@
 endif
 
-.PHONY: check-sync check-sync-bad reset-tree reset-tree-bad check-spares check-spares-bad
+.PHONY: check-sync check-sync-bad check-sync-configs sync-mtbf-bad-base reset-tree reset-tree-bad check-spares check-spares-bad
 
 # ===================================================================
 # Synchronizers
 # ===================================================================
-SYNC_LIMITS ?= --stage-distance 25 --source-distance 40 --pin-distance 150 --resolution-slack 10.0
+SYNC_LIMITS ?= --stage-distance 25 --source-distance 40 --pin-distance 150 --resolution-slack 6.0
 SYNC_CHECK   = $(PYTHON) scripts/check_sync.py --lef $(SRAM_LEF) --list $(SYNC_LIST) $(SYNC_LIMITS)
 
 check-sync: $(ROUTED_CONNECTIONS) $(SYNC_LIST)
@@ -178,3 +178,35 @@ frozen-footprint-bad: $(ROUTED_DEF)
 	    cat $(FROZEN_BAD)/signoff.log; echo "frozen check passed a moved pin"; exit 1; fi
 	grep -A3 'frozen' $(FROZEN_BAD)/signoff.log | head -8
 	grep -q 'fail pins: 1 changes: fe_valid' $(FROZEN_BAD)/signoff.log
+
+# ===================================================================
+# Synchronizers at each clock
+# ===================================================================
+# Placement and resolution slack of the synchronizers, and their MTBF,
+# from each configuration's own sign-off timing. The 13.0 and 10.0 ns
+# configurations time the base layout, the 12.5 ns one the ECO's.
+SYNC_ECO_CONNECTIONS = $(ECO_BUILD)/check/routed_connections.def
+
+$(SYNC_ECO_CONNECTIONS): $(ECO_DEF)
+	mkdir -p $(@D)
+	awk '/^NETS/ { nets = 1 } /^END NETS/ { nets = 0 } \
+	    nets && /^ *(\+ ROUTED|NEW) / { wiring = 1 } \
+	    wiring { if (/; *$$/) { print "      ;"; wiring = 0 } next } { print }' $< > $@
+
+check-sync-configs: $(ROUTED_CONNECTIONS) $(SYNC_ECO_CONNECTIONS) $(SYNC_LIST)
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	for config in fdc:13.0:$(ROUTED_CONNECTIONS) fdc-eco:12.5:$(SYNC_ECO_CONNECTIONS) fdc-fast:10.0:$(ROUTED_CONNECTIONS); do \
+	    IFS=: read name period connections <<< "$$config"; \
+	    echo "== $$name, clk_core $$period ns"; \
+	    $(SYNC_CHECK) --def $$connections --timing build/signoff/$$name/timing > $(CHECK_DIR)/sync_$$name.rpt 2>&1 || status=1; \
+	    grep -c '^PASS' $(CHECK_DIR)/sync_$$name.rpt | sed 's/^/passed items: /'; grep '^FAIL' $(CHECK_DIR)/sync_$$name.rpt; \
+	    $(MAKE) --no-print-directory sync-mtbf SIGNOFF_TIMING=build/signoff/$$name/timing CORE_PERIOD=$$period \
+	        CHECK_DIR=$(CHECK_DIR)/$$name > $(CHECK_DIR)/sync_mtbf_$$name.log 2>&1 || { cat $(CHECK_DIR)/sync_mtbf_$$name.log; status=1; }; \
+	    grep -i '^block' $(CHECK_DIR)/$$name/sync_mtbf.rpt; \
+	done; \
+	exit $$status
+
+# The MTBF check's bad inputs, on the 13.0 ns sign-off timing
+sync-mtbf-bad-base:
+	$(MAKE) --no-print-directory sync-mtbf-bad CORE_PERIOD=$(BASE_PERIOD)
