@@ -18,7 +18,8 @@ Runs 011 on are at the frozen outline; 011 is the trial layout of the
 designed clock tree, and 012a failed the check ``crossings`` (run 012).
 Runs 020 to 023 are of the release 1.2 metal-only stepping, whose cells
 and cell area are the release 1.1 die's. Runs 024 on are of release 2.0;
-025b's ECO figure is the round 0 timing at 12.5 ns.
+025b's ECO figure is the round 0 timing at 12.5 ns. Runs 028 on are of
+release 3.0, laid out at 10.0 ns; 028a ran without setup repair.
 
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================
 Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Overflow  DRC       Cell area (um2)
@@ -78,4 +79,8 @@ Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Ov
                revisions, recorded
 027   e71c4ec  make signoff, clean     +0.613, +0.128   0.000      +0.100     0         0         475,860
                checkout, release
+028a  8ad9f5e  clock tree, 10.0 ns,    -1.859 at 10.0   -472.413   +0.476     not run   not run   393,303 synthesized
+               no setup repair
+028b  8ad9f5e  routed at 10.0 ns,      +0.430 sign-off  0.000      +0.084     0         0 router  not measured
+               timing at 10.0 ns
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================
