@@ -152,6 +152,24 @@ proc place_synchronizers {entries} {
         }
     }
 
+    # Rows that a macro splits share a height, of which the table above
+    # keeps one, so the gaps between the segments and the space beyond the
+    # core's ends are taken as well
+    set segments {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    dict for {row_y row_segments} $segments {
+        set previous [$core xMin]
+        foreach segment [lsort -integer -index 0 $row_segments] {
+            if {[lindex $segment 0] > $previous} { dict lappend spans $row_y [list $previous [lindex $segment 0]] }
+            set previous [lindex $segment 1]
+        }
+        dict lappend spans $row_y [list $previous [expr {[$core xMax] + 100000}]]
+        dict lappend spans $row_y [list -100000 [$core xMin]]
+    }
+
     # A free site for one cell: the row nearest the target whose stretch
     # from x holds no other synchronizer, then the free site there
     # nearest x between the taps
