@@ -19,12 +19,15 @@ module fdc_coef (
 );
 
     // Four products, one bit per cycle: a^2, c_prev a, c^2 and a^2 Q_prev.
-    typedef enum logic [2:0] {
+    typedef enum logic [3:0] {
         IDLE,
         LOAD,
         MULTIPLY,
-        ROUND,
+        RESOLVE,
         STORE,
+        SUM,
+        LIMIT,
+        NORMALIZE,
         FINISH
     } state_t;
 
@@ -34,6 +37,7 @@ module fdc_coef (
     localparam logic [1:0] STEP_Q  = 2'd3;
 
     localparam logic [39:0] SUM_MAX = 40'hff_ffff_ffff;
+    localparam int          DIGIT   = 7;
 
     state_t      state;
     logic [1:0]  step;
@@ -48,9 +52,12 @@ module fdc_coef (
 
     logic [39:0] multiplicand;
     logic [15:0] multiplier;
-    logic [40:0] product_high;
+    logic [41:0] product_sum;
+    logic [41:0] product_carry;
     logic [15:0] product_low;
-    logic [40:0] rounded;
+    logic        digit_carry;
+    logic [39:0] q_window;
+    logic [5:0]  q_shift;
 
     // =======================================================================
     // Operands
@@ -82,26 +89,40 @@ module fdc_coef (
     // =======================================================================
     // Shift-and-add step
     // =======================================================================
-    logic [40:0] partial;
+    // The product is kept as a sum word and a carry word, so a step has no
+    // carry chain. The bit shifted out is exact because the carry word has
+    // no bit 0. The sum word starts at 2^14, which makes the product's top
+    // bits rnd(product, 15) with no rounding adder.
+    logic [41:0] addend;
+    logic [41:0] step_sum;
+    logic [41:0] step_carry;
 
-    assign partial = product_high + (multiplier[0] ? 41'(multiplicand) : 41'd0);
+    assign addend     = multiplier[0] ? 42'(multiplicand) : 42'd0;
+    assign step_sum   = product_sum ^ product_carry ^ addend;
+    assign step_carry = (product_sum & product_carry) | (product_sum & addend) | (product_carry & addend);
+
+    // =======================================================================
+    // Digit adder
+    // =======================================================================
+    // The two words are added 7 bits per cycle in six cycles. Each digit
+    // enters the sum word from the top while both words shift down.
+    logic [DIGIT:0] digit;
+    logic [15:0]    rounded;
+
+    assign digit   = {1'b0, product_sum[DIGIT-1:0]} + {1'b0, product_carry[DIGIT-1:0]} +
+                     (DIGIT + 1)'(digit_carry);
+    assign rounded = {product_sum[14:0], product_low[15]};
 
     // =======================================================================
     // Conversions
     // =======================================================================
     logic [9:0]  c2_float;
-    logic [9:0]  q_float;
     logic [39:0] q_fix;
-    logic [40:0] q_sum;
+    logic [39:0] q_limited;
 
     fdc_fp10_from_fix #(.WIDTH(16), .OFFSET(0)) u_c2_float (
-        .value  (rounded[15:0]),
+        .value  (rounded),
         .result (c2_float)
-    );
-
-    fdc_fp10_from_fix #(.WIDTH(40), .OFFSET(-1)) u_q_float (
-        .value  (q_next),
-        .result (q_float)
     );
 
     fdc_fp10_qfix u_q_fix (
@@ -109,7 +130,28 @@ module fdc_coef (
         .result (q_fix)
     );
 
-    assign q_sum = 41'(q_fix) + rounded;
+    assign q_limited = product_sum[40] ? SUM_MAX : product_sum[39:0];
+
+    // The float of Q repeats the rounding of fdc_fp10_from_fix on a window
+    // that NORMALIZE has shifted until its top bit is set, one bit per
+    // cycle. The leading one of Q is then at bit 39 - q_shift, and the
+    // exponent offset of a block sum is -1.
+    logic [6:0]        q_mantissa;
+    logic signed [7:0] q_exponent;
+    logic [9:0]        q_float;
+
+    assign q_mantissa = {1'b0, q_window[39:34]} + {6'd0, q_window[33]};
+    assign q_exponent = 8'sd38 - $signed({2'd0, q_shift}) + $signed({7'd0, q_mantissa[6]});
+
+    always_comb begin
+        if (!q_window[39] || q_exponent <= 8'sd0) begin
+            q_float = 10'd0;
+        end else if (q_exponent >= 8'sd32) begin
+            q_float = 10'h3ff;
+        end else begin
+            q_float = {q_exponent[4:0], q_mantissa[4:0]};
+        end
+    end
 
     // =======================================================================
     // Clock gate
@@ -155,15 +197,35 @@ module fdc_coef (
                 MULTIPLY: begin
                     count <= count + 4'd1;
                     if (count == 4'd15) begin
-                        state <= ROUND;
+                        count <= '0;
+                        state <= RESOLVE;
                     end
                 end
-                ROUND: begin
-                    state <= STORE;
+                RESOLVE: begin
+                    count <= count + 4'd1;
+                    if (count == 4'd5) begin
+                        count <= '0;
+                        state <= STORE;
+                    end
                 end
                 STORE: begin
                     step <= step + 2'd1;
-                    state <= (step == STEP_Q) ? FINISH : LOAD;
+                    state <= (step == STEP_Q) ? SUM : LOAD;
+                end
+                SUM: begin
+                    count <= count + 4'd1;
+                    if (count == 4'd5) begin
+                        count <= '0;
+                        state <= LIMIT;
+                    end
+                end
+                LIMIT: begin
+                    state <= NORMALIZE;
+                end
+                NORMALIZE: begin
+                    if (q_window[39] || q_shift == 6'd39) begin
+                        state <= FINISH;
+                    end
                 end
                 default: begin
                     coef_c <= c_next;
@@ -187,34 +249,55 @@ module fdc_coef (
             LOAD: begin
                 multiplicand <= first_multiplicand;
                 multiplier <= first_multiplier;
-                product_high <= '0;
+                product_sum <= 42'h4000;
+                product_carry <= '0;
                 product_low <= '0;
+                digit_carry <= 1'b0;
             end
             MULTIPLY: begin
-                product_high <= partial >> 1;
-                product_low <= {partial[0], product_low[15:1]};
+                product_sum <= step_sum >> 1;
+                product_carry <= step_carry;
+                product_low <= {step_sum[0], product_low[15:1]};
                 multiplier <= multiplier >> 1;
+            end
+            RESOLVE, SUM: begin
+                product_sum <= {digit[DIGIT-1:0], product_sum[41:DIGIT]};
+                product_carry <= product_carry >> DIGIT;
+                digit_carry <= digit[DIGIT];
+            end
+            // Q = min(2^40 - 1, qfix(q) + rnd(a2 Q_prev, 15)) takes the
+            // same digit adder
+            STORE: begin
+                product_sum <= {1'b0, product_sum[39:0], product_low[15]};
+                product_carry <= 42'(q_fix);
+                digit_carry <= 1'b0;
             end
             default: begin
             end
         endcase
     end
 
-    // rnd(product, 15) of the 56-bit product
     always_ff @(posedge clk_busy) begin
-        if (state == ROUND) begin
-            rounded <= 41'({product_high[39:0], product_low[15]}) + 41'(product_low[14]);
+        if (state == STORE) begin
+            case (step)
+                STEP_A2: a2 <= rounded;
+                STEP_C: c_next <= rounded;
+                STEP_C2: c2_next <= c2_float;
+                default: begin
+                end
+            endcase
         end
     end
 
     always_ff @(posedge clk_busy) begin
-        if (state == STORE) begin
-            case (step)
-                STEP_A2: a2 <= rounded[15:0];
-                STEP_C: c_next <= rounded[15:0];
-                STEP_C2: c2_next <= c2_float;
-                default: q_next <= q_sum[40] ? SUM_MAX : q_sum[39:0];
-            endcase
+        if (state == LIMIT) begin
+            q_next <= q_limited;
+            q_window <= q_limited;
+            q_shift <= '0;
+        end
+        if (state == NORMALIZE && !q_window[39] && q_shift != 6'd39) begin
+            q_window <= q_window << 1;
+            q_shift <= q_shift + 6'd1;
         end
     end
 

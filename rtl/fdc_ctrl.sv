@@ -118,16 +118,20 @@ module fdc_ctrl (
 
       case (state)
         Idle: begin
+          // The block's settings follow their sources through the idle
+          // state and hold from the start edge on, so that only the
+          // schedule registers wait for blk_done. No unit reads them before
+          // its start pulse.
+          active_half     <= block_parity;
+          active_pilot    <= blk_pilot;
+          load_prev_valid <= blk_prev_valid;
+          load_in_half    <= blk_in_half;
+          load_bank_half  <= block_parity;
           if (blk_done) begin
             state           <= LoadRun;
             load_start      <= 1'b1;
             cfg_apply       <= 1'b1;
             blk_start       <= 1'b1;
-            active_half     <= block_parity;
-            active_pilot    <= blk_pilot;
-            load_prev_valid <= blk_prev_valid;
-            load_in_half    <= blk_in_half;
-            load_bank_half  <= block_parity;
             block_parity    <= ~block_parity;
             cg_en_load      <= 1'b1;
           end else begin

@@ -126,7 +126,12 @@ module fdc_input (
   // Block and pilot phase
   // -------------------------------------------------------------------------
 
-  assign blk_done       = write_second & (sample_index == 7'd127);
+  // The front-end clear gates the block end last, because it arrives late
+  // through a wide fanout from its synchronizer.
+  logic block_end;
+
+  assign block_end      = held & second & ~word[96] & (sample_index == 7'd127);
+  assign blk_done       = block_end & ~fe_clear;
   assign blk_in_half    = in_half;
   assign blk_prev_valid = prev_valid;
   assign blk_pilot      = synced & (countdown == 8'd0);
@@ -153,14 +158,16 @@ module fdc_input (
     if (!rst_n) begin
       synced    <= 1'b0;
       countdown <= '0;
-    end else if (sync_req && !fe_clear) begin
-      synced    <= 1'b1;
-      countdown <= 8'd2;
-    end else if (blk_done && synced) begin
-      if (countdown == 8'd0) begin
-        countdown <= cfg_period_next - 8'd1;
-      end else begin
-        countdown <= countdown - 8'd1;
+    end else if (!fe_clear) begin
+      if (sync_req) begin
+        synced    <= 1'b1;
+        countdown <= 8'd2;
+      end else if (block_end && synced) begin
+        if (countdown == 8'd0) begin
+          countdown <= cfg_period_next - 8'd1;
+        end else begin
+          countdown <= countdown - 8'd1;
+        end
       end
     end
   end

@@ -34,8 +34,11 @@ module fdc_output (
   // Finished blocks alternate between the two halves. A half is live from
   // its block's ready pulse until the next load into it starts. Only the
   // two newest queued blocks can be live, so any older block is sent as
-  // zeros.
+  // zeros. The two tests of the count that the read request needs are
+  // kept in registers, so that the request reaches the banks early.
   logic [7:0] queued;
+  logic       queue_occupied;
+  logic       queue_short;
   logic       head_half;
   logic [1:0] live;
   logic [6:0] word_index;
@@ -45,22 +48,36 @@ module fdc_output (
   logic       issue_zero;
   logic       issue_last;
 
-  assign head_live = live[head_half] & (queued <= 8'd2);
+  assign head_live = live[head_half] & queue_short;
   assign issue_last = issue & (word_index == 7'd127);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queued     <= '0;
-      head_half  <= 1'b0;
-      word_index <= '0;
+      queued         <= '0;
+      queue_occupied <= 1'b0;
+      queue_short    <= 1'b1;
+      head_half      <= 1'b0;
+      word_index     <= '0;
     end else begin
       case ({out_block_ready, issue_last})
-        2'b10:   queued <= queued + 8'd1;
-        2'b01:   queued <= queued - 8'd1;
-        default: queued <= queued;
+        2'b10: begin
+          queued         <= queued + 8'd1;
+          queue_occupied <= 1'b1;
+          queue_short    <= queued <= 8'd1;
+        end
+        2'b01: begin
+          queued         <= queued - 8'd1;
+          queue_occupied <= queued != 8'd1;
+          queue_short    <= queued <= 8'd3;
+        end
+        default: begin
+          queued         <= queued;
+          queue_occupied <= queue_occupied;
+          queue_short    <= queue_short;
+        end
       endcase
 
-      if (out_block_ready && queued == 8'd0) begin
+      if (out_block_ready && !queue_occupied) begin
         head_half <= out_block_half;
       end else if (issue_last) begin
         head_half <= ~head_half;
@@ -92,17 +109,18 @@ module fdc_output (
 
   // A word is issued only when the FIFO has room for it and for every word
   // still in flight. Zero words take the same two-cycle path as reads, so
-  // the block order is kept.
+  // the block order is kept. The words in flight and in the FIFO are
+  // counted in one register, so that the room test is a single bit.
   logic [3:0] fifo_count;
   logic [1:0] flight_valid;
-  logic [1:0] in_flight;
+  logic [3:0] reserved;
   logic       room;
+  logic       fifo_pop;
 
-  assign in_flight  = {1'b0, flight_valid[0]} + {1'b0, flight_valid[1]};
-  assign room       = ({1'b0, fifo_count} + {3'b0, in_flight}) < 5'd8;
+  assign room = ~reserved[3];
 
-  assign issue_read = (queued != 8'd0) & room & head_live & out_rd_grant;
-  assign issue_zero = (queued != 8'd0) & room & ~head_live;
+  assign issue_read = queue_occupied & room & head_live & out_rd_grant;
+  assign issue_zero = queue_occupied & room & ~head_live;
   assign issue      = issue_read | issue_zero;
 
   // Element 128 + k of branch 0 sits in bank f(n), word {half, 0, n[7:2]}
@@ -121,6 +139,18 @@ module fdc_output (
   end
 
   assign out_rd_addr = {4{address}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else begin
+      case ({issue, fifo_pop})
+        2'b10:   reserved <= reserved + 4'd1;
+        2'b01:   reserved <= reserved - 4'd1;
+        default: reserved <= reserved;
+      endcase
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,11 +198,10 @@ module fdc_output (
   logic [32:0] fifo_word [8];
   logic [2:0]  fifo_write;
   logic [2:0]  fifo_read;
-  logic        fifo_pop;
-  logic        load_output;
+  logic        skid_valid;
 
-  assign load_output = ~dm_valid | dm_ready;
-  assign fifo_pop    = load_output & (fifo_count != 4'd0);
+  // The FIFO is popped from registers only, so dm_ready never reaches it
+  assign fifo_pop = ~skid_valid & (fifo_count != 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,24 +230,51 @@ module fdc_output (
   end
 
   // -------------------------------------------------------------------------
-  // Stream register
+  // Stream register and skid buffer
   // -------------------------------------------------------------------------
+
+  // A word popped while the stream register is stalled waits in the skid
+  // register, which also keeps a copy of every popped word. When no word
+  // is popped the stream register reloads that copy, which equals its own
+  // value, so its load condition is dm_ready or an empty stream register,
+  // one gate from the port.
+  logic [32:0] head_word;
+  logic [32:0] skid_word;
+  logic        next_valid;
+  logic        load_output;
+
+  assign head_word   = fifo_word[fifo_read];
+  assign next_valid  = skid_valid | fifo_pop;
+  assign load_output = dm_ready | ~dm_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dm_valid <= 1'b0;
-      dm_data  <= '0;
-      dm_last  <= 1'b0;
-    end else if (load_output) begin
-      dm_valid <= fifo_count != 4'd0;
-      if (fifo_count != 4'd0) begin
-        dm_data <= fifo_word[fifo_read][31:0];
-        dm_last <= fifo_word[fifo_read][32];
-      end
+      dm_valid   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      dm_valid   <= ~load_output | next_valid;
+      skid_valid <= ~dm_ready & dm_valid & next_valid;
     end
   end
 
-  assign out_busy = (queued != 8'd0) | (flight_valid != 2'b00) |
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_word <= '0;
+    end else if (fifo_pop) begin
+      skid_word <= head_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dm_data <= '0;
+      dm_last <= 1'b0;
+    end else if (load_output) begin
+      {dm_last, dm_data} <= fifo_pop ? head_word : skid_word;
+    end
+  end
+
+  assign out_busy = queue_occupied | (flight_valid != 2'b00) |
                     (fifo_count != 4'd0) | dm_valid;
 
   // -------------------------------------------------------------------------
@@ -229,6 +285,9 @@ module fdc_output (
     if (!rst_n) begin
     end else begin
       fifo_bound: assert (!(push && !fifo_pop && fifo_count == 4'd8));
+      skid_copy: assert (skid_valid || skid_word == {dm_last, dm_data});
+      queue_flags: assert (queue_occupied == (queued != 8'd0) && queue_short == (queued <= 8'd2));
+      reserved_count: assert (reserved == fifo_count + 4'(flight_valid[0]) + 4'(flight_valid[1]));
       queue_bound: assert (!(out_block_ready && queued == 8'd255));
     end
   end

@@ -43,11 +43,12 @@ module fdc_sram (
     end
   end
 
+  // The address and data load on every gated edge and are used only when
+  // wr_en_q is set. This keeps wr_en off their load muxes, so that the
+  // request reaches the gate through a short net.
   always_ff @(posedge clk_port) begin
-    if (wr_en) begin
-      wr_addr_q <= wr_addr;
-      wr_data_q <= wr_data;
-    end
+    wr_addr_q <= wr_addr;
+    wr_data_q <= wr_data;
   end
 
   // Read data register at the port 1 pins

@@ -52,11 +52,13 @@ module fdc_xbar #(
 
   assign out_rd_grant = ~(|fft_rd_en) & ~(|cb_rd_en);
 
+  // The macro reads its address only with a request, so the output unit's
+  // address is the default and its late request selects nothing.
   for (genvar bank = 0; bank < 4; bank++) begin : g_read
     assign bank_rd_en[bank] = fft_rd_en[bank] | cb_rd_en[bank] | out_rd_en[bank];
-    assign bank_rd_addr[9*bank+:9] = ({9{fft_rd_en[bank]}} & fft_rd_addr[9*bank+:9])
-                                   | ({9{cb_rd_en[bank]}} & cb_rd_addr[9*bank+:9])
-                                   | ({9{out_rd_en[bank]}} & out_rd_addr[9*bank+:9]);
+    assign bank_rd_addr[9*bank+:9] = cb_rd_en[bank]  ? cb_rd_addr[9*bank+:9]
+                                   : fft_rd_en[bank] ? fft_rd_addr[9*bank+:9]
+                                   : out_rd_addr[9*bank+:9];
   end
 
   // =========================================================================
@@ -99,12 +101,18 @@ module fdc_xbar #(
   logic [35:0]  fft_write_addr;
   logic [127:0] fft_write_data;
 
+  // A copy of the write enable drives only the bank request, so that the
+  // wrappers' port gates do not wait for the buffering of the select nets.
+  (* keep *) logic [3:0] fft_write_request;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fft_write_en <= '0;
+      fft_write_request <= '0;
       fft_write_addr <= '0;
     end else begin
       fft_write_en <= fft_wr_en;
+      fft_write_request <= fft_wr_en;
       fft_write_addr <= fft_wr_addr;
     end
   end
@@ -119,15 +127,40 @@ module fdc_xbar #(
   // =========================================================================
   // Write ports
   // =========================================================================
+  // The schedule keeps the loader and the combiner apart: the combiner
+  // writes only after its own reads, and the loader only after the next
+  // transform reads. A flag set by combiner reads and cleared by transform
+  // reads therefore selects between them, and neither request net drives
+  // the 41 select inputs of a bank. A wrapper loads its address and data
+  // only with a write request, so the value between writes is free.
+
+  logic combine_writes;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      combine_writes <= 1'b0;
+    end else if (|cb_rd_en) begin
+      combine_writes <= 1'b1;
+    end else if (|fft_rd_en) begin
+      combine_writes <= 1'b0;
+    end
+  end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_write
-    assign bank_wr_en[bank] = ld_wr_en[bank] | cb_wr_en[bank] | fft_write_en[bank];
-    assign bank_wr_addr[9*bank+:9] = ({9{ld_wr_en[bank]}} & ld_wr_addr[9*bank+:9])
-                                   | ({9{cb_wr_en[bank]}} & cb_wr_addr[9*bank+:9])
-                                   | ({9{fft_write_en[bank]}} & fft_write_addr[9*bank+:9]);
-    assign bank_wr_data[32*bank+:32] = ({32{ld_wr_en[bank]}} & ld_wr_data[32*bank+:32])
-                                     | ({32{cb_wr_en[bank]}} & cb_wr_data[32*bank+:32])
-                                     | ({32{fft_write_en[bank]}} & fft_write_data[32*bank+:32]);
+    assign bank_wr_en[bank] = ld_wr_en[bank] | cb_wr_en[bank] | fft_write_request[bank];
+
+    always_comb begin
+      if (fft_write_en[bank]) begin
+        bank_wr_addr[9*bank+:9]   = fft_write_addr[9*bank+:9];
+        bank_wr_data[32*bank+:32] = fft_write_data[32*bank+:32];
+      end else if (combine_writes) begin
+        bank_wr_addr[9*bank+:9]   = cb_wr_addr[9*bank+:9];
+        bank_wr_data[32*bank+:32] = cb_wr_data[32*bank+:32];
+      end else begin
+        bank_wr_addr[9*bank+:9]   = ld_wr_addr[9*bank+:9];
+        bank_wr_data[32*bank+:32] = ld_wr_data[32*bank+:32];
+      end
+    end
   end
 
   // =========================================================================
@@ -171,6 +204,9 @@ module fdc_xbar #(
         read_collision: assert (!(fft_rd_en[bank] && cb_rd_en[bank])
                              && !(fft_rd_en[bank] && out_rd_en[bank])
                              && !(cb_rd_en[bank] && out_rd_en[bank]));
+        write_source: assert (!(cb_wr_en[bank] && !combine_writes)
+                           && !(ld_wr_en[bank] && combine_writes));
+        write_copy: assert (fft_write_request[bank] == fft_write_en[bank]);
         loop_budget: assert (loop_read_en[WRITE_DELAY][bank] == fft_write_en[bank]
                           && (!fft_write_en[bank]
                               || loop_read_addr[WRITE_DELAY][9*bank+:9] == fft_write_addr[9*bank+:9]));

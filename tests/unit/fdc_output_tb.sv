@@ -1,5 +1,5 @@
 // ===========================================================================
-// fdc_output_tb.sv : output reads, FIFO, backpressure and overrun
+// fdc_output_tb.sv : output reads, FIFO, skid buffer and overrun
 // ===========================================================================
 `timescale 1ns/1ps
 
@@ -181,6 +181,69 @@ module fdc_output_tb;
     end
   end
 
+  // -------------------------------------------------------------------------
+  // Skid buffer checks
+  // -------------------------------------------------------------------------
+
+  // The stream outputs come from registers, so they must not move between
+  // edges when dm_ready changes
+  logic [33:0] edge_word;
+
+  always @(posedge clk) begin
+    #1;
+    edge_word = {dm_valid, dm_last, dm_data};
+  end
+
+  always @(negedge clk) begin
+    #1;
+    if (rst_n && {dm_valid, dm_last, dm_data} != edge_word) begin
+      $display("ERROR %0t: stream output changed after dm_ready moved", $time);
+      errors++;
+    end
+  end
+
+  // The stream word also holds while dm_valid is low, so that the pins do
+  // not toggle between blocks
+  logic [32:0] idle_word;
+  bit          idle_seen = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && idle_seen && !dm_valid && {dm_last, dm_data} != idle_word) begin
+      $display("ERROR %0t: stream word changed while dm_valid was low", $time);
+      errors++;
+    end
+    idle_seen = rst_n && !dm_valid;
+    idle_word = {dm_last, dm_data};
+  end
+
+  // A word that waits in the FIFO or the skid register is sent in the cycle
+  // after the previous one is taken
+  bit  words_waiting = 0;
+  bit  taken = 0;
+  bit  skid_taken = 0;
+  int  ready_drops = 0;
+  int  skid_full = 0;
+  int  skid_stalls = 0;
+  int  back_to_back = 0;
+  int  skid_back_to_back = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && taken && words_waiting && !dm_valid) begin
+      $display("ERROR %0t: bubble with a word waiting", $time);
+      errors++;
+    end
+    if (rst_n && taken && dm_valid && dm_ready) begin
+      back_to_back++;
+      if (skid_taken) skid_back_to_back++;
+    end
+    if (rst_n && dm_valid && !dm_ready && taken) ready_drops++;
+    if (rst_n && dut.skid_valid) skid_full++;
+    if (rst_n && dut.skid_valid && !dm_ready) skid_stalls++;
+    skid_taken = rst_n && dut.skid_valid && dm_ready;
+    taken = rst_n && dm_valid && dm_ready;
+    words_waiting = dut.skid_valid || dut.fifo_count != 0;
+  end
+
   // dm_valid low in reset and in the first cycle after it
   bit reset_seen = 0;
   always @(posedge clk) begin
@@ -252,6 +315,17 @@ module fdc_output_tb;
       errors++;
     end
 
+    // Every read granted and dm_ready high in half the cycles: the skid
+    // register fills and drains back to back
+    grant_rate = 100;
+    ready_rate = 50;
+    run_blocks(4);
+    grant_rate = 50;
+    if (overruns != 0 || zeros != 0) begin
+      $display("ERROR: overrun without a stall");
+      errors++;
+    end
+
     // A stall of two and a half block periods: the block overruns
     stall = 1;
     run_blocks(3);
@@ -297,6 +371,12 @@ module fdc_output_tb;
       errors++;
     end
     $display("blocks %0d, zero words %0d in %0d blocks, overrun pulses %0d", received_blocks, zeros, zero_blocks, overruns);
+    $display("ready drops %0d, skid full %0d (%0d stalled), back to back %0d (%0d from the skid)",
+             ready_drops, skid_full, skid_stalls, back_to_back, skid_back_to_back);
+    if (ready_drops == 0 || skid_stalls == 0 || back_to_back == 0 || skid_back_to_back == 0) begin
+      $display("ERROR: skid buffer cases not all reached");
+      errors++;
+    end
     if (overruns != zeros) begin
       $display("ERROR: %0d overrun pulses for %0d zero words", overruns, zeros);
       errors++;

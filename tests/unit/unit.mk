@@ -44,8 +44,20 @@ unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_BUILD)/$(bench)/bench)
 	done
 	@echo "unit: all runs passed"
 
-# The late load start of the r1 run must trip the slot overwrite check
-unit-bad: $(UNIT_BUILD)/fdc_input_loader_tb/bench
+# The late load start of the r1 run must trip the slot overwrite check, and
+# a skid buffer that loses its word must fail the output testbench
+unit-bad: $(UNIT_BUILD)/fdc_input_loader_tb/bench $(UNIT_BUILD)/fdc_output_bad/bench
 	if $(UNIT_BUILD)/fdc_input_loader_tb/bench +test=r1 +seed=1 2>&1 \
 	    | grep -q "^BENCH PASS"; then echo "unit-bad: r1 passed"; exit 1; fi
 	@echo "unit-bad: r1 failed as it must"
+	if $(UNIT_BUILD)/fdc_output_bad/bench +seed=1 +verilator+seed+1 2>&1 \
+	    | grep -q "^BENCH PASS"; then echo "unit-bad: output with a broken skid buffer passed"; exit 1; fi
+	@echo "unit-bad: output with a broken skid buffer failed as it must"
+
+# Output stage whose skid register never takes the popped word
+$(UNIT_BUILD)/fdc_output_bad/bench: $(UNIT_DIR)/fdc_output_tb.sv rtl/fdc_output.sv
+	mkdir -p $(@D)
+	sed 's/skid_word <= head_word;/skid_word <= skid_word;/' rtl/fdc_output.sv > $(@D)/fdc_output.sv
+	! cmp -s rtl/fdc_output.sv $(@D)/fdc_output.sv
+	verilator $(UNIT_FLAGS) --top-module fdc_output_tb -Mdir $(@D) -o bench $< $(@D)/fdc_output.sv > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
