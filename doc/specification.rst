@@ -349,14 +349,23 @@ Edge   Stage
 =====  ===============================================================
 t      macro latches the read address
 t + 1  read register at the macro's port 1 pins
-t + 2  operand crossbar register with the forward pre-adder
-t + 3  partial products of the twiddle multiply
-t + 4  product sums with the rounding offset
-t + 5  inverse post-adder, scaling and saturation
+t + 2  operand crossbar register with the forward pre-subtractor
+       (A - B), radix-4 Booth digits of the twiddle, A registered
+t + 3  Booth rows of the twiddle multiply, carry-save tree to four
+       rows, forward X = rnd(A + B, 1)
+t + 4  carry-save tree to two rows, inverse term A * 16384, carry out
+       of bits 14 to 0
+t + 5  final adders of bits 32 to 15, scaling and saturation
 t + 6  write crossbar register
 t + 7  write register at the macro
 t + 8  macro write
 =====  ===============================================================
+
+Release 3.0 rebalanced these stages for the 10.0 ns clock without adding
+one (section 18). The twiddle is recoded a stage ahead of the multiply, so
+that the multiply stage only selects rows. The adders of the tight stages
+are carry trees kept through synthesis, and each component's Booth rows
+read their own copy of the multiplicand registers.
 
 8 Channel tracking
 ==================
@@ -424,7 +433,35 @@ weights and nothing is written back. On a pilot block:
 and {h, P} is written back and used by the weights. P = K r equals
 (1 - K) P' and keeps its precision when K rounds to 1. From the edge that
 latches a state read address into the macro to the edge that writes the
-updated word is at most 10 cycles.
+updated word is at most 10 cycles. The stages of a tracker lane are listed
+below, by the cycle whose closing edge loads the stage's registers,
+counted from the cycle in which the state read is requested (t). The
+estimate (``est_valid``, ``est_i``, ``est_q``) and the write request are
+valid in t + 9, and the macro writes at the edge that ends t + 10.
+
+=========  ==============================================================
+Cycle      Stage
+=========  ==============================================================
+t + 1      macro read, read register at the wrapper
+t + 2      first-update select from the lane's own copies, mul(C2, P),
+           c h as four byte products in carry-save rows
+t + 3      P' = add(mul(C2, P), QF), carry of the h' sum from bits 14 to 8
+t + 4      S = add(P', r), h' (carry tree), observation registered
+t + 5      reciprocal and gain product, e = z - h' (carry tree)
+t + 6      K rounded, mantissa and shift of Kf, 3 e
+t + 7      P = mul(K, r), Kf e + (2 h' + 1) 2^(14 - s) with radix-4
+           digits of the mantissa and 3 e
+t + 8      h = sat_11 of the shifted sum, into the estimate and state
+           write registers
+t + 9      write register at the wrapper
+t + 10     macro write
+=========  ==============================================================
+
+The pass constants (the first-update flags, c, C2, QF, r and P0) are
+copied into each lane on every edge of its gated clock. They change only
+at a block start or after the lane's last write of a pass, so a copy that
+is one cycle late always equals its source while a bin is in the lane,
+which an assertion in the lane checks in every testbench run.
 
 9 Weights and combining
 =======================
@@ -557,6 +594,18 @@ them (the load phase, the gaps of the combine phase, the drain cycles of
 each pass, and the idle time). It keeps an eight-word FIFO ahead of the
 port. Blocks are sent in order.
 
+The port stage is a two-word skid buffer, so that ``dm_ready`` reaches
+registers through one gate. The FIFO is popped from registers alone,
+whenever the skid word is empty and the FIFO holds a word. The output
+register loads when ``dm_ready`` is high or ``dm_valid`` is low, from
+the popped word or else from the skid word, and a word popped while the
+demodulator stalls waits in the skid register. ``dm_valid``,
+``dm_data`` and ``dm_last`` come straight from registers, ``dm_valid``
+never depends on ``dm_ready`` in the same cycle, and a stalled word holds
+until it is taken. A cut block therefore has at most 10 words in flight
+beyond the banks (eight in the FIFO and its reads, one in the skid
+register, one at the port), against 9 in release 2.0.
+
 The demodulator must take the whole block before the load of the block
 after next begins, since that load overwrites the same half. If it has not,
 the samples of the block that have not yet been read from the banks are
@@ -607,6 +656,17 @@ combiner requests one. The transform engine and the combiner drive their
 read requests from registers, so the grant has no combinational path from
 the output unit's own request. Read data is returned to every unit from the
 wrappers' registers two cycles after the request.
+
+From release 3.0 the write requests reach each wrapper's port gate through
+an OR of registers alone. The transform engine's request is a kept copy of
+its write enable. The write address and data are selected by priority: the
+transform engine, then the combiner while a flag set by combiner reads and
+cleared by transform reads is high, then the loader. The schedule makes the
+flag exact, because the combiner writes only after its own reads and the
+loader only after the next transform's reads, and assertions check both
+in every testbench run. A wrapper's write address and data registers load
+on every edge of its port gate and are used only with a write request. The
+read address of an idle bank is the output unit's.
 
 12.2 Schedule handshakes
 ------------------------
