@@ -197,13 +197,11 @@ eco-signoff: $(ECO_GDS)
 # The ECO's own rounds, check and equivalence, run by make again in a
 # folder of their own on a signed-off base at a shorter period, and with
 # the hold uncertainty of every clock raised so that both setup and hold
-# repair run. A trial makes no revision. The defaults suit the release
-# 2.0 base: 17 endpoints about 0.16 ns short of setup at 12.2 ns, and
-# 144 hold ends short at 0.18 ns, repaired in one round with 1.7% of the
-# instances (at 12.0 ns and 0.19 ns setup stayed 0.14 ns short with 2.8%
-# touched). Another base may need other values, and the check's item
-# exercised fails where round 0 does not miss both setup and hold.
-ECO_TRIAL_PERIOD           ?= 12.2
+# repair run. A trial makes no revision. The release 3.0 base closes at
+# 10.0 ns, so its trial runs below that period. Another base may need
+# other values, and the check's item exercised fails where round 0 does
+# not miss both setup and hold.
+ECO_TRIAL_PERIOD           ?= 9.3
 ECO_TRIAL_HOLD_UNCERTAINTY ?= 0.18
 ECO_TRIAL_BUILD            ?= $(if $(filter command line,$(origin ECO_BUILD)),$(ECO_BUILD),build/fdc_trial)
 ECO_TRIAL = test "$(abspath $(ECO_TRIAL_BUILD))" != "$(abspath build/fdc_eco)" \
