@@ -1096,3 +1096,107 @@ registers lost their recirculation muxes, and its routed layout (run
 026) holds 475,860 um2 of cells, 45.4% as sign-off counts it and 45.1%
 of the frozen core as the floorplan check counts placed cells, within
 the check's 45.0 to 47.0%.
+
+18 Release 3.0: 100 MHz speed grade
+===================================
+
+Release 3.0 closes the block at a 10.0 ns core clock (2.5 Msps per branch,
+the same 5,120-cycle block) on release 2.0's footprint: outline, die, pin
+shapes, pin order, ports and macros are those of 2.0's routed layout, which
+the configuration ``fdc-fast`` holds as its frozen start. One layout, closed
+at 10.0 ns, is signed off at 13.0 ns (``fdc``), 12.5 ns (``fdc-eco``, after
+the ECO rounds) and 10.0 ns (``fdc-fast``). Port budgets that are shares of
+the period are taken at 10.0 ns in ``fdc-fast``, and every crossing and
+reset input keeps a bound of 10.0 ns in all three.
+
+18.1 Trial
+----------
+
+The 2.0 RTL was laid out at 10.0 ns without setup repair (run 028a) and
+timed at the slow corner. It missed at 974 endpoints, worst -1.859 ns in
+the butterfly's partial products, and the table of failing paths by unit
+and stage (``make path-table``) gave the stages below as the long ones.
+With the flow's repair the same RTL closed at 10.0 ns (run 028b, sign-off
++0.430 ns), so the re-pipelining is judged on power and area, which the
+repair spends.
+
+=============  =========  ========  ==========================================
+Unit           Endpoints  Worst     Long stage
+=============  =========  ========  ==========================================
+Butterflies    374        -1.859    partial products, sums, saturation
+Tracker lanes  222        -1.411    first-update select, Kalman step
+Combiner       276        -1.199    partial products, lanes, sums
+Output         35         -0.885    ``dm_ready`` to the data registers
+Weights        15         -0.789    squares and power sum
+Input, ctrl    9          -0.538    front-end clear to the countdown
+Coefficients   40         -0.414    product loop
+Port gates     3          -0.244    loader write request to a gate copy
+=============  =========  ========  ==========================================
+
+18.2 Power budget
+-----------------
+
+The power of logic and clock at 13.0 ns is bound to 26.4 mW, as in
+release 2.0, and the layout closed at 10.0 ns aims near 25.6 mW, which
+leaves the 12.5 ns revision (about 1.3% above the base) and its ECO cells
+room below the bound. The budget below is computed from the layout of the
+unchanged 2.0 RTL at 10.0 ns and the registers that the re-pipelining
+adds, each counted at 3.2 uW times its gate's open share in the workload.
+Repair cells, had the restructuring saved them, would count at release
+2.0's measured 0.14 mW per 1,000 um2 of repair area.
+
+==================================  =============  ===================================
+Cause                               Budget (mW)    Basis
+==================================  =============  ===================================
+2.0 RTL laid out at 10.0 ns         24.52          run 028b at 13.0 ns
+Registers, butterflies              +0.69          428 bits at 50.0%
+Registers, tracker lanes            +0.08          286 bits at 9.2%
+Registers, output, coefficients     +0.02          89 bits at 12.3% and 1.3%
+Registers, crossbar (free clock)    +0.02          5 bits every cycle
+Total at 13.0 ns                    25.33
+==================================  =============  ===================================
+
+At 10.0 ns the bound is 34.3 mW on the 2.5 Msps workload, which is the
+13.0 ns bound with the clock and the block rate both raised by 1.3, the
+same energy per block. Power, not area, was expected to bind, so long
+stages were to be restructured before cells are upsized. The measured
+results (section 18.3) show that for the combiner the restructured stages
+cost more power and area than the repair's sizing, and that the cell-area
+bound (2.0's 475,860 um2 plus 10%, 523,400 um2) binds as closely as the
+power bound.
+
+18.3 Re-pipelining
+------------------
+
+The units that changed are listed below with their registers added and
+their latency against its budget. The butterfly keeps 8 cycles and the
+tracker 10, with their stages rebalanced (sections 7.4 and 8.3). The
+workload's block cycles stay at 4,096 at both rates, against the limit of
+5,120.
+
+=================  ===========  ==================  ==========================================
+Unit               Registers    Latency (budget)    Change
+=================  ===========  ==================  ==========================================
+Butterflies        +214 each    8 cycles (8)        Booth twiddle digits a stage early,
+                                                    carry-save multiply, kept carry trees,
+                                                    multiplicand copies for fanout
+Tracker lanes      +143 each    10 cycles (10)      pass constants copied in each lane,
+                                                    c h as byte products, carry trees, the
+                                                    Kalman step with radix-4 digits
+Output             +40          unchanged           two-word skid buffer (section 11)
+Coefficients       +49          106 to 145 cycles   carry-save products and a digit adder;
+                                (before the         ready at most 145 cycles after the
+                                combine phase)      block start, 2,816 before first use
+Crossbar           +5           unchanged           kept transform write request, write
+                                                    source flag (section 12.1)
+Input, control     0            unchanged           front-end clear taken last
+=================  ===========  ==================  ==========================================
+
+The synthesized cell area rose from 393,303 to 417,078 um2 and the
+registers from 7,063 to 7,871. The combiner and the weights were also
+restructured in trial (carry-save products, kept prefix adders, register
+copies, three added combiner cycles and two in the weights): they met
++0.25 ns without repair, but the routed layout grew by 42,000 um2 to
+557,263 um2 and logic and clock by 0.55 mW at 13.0 ns against the same
+stages closed by repair (run 030). That version was not taken, and the
+combiner and weights are as in release 2.0.

@@ -83,4 +83,10 @@ Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Ov
                no setup repair
 028b  8ad9f5e  routed at 10.0 ns,      +0.430 sign-off  0.000      +0.084     0         0 router  not measured
                timing at 10.0 ns
+030a  0d3d275  routed at 10.0 ns,      +0.397 router    0.000      +0.096     0         0 router  514,873
+               power only
+030b  working  routed at 10.0 ns,      +0.396 router    0.000      +0.099     0         0 router  557,263
+               power only
+030c  dea9193  routed at 10.0 ns,      +0.660 sign-off  0.000      +0.095     0         0 router  517,255
+               timing at 10.0 ns
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================
