@@ -1,5 +1,5 @@
 # ===================================================================
-# clock_tree.tcl : trunk, column and tap levels of the clock trees
+# clock_tree.tcl : trunk, column, row and tap levels of the clock trees
 # ===================================================================
 
 set block [ord::get_db_block]
@@ -7,7 +7,8 @@ set dbu   [$block getDefUnits]
 
 set tree_buffer  sky130_fd_sc_hd__clkbuf_16
 set trunk_step   1100.0
-set branch_step  900.0
+set column_step  450.0
+set row_step     900.0
 
 # The long tree nets keep twice the usual spacing on met3 and met4, which
 # cuts their coupling capacitance and so the slew at the far end.
@@ -93,10 +94,10 @@ proc tree_cell {name master x y input_net} {
 
 # Drivers along a line, each at the start of its stretch of wire. The
 # returned net ends at the far point.
-proc tree_line {prefix net x0 y0 x1 y1 step} {
+proc tree_line {prefix net x0 y0 x1 y1 step {least 1}} {
     upvar #0 tree_buffer tree_buffer
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set stages [expr {max(1, int(ceil($length / $step)))}]
+    set stages [expr {max($least, int(ceil($length / $step)))}]
     for {set stage 0} {$stage < $stages} {incr stage} {
         set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
         set y [expr {$y0 + ($y1 - $y0) * $stage / double($stages)}]
@@ -123,8 +124,9 @@ proc is_clock_gate {inst} { string match *dlclkp* [[$inst getMaster] getName] }
 # clk_core: trunk, columns, rows and taps
 # ===================================================================
 # The trunk runs from the west pin along the channel to the middle gap.
-# Each column gets its own driver there, each row its own driver in the
+# Each column gets two drivers from the hub, each row one driver in the
 # column, so that every tap lies the same number of cells from the pin.
+# The middle column's two drivers stand together at the hub.
 proc port_position {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     set box [$bterm getBBox]
@@ -156,31 +158,51 @@ foreach term $port_sinks {
     }
 }
 
+# A strip with only a few sinks of a column joins the column's channel
+# tap. Its tree would otherwise be two levels shallower than the others
+# and clock its registers about 0.8 ns early, which the builder does not
+# pad out.
 set side {0 west 1 middle 2 east}
-set root_nets {}
+set least_sinks 100
+foreach key [lsort -unique [concat [dict keys $taps] [dict keys $gated]]] {
+    lassign $key column row
+    if {$row eq "channel"} continue
+    set count 0
+    foreach group {taps gated} {
+        if {[dict exists [set $group] $key]} { incr count [llength [dict get [set $group] $key]] }
+    }
+    if {$count >= $least_sinks} continue
+    foreach group {taps gated} {
+        if {![dict exists [set $group] $key]} continue
+        foreach item [dict get [set $group] $key] { dict lappend $group [list $column channel] $item }
+        dict unset $group $key
+    }
+    puts "clock tree: [dict get $side $column] $row strip ($count sinks) joins the channel tap"
+}
+
+# Tap nets: free sinks and the gate copies' clock pins hang directly on
+# the row driver, and the builder grows one tree from each tap net
+# through the copies.
+set tap_nets {}
 set copies 0
 foreach column [lsort -integer -unique [lmap key [concat [dict keys $taps] [dict keys $gated]] { lindex $key 0 }]] {
     set column_x [lindex $columns $column]
     set column_name [dict get $side $column]
-    set column_net [tree_line clk_core_column_$column_name $trunk_net $hub_x $channel_y $column_x $channel_y $branch_step]
+    set column_net [tree_line clk_core_column_$column_name $trunk_net $hub_x $channel_y $column_x $channel_y $column_step 2]
     foreach row {north channel south} {
         set key [list $column $row]
         if {![dict exists $taps $key] && ![dict exists $gated $key]} continue
         set row_y [dict get $rows $row]
-        set tap_net [tree_line clk_core_row_${column_name}_$row $column_net $column_x $channel_y $column_x $row_y $branch_step]
+        set tap_net [tree_line clk_core_row_${column_name}_$row $column_net $column_x $channel_y $column_x $row_y $row_step]
+        lappend tap_nets [$tap_net getName]
 
-        # Free registers and macros behind a root buffer of their own
-        set free {}
+        # Free registers and macros
         if {[dict exists $taps $key]} {
-            set free [lmap term [dict get $taps $key] { if {[is_clock_gate [$term getInst]]} continue; set term }]
-        }
-        if {[llength $free]} {
-            set free_net [tree_cell clk_core_tap_${column_name}_$row $tree_buffer $column_x $row_y $tap_net]
-            foreach term $free {
+            foreach term [dict get $taps $key] {
+                if {[is_clock_gate [$term getInst]]} continue
                 $term disconnect
-                $term connect $free_net
+                $term connect $tap_net
             }
-            lappend root_nets [$free_net getName]
         }
 
         # Gated registers behind a copy of their gate at the tap
@@ -205,7 +227,6 @@ foreach column [lsort -integer -unique [lmap key [concat [dict keys $taps] [dict
             }
             $copy setLocation [dbu $column_x] [dbu $row_y]
             $copy setPlacementStatus PLACED
-            lappend root_nets [$gated_net getName]
             incr copies
         }
     }
@@ -220,11 +241,13 @@ foreach term $port_sinks {
     odb::dbInst_destroy $inst
     if {![llength [$gclk getITerms]]} { odb::dbNet_destroy $gclk }
 }
-puts "clock tree: [llength $root_nets] tap roots of clk_core, $copies gate copies"
+puts "clock tree: [llength $tap_nets] taps of clk_core, $copies gate copies"
 
 # ===================================================================
 # clk_fe: trunk to the middle of its registers
 # ===================================================================
+# One tap there drives the whole local tree, which the builder grows
+# from the tap net alone.
 set port_net [$block findNet clk_fe]
 set sinks [lmap term [$port_net getITerms] { set term }]
 set sum_x 0.0
@@ -238,79 +261,26 @@ set fe_x [expr {$sum_x / [llength $sinks]}]
 set fe_y [expr {$sum_y / [llength $sinks]}]
 lassign [port_position clk_fe] pin_x pin_y
 set fe_net [tree_line clk_fe_trunk $port_net [expr {$core_x0 + 5.0}] $pin_y $fe_x $fe_y $trunk_step]
-set tap_net [tree_cell clk_fe_tap $tree_buffer $fe_x $fe_y $fe_net]
+set fe_tap_net [tree_cell clk_fe_tap $tree_buffer $fe_x $fe_y $fe_net]
 foreach term $sinks {
     $term disconnect
-    $term connect $tap_net
+    $term connect $fe_tap_net
 }
-lappend root_nets [$tap_net getName]
 detailed_placement
 
 # ===================================================================
-# Balance of the tap roots
+# Hand cells
 # ===================================================================
-# Each tap root (free buffer or gate copy) gets its own tree from the
-# builder, and the trees differ by up to three buffer levels. A root
-# whose registers are clocked early gets delay cells ahead of it until
-# its mean arrival at the slow corner is within one step of the latest.
-proc tree_sinks {net} {
-    set sinks {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} continue
-            set inst [$term getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match *clkbuf* $master] || [string match *clkdlybuf* $master]} {
-                lappend nets [[$inst findITerm X] getNet]
-            } else {
-                lappend sinks "[$inst getName]/[[$term getMTerm] getName]"
-            }
-        }
-    }
-    return $sinks
+# The builder's clk_core call starts at the clock pins, so the hand
+# levels are kept as they stand and the nets into them are left out of
+# its trees.
+set hand_cells {}
+set hand_nets {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clk_(core|fe)_(trunk|column|row|tap)} [$inst getName]]} continue
+    lappend hand_cells [$inst getName]
+    set input [lindex [lmap term [$inst getITerms] { if {[$term isInputSignal]} { set term } else continue }] 0]
+    lappend hand_nets [[$input getNet] getName]
 }
-
-proc mean_arrival {net} {
-    set arrivals [lmap pin [tree_sinks $net] { get_property [get_pins $pin] arrival_max_rise }]
-    expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
-}
-
-proc balance_clock_roots {root_nets delay_cell step passes} {
-    set block [ord::get_db_block]
-    for {set pass 1} {$pass <= $passes} {incr pass} {
-        estimate_parasitics -placement
-        set means {}
-        foreach name $root_nets {
-            dict set means $name [mean_arrival [$block findNet $name]]
-        }
-        set latest [tcl::mathfunc::max {*}[dict values $means]]
-        set added 0
-        dict for {name mean} $means {
-            if {$latest - $mean < $step} continue
-            set net [$block findNet $name]
-            set root [[$net getFirstOutput] getInst]
-            set cell "[$root getName]_delay_$pass"
-            if {[is_clock_gate $root]} {
-                # Below a gate copy, so that the delay cell is gated too
-                set load_terms [lmap term [$net getITerms] { if {[$term isOutputSignal]} continue; set term }]
-                set loads [lmap term $load_terms { get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]" }]
-                insert_buffer -buffer_cell $delay_cell -net $name -load_pins $loads \
-                    -buffer_name $cell -net_name "${cell}_net"
-                # The new names may get a number appended, so the net is read
-                # back from a load
-                set gated_net [[lindex $load_terms 0] getNet]
-                set root_nets [lmap root_net $root_nets { expr {$root_net eq $name ? [$gated_net getName] : $root_net} }]
-            } else {
-                set input [lindex [lmap term [$root getITerms] { if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} { set term } else continue }] 0]
-                set pin "[$root getName]/[[$input getMTerm] getName]"
-                insert_buffer -buffer_cell $delay_cell -net [[$input getNet] getName] -load_pins [list [get_pins $pin]] \
-                    -buffer_name $cell -net_name "${cell}_net"
-            }
-            incr added
-        }
-        puts [format "clock balance: pass %d, latest mean %.3f ns, %d delay cells" $pass $latest $added]
-        if {!$added} break
-    }
-}
+set_dont_touch [get_cells $hand_cells]
+set_cts_config -skip_nets [lsort -unique $hand_nets]

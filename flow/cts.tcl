@@ -11,24 +11,65 @@ set out_dir $::env(FDC_STAGE_DIR)
 # ===================================================================
 # The trunk, column, row and tap levels are placed by hand (see
 # clock_tree.tcl), with a copy of each clock gate at every tap that has
-# its registers. The builder adds the local trees below the tap roots,
-# and the roots are then balanced with delay cells.
+# its registers.
 source [file dirname [info script]]/clock_tree.tcl
 
+# clk_fe: local tree below its tap
 clock_tree_synthesis \
-    -clk_nets  $root_nets \
+    -clk_nets  [$fe_tap_net getName] \
     -root_buf  sky130_fd_sc_hd__clkbuf_16 \
     -buf_list  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -max_slew  0.18 \
     -max_skew  0.15 \
     -no_gate_clones
 
+# The clk_core call below builds every clock from its pin, so the clk_fe
+# tree is fixed and left out of it. Rebuilt from the pin, clk_fe
+# spreads over about 0.1 ns at ss.
+set fe_cells {}
+set fe_nets {}
+set nets [list $fe_tap_net]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend fe_nets [$net getName]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
+        lappend fe_cells [$inst getName]
+        lappend nets [[$inst findITerm X] getNet]
+    }
+}
+set_dont_touch [get_cells $fe_cells]
+set_cts_config -skip_nets $fe_nets
+
+# clk_core: one tree from the pin through the hand levels and the gate
+# copies, with the branches behind the copies balanced against the free
+# ones. The builder lets the nets inside the tree reach 0.89 to 0.95 of
+# the clock-path slew limit by its placement estimate, and sign-off's
+# extraction of the routed wires adds up to 13% on a few of them. This
+# call therefore sees 0.28 ns in place of the SDC's 0.30 ns, and the
+# constraints are read again after the tree.
+set_max_transition -clock_path 0.28 [all_clocks]
+
+# The tree is built without regard to the data paths, because skew on
+# purpose would move the port registers and the SRAM read registers away
+# from the clock that their budgets assume. The leaves aim at 0.19 ns.
+# The builder's balance of the gated branches moves with both settings:
+# of the pairs routed with the release 3.0 RTL (run 031), 0.28 and
+# 0.19 ns gave the least skew at every corner.
+clock_tree_synthesis \
+    -root_buf  sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -max_slew  0.19 \
+    -max_skew  0.15 \
+    -no_timing \
+    -no_gate_clones
+
 # ===================================================================
 # Timing after the tree
 # ===================================================================
 set_propagated_clock [all_clocks]
-set core_roots [lmap name $root_nets { if {[string match clk_fe* $name]} continue; set name }]
-balance_clock_roots $core_roots sky130_fd_sc_hd__clkbuf_2 0.15 6
 detailed_placement
 
 # Port budgets count from the registers' mean clock arrival, which
