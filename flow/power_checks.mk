@@ -147,6 +147,7 @@ gate-duty-bad: $(GATE_DUTY)
 # their tap copies from the gated layout, and the enable duty from the
 # RTL workload. The gated layout's own power run is optional.
 CLOCK_BASE_REPORT ?= runs/024-register-power.txt
+CLOCK_ADDED_REPORT ?= runs/031-register-power.txt
 GATED_NETLIST     ?= $(POWER_NETLIST)
 GATED_SIGNOFF     ?= $(POWER_SIGNOFF)
 CLOCK_INVENTORY_RPT = $(POWER_DIR)/clock_inventory.rpt
@@ -157,26 +158,28 @@ CLOCK_INVENTORY     = $(PYTHON) scripts/clock_inventory.py --design $(DESIGN_JSO
 # A failed inventory is kept as .failed for reading.
 clock-inventory: $(GATE_DUTY)
 	rm -f $(CLOCK_INVENTORY_RPT) $(CLOCK_INVENTORY_RPT).failed
-	$(CLOCK_INVENTORY) --registers $(CLOCK_BASE_REPORT) --duty $(GATE_DUTY) > $(CLOCK_INVENTORY_RPT).new \
+	$(CLOCK_INVENTORY) --registers $(CLOCK_BASE_REPORT) --added $(CLOCK_ADDED_REPORT) --duty $(GATE_DUTY) > $(CLOCK_INVENTORY_RPT).new \
 	    || { mv $(CLOCK_INVENTORY_RPT).new $(CLOCK_INVENTORY_RPT).failed; exit 1; }
 	mv $(CLOCK_INVENTORY_RPT).new $(CLOCK_INVENTORY_RPT)
 	cat $(CLOCK_INVENTORY_RPT)
 
-# The inventory must fail on a register report without the checksum,
+# The inventory must fail on register reports without the checksum,
 # which the gated netlist holds, and on a duty log without the line of
 # one bank's gate.
 clock-inventory-bad: $(GATE_DUTY)
 	rm -rf $(INVENTORY_BAD) && mkdir -p $(INVENTORY_BAD)
 	awk '$$2 == "u_parser.checksum" { next } { print }' $(CLOCK_BASE_REPORT) > $(INVENTORY_BAD)/registers.rpt
+	awk '$$2 == "u_parser.checksum" { next } { print }' $(CLOCK_ADDED_REPORT) > $(INVENTORY_BAD)/added.rpt
 	! cmp -s $(CLOCK_BASE_REPORT) $(INVENTORY_BAD)/registers.rpt
-	if $(CLOCK_INVENTORY) --registers $(INVENTORY_BAD)/registers.rpt --duty $(GATE_DUTY) \
+	! cmp -s $(CLOCK_ADDED_REPORT) $(INVENTORY_BAD)/added.rpt
+	if $(CLOCK_INVENTORY) --registers $(INVENTORY_BAD)/registers.rpt --added $(INVENTORY_BAD)/added.rpt --duty $(GATE_DUTY) \
 	    > $(INVENTORY_BAD)/registers.out 2> $(INVENTORY_BAD)/registers.err; then \
 	    echo "clock-inventory passed a register report without a register of the gated netlist"; exit 1; fi
 	cat $(INVENTORY_BAD)/registers.err
 	grep -q 'u_parser.checksum.*no power row' $(INVENTORY_BAD)/registers.err
 	grep -v '^DUTY [^ ]*\.u_bank0\.u_cg_port ' $(GATE_DUTY) > $(INVENTORY_BAD)/duty.log
 	! cmp -s $(GATE_DUTY) $(INVENTORY_BAD)/duty.log
-	if $(CLOCK_INVENTORY) --registers $(CLOCK_BASE_REPORT) --duty $(INVENTORY_BAD)/duty.log \
+	if $(CLOCK_INVENTORY) --registers $(CLOCK_BASE_REPORT) --added $(CLOCK_ADDED_REPORT) --duty $(INVENTORY_BAD)/duty.log \
 	    > $(INVENTORY_BAD)/duty.out 2> $(INVENTORY_BAD)/duty.err; then \
 	    echo "clock-inventory passed a duty log without a gate's line"; exit 1; fi
 	cat $(INVENTORY_BAD)/duty.err
