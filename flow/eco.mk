@@ -201,7 +201,7 @@ eco-signoff: $(ECO_GDS)
 # 10.0 ns, so its trial runs below that period. Another base may need
 # other values, and the check's item exercised fails where round 0 does
 # not miss both setup and hold.
-ECO_TRIAL_PERIOD           ?= 9.3
+ECO_TRIAL_PERIOD           ?= 9.15
 ECO_TRIAL_HOLD_UNCERTAINTY ?= 0.18
 ECO_TRIAL_BUILD            ?= $(if $(filter command line,$(origin ECO_BUILD)),$(ECO_BUILD),build/fdc_trial)
 ECO_TRIAL = test "$(abspath $(ECO_TRIAL_BUILD))" != "$(abspath build/fdc_eco)" \

@@ -247,7 +247,7 @@ SIGNOFF_CHECKS = check-scan check-scan-bad check-reset-known check-reset-known-b
     check-spares check-spares-bad area-growth area-growth-bad power-breakdown power-breakdown-bad \
     register-power register-power-bad gate-duty-bad clock-inventory clock-inventory-bad \
     gate-enable-slack gate-enable-slack-bad frozen-footprint-bad bench-fast bench-fast-bad \
-    check-sync-configs sync-mtbf-bad-base
+    sync-mtbf-bad-base
 
 .PHONY: signoff signoff-run $(SIGNOFF_CHECKS)
 
@@ -271,6 +271,7 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory check-sync-configs || status=1; \
 	$(MAKE) --no-print-directory -k $(HANDOFF_CHECKS) || status=1; \
 	exit $$status
 
