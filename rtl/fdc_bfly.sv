@@ -280,7 +280,7 @@ module fdc_bfly (
   logic [17:0]        upper_carry [2];
   logic               upper_carry_in [2];
   logic [17:0]        lower_sum [2];
-  logic [17:1]        lower_carry [2];
+  logic [16:0]        lower_carry [2];
   logic               lower_carry_in [2];
 
   for (genvar part = 0; part < 2; part++) begin : g_sum
