@@ -186,11 +186,22 @@ proc place_synchronizers {entries} {
             }
             if {$clear} { set row_y $candidate; break }
         }
-        lassign [dict get $rows $row_y] orient row_x0 row_x1
+        # A row that a macro covers near x has no free site there, so the
+        # next rows by distance are tried
         set width [[$inst getMaster] getWidth]
-        set site_x [expr {$row_x0 + (($x - $row_x0) / 460) * 460}]
-        set row_spans [expr {[dict exists $spans $row_y] ? [dict get $spans $row_y] : {}}]
-        set site_x [sync_free_x $row_spans $site_x $width [expr {$length > 0 ? {1 -1} : {1}}]]
+        set found 0
+        foreach try_y [concat [list $row_y] [lsearch -all -inline -not -exact $order $row_y]] {
+            lassign [dict get $rows $try_y] orient row_x0 row_x1
+            set site_x [expr {$row_x0 + (($x - $row_x0) / 460) * 460}]
+            set row_spans [expr {[dict exists $spans $try_y] ? [dict get $spans $try_y] : {}}]
+            if {![catch {sync_free_x $row_spans $site_x $width [expr {$length > 0 ? {1 -1} : {1}}]} free_x]} {
+                set site_x $free_x
+                set row_y $try_y
+                set found 1
+                break
+            }
+        }
+        if {!$found} { error "synchronizers: no free sites near $x in any row" }
         $inst setOrient $orient
         $inst setLocation $site_x $row_y
         $inst setPlacementStatus FIRM
