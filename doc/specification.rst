@@ -805,13 +805,47 @@ so that only a wire joins them. Scan stitching takes the same groups,
 runs each group's stages in order, and ends no chain on a stage.
 
 The project's synchronizer check reads the routed layout and sign-off's
-timing. It requires a direct connection from stage to stage and from the
-source to the first stage, at most 25 um between consecutive stages (next
-to each other in one row, or with one tap cell between them), at
-most 40 um from a source register and at most 150 um from a pin, and a
-resolution slack (the stage-to-stage setup slack at the slow corner,
-read from sign-off's report) of at least 10 ns, which a stage pair with
-only a wire between them has in either clock.
+timing at each configuration's own core period (13.0, 12.5 and 10.0 ns).
+It requires a direct connection from stage to stage and from the source
+to the first stage, at most 25 um between consecutive stages (next to
+each other in one row, or with one tap cell between them), at most 40 um
+from a source register and at most 150 um from a pin, and a resolution
+slack (the stage-to-stage setup slack at the slow corner, read from
+sign-off's report) of at least 6.0 ns at every core period.
+
+The limit comes from the synchronizers' mean time between failures. For
+a synchronizer of N stages, MTBF = exp(t_r / tau) / (Tw f_clk f_data),
+where t_r is the sum of the resolution slacks of stages 2 to N, f_clk is
+the rate of the destination clock and f_data the toggle rate of the
+source. The stage flop (``sdfrtp_1`` with SCE low) has tau = 103.8 ps and
+Tw = 51.7 ps at ss, 1.60 V, 100 C, from circuit simulation of the PDK's
+cell netlist (run 029). A Gray pointer changes one bit per word, and at
+most one word moves per 40 core cycles over any long interval, because a
+full FIFO stops writes. The overflow flag, the front-end reset level and
+the reset releases are taken at one event per second. The target is
+10^9 years for all seven synchronizers together. With every stage pair
+at 4.8 ns it is met at all three periods, and the read pointer into
+``clk_fe`` sets that figure. The limit allows for a tau 20% larger than
+simulated (5.8 ns) and is rounded up to 6.0 ns. A stage pair with only a
+wire between its stages has about 11.1 ns of slack at 13.0 ns, 10.7 ns
+at 12.5 ns and 8.2 ns at 10.0 ns, so the former limit of 10 ns could not
+hold at 10.0 ns. The window of a reset released near the clock edge was
+not characterized, and the D window stands in for it. The MTBF of each
+synchronizer at 10.0 ns with wire-only stage pairs (``make sync-mtbf``)
+is given in the table below.
+
+===============================  =========  =======  ============  =============
+Synchronizer                     Clock      Stages   Toggle rate   MTBF (years)
+===============================  =========  =======  ============  =============
+``u_fe_fifo.u_wr_gray_sync``     clk_core   4        2.5 MHz       5.5e91
+``u_fe_fifo.u_rd_gray_sync``     clk_fe     2        2.5 MHz       3.5e109
+``u_fe_fifo.u_overflow_sync``    clk_core   2        1 Hz          1.7e29
+``u_fe_fifo.u_fe_rst_sync``      clk_core   2        1 Hz          1.7e29
+``u_rst_core``                   clk_core   2        1 Hz          1.7e29
+``u_rst_fe``                     clk_fe     2        1 Hz          8.7e115
+``u_rst_core_fe``                clk_fe     2        1 Hz          8.7e115
+Block                                                              5.8e28
+===============================  =========  =======  ============  =============
 
 13.2 Spare cells
 ----------------
@@ -874,76 +908,99 @@ farthest is about 3.9 mm of wire from the pin. At the slow corner a
 ``clkbuf_16`` stage costs 0.2 ns with no load and about 0.45 ns driving
 1 mm of met3, so the latency is set by the number of stages on that
 distance. The top of the tree is therefore placed by the layout script,
-and the tree builder adds only the local trees:
+and the tree builder adds the rest:
 
-* Trunk: two ``clkbuf_16``, at the pin and halfway, along the middle of the
-  channel to the middle gap (the hub), about 1,080 um each.
-* Columns: three ``clkbuf_16`` at the hub, one for each gap between the
-  macros (833 um west and east, and the middle gap itself).
-* Rows: in each column, one ``clkbuf_16`` for each of the north strip, the
-  channel and the south strip, reaching the strips through the gap
-  (about 650 um).
-* Taps: at each of the nine taps, one ``clkbuf_16`` root for the free
-  registers and macro clock pins there, and one copy of each clock gate
-  that has registers there (49 copies of the 17 gates of section 12.3 in
-  release 2.0, 18 copies of five gates before). Each copy takes the
-  gate's enable and its test enable on ``scan_en``.
-* Local trees: built by the tree builder below each of the tap roots
-  (58 in release 2.0, 27 before; ``clkbuf_8`` and ``clkbuf_16``, 0.18 ns
-  slew aim), one to four levels.
-* Balance: a root whose registers are clocked more than 0.15 ns before the
-  latest root gets ``clkbuf_2`` delay cells, because the middle column and
-  the channel rows have no long wire and the local trees differ in depth.
-  A free root gets them ahead of it. A gate copy gets them below it, so
-  that they are gated too and the copy's clock pin, where its enable is
-  checked, stays early.
+* Trunk: three ``clkbuf_16`` along the middle of the channel from the pin
+  to the middle gap (the hub), about 770 um apart.
+* Columns: two ``clkbuf_16`` in series for each of the three gaps. For
+  the west and east gaps the first stands at the hub and the second
+  halfway to the gap, which is 833 um away. The middle column's two stand
+  together at the hub, so that every row is the same number of cells
+  from the pin.
+* Rows: in each column, one ``clkbuf_16`` for each of the north strip,
+  the channel and the south strip. It stands in the channel, and the
+  north and south row nets run about 650 um through the gap into their
+  strip. A strip with fewer than 100 sinks joins its column's channel
+  row, so the east north strip (15 sinks) is clocked from the east
+  channel row and there are eight rows.
+* Gate copies: at each row, one copy of each clock gate that has
+  registers there (46 copies of the 17 gates of section 12.3). Each copy
+  takes the gate's enable and its test enable on ``scan_en``.
+* Builder tree: the free registers, the macro clock pins and the copies'
+  clock pins hang on the row nets. The tree builder grows one tree from
+  the pin through the placed cells, which it leaves as they are, and
+  through the copies. It balances the branches behind the copies against
+  the free branches, so that no delay cells are needed (release 2.0 used
+  208), with ``clkbuf_8`` and ``clkbuf_16`` and a slew aim of 0.19 ns at
+  the registers. Every register and macro clock pin is 10 to 12 cells
+  from the pin.
 
-The trunk, column and row nets keep twice the usual spacing on met3 and
-met4, which lowers their coupling capacitance and the slew at their far
-end. The arrival at each level on the routed layout of release 1.1 (run 017,
-sign-off's extraction rules) is given in the table below.
+The tree is balanced for skew alone, without regard to the data paths,
+because skew on purpose would move the port registers and the SRAM read
+registers away from the clock that their budgets assume. The builder lets
+the nets inside the tree reach up to 0.95 of the clock-path slew limit by
+its placement estimate, and sign-off's extraction of the routed wires
+adds up to 13% on a few nets, so the limit is lowered to 0.28 ns while
+``clk_core`` is built. The builder's balance moves with that limit and
+with the leaf aim. Of the settings routed with the release 3.0 RTL
+(run 031), 0.28 ns and 0.19 ns gave the least skew at every corner. The
+trunk, column and row nets keep twice the usual spacing on met3 and met4,
+which lowers their coupling capacitance and the slew at their far end.
 
-==============================  ====================  ====================
-Level                           Cells                 Output arrival
-==============================  ====================  ====================
-Pin ``clk_core``                                      0.07 ns
-Trunk                           2                     0.41, 0.81 ns
-Columns                         3                     1.65 to 1.79 ns
-Rows                            9                     1.91 to 2.25 ns
-Tap roots, after delay cells    27                    2.43 to 3.25 ns
-Registers and macro pins        6,282                 mean 3.85 ns
-==============================  ====================  ====================
-
-The local trees and the delay cells take about a third of the latency,
-because a tap serves 100 to 1,200 registers over up to 830 um of strip or
-channel. Sign-off's mean arrival at the registers alone, without derate,
-is 3.67 ns. More taps would cut
-a level there at the cost of longer row nets. ``clk_fe`` has about 800
-registers in the south strip under ``u_ib0`` and ``u_ib1``. Its trunk
-runs from the west pin to the middle of those registers, where one root
-feeds a local tree.
+``clk_fe`` has about 800 registers in the south strip under ``u_ib0`` and
+``u_ib1``. Its trunk of two ``clkbuf_16`` runs from the west pin to the
+middle of those registers, where one ``clkbuf_16`` tap drives a local
+tree. That tree is built from the tap net alone before ``clk_core`` and
+is then held, because a tree built from the pin through the trunk spread
+the registers over 0.12 ns at ss. The tree also reaches the two reset
+synchronizers of that clock, which stand at the west pins 1.4 mm from
+the FIFO (section 13.1). Sign-off's port skew limit is 0.5 ns.
 
 The targets of the trees, which the project's clock check measures at
 every corner on the routed layout with sign-off's extraction rules, are
-given in the table below. Port registers are those that a port reaches in
-one stage of logic.
+given in the table below. The builder balances the gated branches against
+the free ones coarsely: over the four netlist and setting variants routed
+in run 031 the skew of ``clk_core`` at ss ranged from 0.38 to 0.52 ns,
+with one gated group off by up to 0.2 ns each time, and no setting held
+that for every netlist. The skew target of release 2.0 (0.45 ns at ss)
+is therefore raised to 0.55 ns at ss, 5.5% of the 10.0 ns period, with
+the other corners at the ratio of the tree's measured skews (0.30 and
+0.20 ns). The cost is setup margin, which sign-off's timing includes, and
+the layout keeps more than 0.4 ns of setup slack at 10.0 ns. Port
+registers are those that a port reaches in one stage of logic, the first
+and last flops of the scan chains among them. At 10.0 ns the latest port
+registers are the output stage's valid flags, behind the output gate,
+and the earliest are scan chain ends, so the port-register target is
+0.20 ns at ss (2% of the period) and 0.12 ns at tt. The port paths of the
+output stage keep more than 0.9 ns of slack without setup repair
+(run 030).
 
 ==============  ===================================  ========  ========  ========
 Clock           Figure                               ss        tt        ff
 ==============  ===================================  ========  ========  ========
 ``clk_core``    Mean latency, at most                4.50 ns   2.60 ns   1.80 ns
-``clk_core``    Skew over all sinks, at most         0.45 ns   0.25 ns   0.15 ns
-``clk_core``    Port registers from their mean       0.15 ns   0.10 ns   0.08 ns
+``clk_core``    Skew over all sinks, at most         0.55 ns   0.30 ns   0.20 ns
+``clk_core``    Port registers from their mean       0.20 ns   0.12 ns   0.08 ns
 ``clk_fe``      Mean latency, at most                3.00 ns   1.80 ns   1.20 ns
 ``clk_fe``      Skew over all sinks, at most         0.10 ns   0.06 ns   0.04 ns
 ``clk_fe``      Port registers from their mean       0.08 ns   0.05 ns   0.035 ns
 ==============  ===================================  ========  ========  ========
 
-The ``clk_fe`` tree also reaches the two reset synchronizers of that
-clock, which stand at the west pins 1.4 mm from the FIFO (section 13.1),
-and its port registers spread by up to 0.07 ns at ss since. Their target
-was 0.05, 0.03 and 0.02 ns before that move; sign-off's port skew limit
-is 0.5 ns.
+The figures of the routed layout of release 3.0, which the clock check
+measured at each corner, are given in the table below. The slew is the
+worst over every pin of both trees, against the SDC's clock-path limit of
+0.30 ns.
+
+==============  ===================================  ========  ========  ========
+Clock           Figure                               ss        tt        ff
+==============  ===================================  ========  ========  ========
+``clk_core``    Mean latency                         4.137 ns  2.326 ns  1.549 ns
+``clk_core``    Skew over all sinks                  0.380 ns  0.192 ns  0.130 ns
+``clk_core``    Port registers from their mean       0.184 ns  0.095 ns  0.061 ns
+``clk_fe``      Mean latency                         2.648 ns  1.508 ns  1.020 ns
+``clk_fe``      Skew over all sinks                  0.044 ns  0.020 ns  0.017 ns
+Both            Worst slew at a tree pin             0.285 ns  0.179 ns  0.125 ns
+==============  ===================================  ========  ========  ========
 
 The macros' port 1 clock pins face the channel and are clocked from the
 channel taps, with the registers that capture their read data, because

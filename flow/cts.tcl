@@ -55,9 +55,8 @@ set_max_transition -clock_path 0.28 [all_clocks]
 # The tree is built without regard to the data paths, because skew on
 # purpose would move the port registers and the SRAM read registers away
 # from the clock that their budgets assume. The leaves aim at 0.19 ns.
-# The builder's balance of the gated branches moves with both settings:
-# of the pairs routed with the release 3.0 RTL (run 031), 0.28 and
-# 0.19 ns gave the least skew at every corner.
+# The builder's balance of the gated branches moves with both settings
+# and with the netlist (run 031), so the skew targets allow for it.
 clock_tree_synthesis \
     -root_buf  sky130_fd_sc_hd__clkbuf_16 \
     -buf_list  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \

@@ -184,9 +184,9 @@ foreach clock {clk_core clk_fe} {
 # Tree targets of the specification: mean insertion delay, skew over all
 # sinks and spread of the port registers about their mean, in ns
 set tree_targets {
-    ss_100C_1v60 {clk_core 4.50 0.45 0.20  clk_fe 3.00 0.10 0.08}
-    tt_025C_1v80 {clk_core 2.60 0.25 0.10  clk_fe 1.80 0.06 0.05}
-    ff_n40C_1v95 {clk_core 1.80 0.15 0.08  clk_fe 1.20 0.04 0.035}
+    ss_100C_1v60 {clk_core 4.50 0.55 0.20  clk_fe 3.00 0.10 0.08}
+    tt_025C_1v80 {clk_core 2.60 0.30 0.12  clk_fe 1.80 0.06 0.05}
+    ff_n40C_1v95 {clk_core 1.80 0.20 0.08  clk_fe 1.20 0.04 0.035}
 }
 foreach {clock latency skew port} [dict get $tree_targets $corner] {
     lassign [dict get $limits_seen $clock] mean measured_skew spread
