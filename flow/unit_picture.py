@@ -203,6 +203,7 @@ GATE_COPY = re.compile(r"(.+)_(west|middle|east)_(north|channel|south)$")
 TAP_ROOT = re.compile(r"clk_[a-z]+_tap(_(west|middle|east)_(north|channel|south))?$")
 CLOCK_BUFFER = re.compile(r"sky130_fd_sc_hd__clk(buf|dlybuf\w*)_\d+$")
 REGISTER_CLOCK_PINS = ("CLK", "CLK_N")
+CLOCK_PORTS = ("clk_core", "clk_fe")
 REPORT_LINES = 12
 
 
@@ -242,7 +243,10 @@ def gate_groups(path, components, blocks, directions, nets, spare_names):
             instance = driver.get(net)
             master = masters.get(instance)
             inputs = [pin for pin, direction in directions.get(master, {}).items() if direction == "INPUT"]
-            if instance is None:
+            if instance is None and net in CLOCK_PORTS:
+                # From release 3.0 the free branches run from the pin
+                result = (net, None)
+            elif instance is None:
                 result = (None, f"net {net} has no driving cell")
             elif instance in copies or TAP_ROOT.match(instance):
                 result = (instance, None)
@@ -279,7 +283,7 @@ def gate_groups(path, components, blocks, directions, nets, spare_names):
             shown.append(f"... and {len(problems) - REPORT_LINES} more")
         if not spare_names:
             shown.append("spare flops are left out only when --spares lists them")
-        fail(f"{path}: {len(problems)} clock faults (a register clock must trace to a tap root or a clock gate copy, "
+        fail(f"{path}: {len(problems)} clock faults (a register clock must trace to a tap root, a clock pin or a clock gate copy, "
              f"and every copy must clock a register):\n  " + "\n  ".join(shown))
     return copies, tapped
 
@@ -732,7 +736,7 @@ def main():
                           die[0] + (columns + MARGIN_PX) * pixel, bottom + height * pixel))
     view.save_image(args.out, args.width, height)
     print(f"unit_picture: {args.out}: {args.width} x {height} px, {len(cells):,d} cells, {len(macros)} macros, "
-          f"{len(copies)} clock gate copies, {len(hulls)} unit gate register groups, {tapped:,d} registers on tap roots")
+          f"{len(copies)} clock gate copies, {len(hulls)} unit gate register groups, {tapped:,d} registers on the free clocks")
 
 
 if __name__ == "__main__":

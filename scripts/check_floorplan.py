@@ -426,7 +426,8 @@ def main():
         placed += sizes[cell][0] * sizes[cell][1]
     utilization = 100.0 * placed / core_area
     check(UTILIZATION[0] <= utilization <= UTILIZATION[1], "utilization",
-          f"{utilization:.1f}% of the core (placed cells, taps and macros, fill aside), target 46%")
+          f"{utilization:.1f}% of the core (placed cells, taps and macros, fill aside), target 46%; "
+          "release 2.0 placed 45.1%, and the registers and repair of the 10.0 ns layout add about a point")
     width, height = core[2] - core[0], core[3] - core[1]
     check(abs(width - FROZEN_CORE[0]) <= 0.46 and abs(height - FROZEN_CORE[1]) <= 2.72, "frozen outline",
           f"core {width:.1f} x {height:.1f} um, frozen {FROZEN_CORE[0]:.0f} x {FROZEN_CORE[1]:.0f} um")
