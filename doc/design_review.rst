@@ -626,3 +626,86 @@ result.
        the first gated RTL, and a survivor is listed as a miss.
      - Mutant results of 2.0.
      - passed: 29 of 30 and 16 of 20, two enable mutants drawn, one caught and one equivalent; survivors listed as misses in the testbench notes
+
+6 Release 3.0 review
+====================
+
+The plan of release 3.0 (a 10.0 ns speed grade on release 2.0's footprint,
+one layout signed off at 13.0, 12.5 and 10.0 ns) was read against the
+locked limits and testbench, the specification, the release 2.0 records
+and the project's own checks. Its findings (Y) are listed in the table
+below, each with its fix, the test or run that shows it and its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - Y1
+     - The locked workload streams at 16.64 front-end cycles a word,
+       5,120 core cycles a block at 13.0 ns but 6,656 at 10.0 ns, so the
+       10.0 ns power would be measured at 1.92 Msps, not the grade's
+       2.5 Msps, and a bound on it could not fail.
+     - serious
+     - The model writes the case ``workload_fast`` at 12.8 front-end
+       cycles a word. ``fdc-fast`` measures power on it against 34.3 mW,
+       and the bench runs it as an extra run that compares every word.
+     - ``fdc-fast`` power goal; ``make bench-fast`` (word compare and
+       block cycles) and its bad run at 13.0 ns.
+     - passed: 32.27 mW at 10.0 ns on the 2.5 Msps workload against 34.3 mW; the extra run compares every word at 4,096 block cycles, and the same stream at 13.0 ns fails (run 032)
+   * - Y2
+     - The synchronizer check's 10 ns resolution slack cannot hold at a
+       10.0 ns core clock, where a wire-only stage pair has about 8.3 ns,
+       or passes only on the 13.0 ns report.
+     - serious
+     - The limit is restated to 6.0 ns from an MTBF estimate of each
+       crossing with the flop's resolution constant from circuit
+       simulation, and the check runs on each configuration's own timing.
+     - ``make check-sync-configs`` on the three configurations;
+       ``make sync-mtbf-bad-base``; ``make flop-resolution`` (run 029).
+     - @@Y2@@
+   * - Y3
+     - A 26.4 mW bound at 13.0 and 12.5 ns on a layout closed at 10.0 ns
+       leaves little room once repair and added registers take their
+       share.
+     - serious
+     - A power budget by cause (specification, section 18.2), aimed near
+       25.6 mW at 13.0 ns; long stages restructured before cells are
+       upsized, and a restructure kept only where it lowers power and area
+       against repair.
+     - Power goals of ``fdc`` and ``fdc-eco``; power by class against 2.0
+       (release 3.0 notes).
+     - @@Y3@@
+   * - Y4
+     - An early sign-off judges constraints, not slack, and the gate copies
+       exist only after the tree step.
+     - minor
+     - The trial is laid out through the tree in its own build folder,
+       without setup repair, and timed by the project's own script.
+     - ``make path-table`` (run 028a, ``runs/028-fast-trial-paths.txt``)
+       and its bad input.
+     - passed: the 2.0 RTL missed at 974 endpoints (worst -1.859 ns) without repair, 255 after the re-pipelining; a cut row fails the table (runs 028 and 030)
+   * - Y5
+     - A survivor in a re-pipelined unit cannot get a test before release,
+       since the bench is locked.
+     - minor
+     - The re-pipelined units keep what the bench observes; the draw runs
+       on the first re-pipelined RTL; a missed bar is reported.
+     - Mutant results of 3.0.
+     - passed: 27 of 30 and 16 of 20 on the first re-pipelined RTL and the recorded one; two new survivors listed as misses in the testbench notes
+   * - Y6
+     - ``dm_ready`` missed by about 0.4 ns at 10.0 ns, and added output
+       stages could exceed the testbench's limit of 16 words in flight.
+     - minor
+     - A two-word skid buffer takes ``dm_ready`` into registers through one
+       gate, with the interface unchanged; a cut block keeps at most 10
+       words in flight.
+     - ``fdc-fast`` port timing of ``dm_ready``; the locked backpressure
+       and overrun runs; the output unit's testbench and its bad skid
+       buffer.
+     - passed: dm_ready +1.174 ns at 10.0 ns (run 032); backpressure and overrun pass at 13.0 and 10.0 ns with at most 10 words in flight; the output unit's testbench fails on a broken skid buffer

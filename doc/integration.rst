@@ -387,6 +387,42 @@ ends of each mode and corner within 0.000 ns, with a total capacitance of
 488.7, 452.1 and 403.5 pF at the slow, typical and fast corners, and the
 models' clock-to-output figures lie within 0.03 ns of the SPEF timing.
 
+9.3 Release 3.0
+---------------
+
+Release 3.0 is one new layout on release 2.0's outline, pins, pin order,
+ports, power grid and macro placement, closed at 10.0 ns and handed off at
+three clocks of ``clk_core``: 13.0 ns (``build/fdc/handoff``), 12.5 ns
+after the ECO rounds (``build/fdc_eco/handoff``) and 10.0 ns
+(``build/fdc/fast/handoff``). The three sets share the GDS, LEF abstract,
+netlists and SPEFs of the one layout. Their SDC and timing models differ in
+the period, its 3% setup uncertainty and the port budgets that are shares
+of it. Of the 10.0 ns period, 45% is 4.5 ns and 40% is 4.0 ns. Every set
+bounds the crossings and the reset inputs by 10.0 ns. The 10.0 ns grade
+also needs the demodulator to take the faster output stream: a block
+takes the same 4,096 core cycles at every clock, 40.96 us at 10.0 ns.
+
+The block's worst port slack of the 10.0 ns and 13.0 ns sets is given in
+the table below (run 032; setup at the slow corner, hold at the fast one,
+functional mode).
+
+.. figure-source: build/signoff/fdc-fast/ (run 032) timing/func/ss_100C_1v60/sta.tsv
+.. figure-source: build/signoff/fdc/ (run 032) timing/func/ff_n40C_1v95/sta.tsv
+
+======================================  ============  ===================  ==================  ==================  ========
+Ports                                   Clock         Budget outside       Setup, 10.0 ns      Setup, 13.0 ns      Hold
+======================================  ============  ===================  ==================  ==================  ========
+``fe_valid``, ``fe_data``               ``clk_fe``    input, 0 to 12 ns    +13.242 ns          +13.242 ns          +0.091
+``dm_ready``                            ``clk_core``  input, 0 to 45%      +1.174 ns           +2.734 ns           +0.342
+``dm_valid``, ``dm_data``, ``dm_last``  ``clk_core``  output, 0 to 40%     +2.074 ns           +3.784 ns           +0.471
+``st_*``                                ``clk_core``  output, 0 to 40%     +1.550 ns           +3.260 ns           +0.664
+======================================  ============  ===================  ==================  ==================  ========
+
+The output stage now takes ``dm_ready`` into registers through one gate
+(a skid buffer), with the handshake of the FDC interface unchanged. The
+10.0 ns grade is not signed off: its locked ``reset_both`` run fails for a
+reason in the test case (FDC release 3.0 notes, section 6).
+
 10 Hand-off views
 =================
 

@@ -689,18 +689,19 @@ from ``fdc_ctrl``. From release 2.0 twelve unit gates stand inside the
 units whose registers load rarely, each on an enable that is the union of
 its registers' load conditions. A register whose load condition equals its
 gate's enable loads on every gated edge, so it has no recirculation mux.
-The gates are listed in the table below with their share of open cycles in
-the workload run (``make gate-duty``, 81,327 cycles).
+The gates are listed in the table below with their registers in release
+3.0 and their share of open cycles in the workload run (``make
+gate-duty``, 81,327 cycles, run 032).
 
 =========================  ============================================  =====  =========================  ======
 Gate                       Registers                                     Bits   Enable                     Open
 =========================  ============================================  =====  =========================  ======
-``u_cg_bfly``              butterfly units                               992    ``cg_en_bfly``             50.0%
-``u_cg_track``             tracker lanes                                 1,073  ``cg_en_track``            9.2%
+``u_cg_bfly``              butterfly units                               1,420  ``cg_en_bfly``             50.0%
+``u_cg_track``             tracker lanes                                 1,359  ``cg_en_track``            9.2%
 ``u_cg_comb``              weights and combiner                          1,828  ``cg_en_comb``             9.2%
 ``u_cg_load``              loader                                        204    ``cg_en_load``             8.9%
-``u_cg_out``               output stage                                  337    ``cg_en_out``              12.3%
-``u_coef.u_cg_busy``       every register of the unit                    323    busy or block start        1.34%
+``u_cg_out``               output stage                                  377    ``cg_en_out``              12.3%
+``u_coef.u_cg_busy``       every register of the unit                    372    busy or block start        2.18%
 ``u_parser.u_cg_packet``   check sum, payload, pending configuration     226    ``tag_valid``              0.01%
 ``u_parser.u_cg_active``   active configuration                          65     apply with a packet        0.001%
                                                                                 pending
@@ -713,12 +714,13 @@ Gate                       Registers                                     Bits   
                                                                                 flight
 =========================  ============================================  =====  =========================  ======
 
-The layout copies each gate to every clock tap where it has registers
-(section 13), so a gate costs its copies and their balance cells, about
-20 uW a copy at the workload. A group is gated only where its registers'
+The layout copies each gate to every clock row where it has registers
+(section 14), so a gate costs its copies, about 20 uW a copy at the
+workload with release 2.0's balance cells. Release 3.0 has no balance
+cells, and the inventory keeps the 20 uW figure as its cost. A group is gated only where its registers'
 saving clears that cost with margin. The registers left on the free core
-clock (553 bits) are listed with a reason each in the clock-gate
-inventory of run 024: synchronizer stages, registers that load every
+clock (558 bits in release 3.0, 553 in 2.0) are listed with a reason each
+in the clock-gate inventory (run 032; run 024 for 2.0): synchronizer stages, registers that load every
 cycle (the transform sequencer's pipeline, the bank crossbar's write
 registers, the request flags of the SRAM wrappers, the parser's pulse
 outputs), registers whose enable fires on every input word, the phase
@@ -920,11 +922,10 @@ and the tree builder adds the rest:
 * Rows: in each column, one ``clkbuf_16`` for each of the north strip,
   the channel and the south strip. It stands in the channel, and the
   north and south row nets run about 650 um through the gap into their
-  strip. A strip with fewer than 100 sinks joins its column's channel
-  row, so the east north strip (15 sinks) is clocked from the east
-  channel row and there are eight rows.
+  strip. A strip with fewer than 100 sinks would join its column's
+  channel row; none has so few in run 032, which has nine rows.
 * Gate copies: at each row, one copy of each clock gate that has
-  registers there (46 copies of the 17 gates of section 12.3). Each copy
+  registers there (40 copies of the 17 gates of section 12.3). Each copy
   takes the gate's enable and its test enable on ``scan_en``.
 * Builder tree: the free registers, the macro clock pins and the copies'
   clock pins hang on the row nets. The tree builder grows one tree from
@@ -932,7 +933,7 @@ and the tree builder adds the rest:
   through the copies. It balances the branches behind the copies against
   the free branches, so that no delay cells are needed (release 2.0 used
   208), with ``clkbuf_8`` and ``clkbuf_16`` and a slew aim of 0.19 ns at
-  the registers. Every register and macro clock pin is 10 to 12 cells
+  the registers. Every register and macro clock pin is 9 to 13 cells
   from the pin.
 
 The tree is balanced for skew alone, without regard to the data paths,
@@ -986,20 +987,20 @@ Clock           Figure                               ss        tt        ff
 ``clk_fe``      Port registers from their mean       0.08 ns   0.05 ns   0.035 ns
 ==============  ===================================  ========  ========  ========
 
-The figures of the routed layout of release 3.0, which the clock check
-measured at each corner, are given in the table below. The slew is the
+The figures of the routed layout of release 3.0 (run 032), which the
+clock check measured at each corner, are given in the table below. The slew is the
 worst over every pin of both trees, against the SDC's clock-path limit of
 0.30 ns.
 
 ==============  ===================================  ========  ========  ========
 Clock           Figure                               ss        tt        ff
 ==============  ===================================  ========  ========  ========
-``clk_core``    Mean latency                         4.137 ns  2.326 ns  1.549 ns
-``clk_core``    Skew over all sinks                  0.380 ns  0.192 ns  0.130 ns
-``clk_core``    Port registers from their mean       0.184 ns  0.095 ns  0.061 ns
-``clk_fe``      Mean latency                         2.648 ns  1.508 ns  1.020 ns
-``clk_fe``      Skew over all sinks                  0.044 ns  0.020 ns  0.017 ns
-Both            Worst slew at a tree pin             0.285 ns  0.179 ns  0.125 ns
+``clk_core``    Mean latency                         4.014 ns  2.267 ns  1.515 ns
+``clk_core``    Skew over all sinks                  0.522 ns  0.274 ns  0.177 ns
+``clk_core``    Port registers from their mean       0.087 ns  0.042 ns  0.031 ns
+``clk_fe``      Mean latency                         2.884 ns  1.642 ns  1.105 ns
+``clk_fe``      Skew over all sinks                  0.057 ns  0.034 ns  0.027 ns
+Both            Worst slew at a tree pin             0.294 ns  0.179 ns  0.122 ns
 ==============  ===================================  ========  ========  ========
 
 The macros' port 1 clock pins face the channel and are clocked from the
@@ -1061,10 +1062,11 @@ Recovery slack, shift (from the pin)   8.246 ns    10.113 ns   10.954 ns
 
 At the slow corner (ss, 1.60 V, 100 C) with 5% OCV, a 3% setup uncertainty
 and a 50 ps hold uncertainty, every pipeline stage has about 12.1 ns at the
-base period and 11.6 ns at 12.5 ns. The RTL is pipelined for 12.5 ns, so
-that the ECO revision needs only sizing and buffering. The macros have only
-a typical timing view, so their paths are derated by 10%, and every figure
-that rests on them is an estimate.
+base period, 11.6 ns at 12.5 ns and 9.2 ns at 10.0 ns. From release 3.0 the
+layout closes at 10.0 ns (section 18), so the 13.0 and 12.5 ns revisions
+need no repair of their own. The macros have only a typical timing view,
+so their paths are derated by 10%, and every figure that rests on them is
+an estimate.
 
 =========================================  ==========================================================
 Path                                       Budget
@@ -1073,18 +1075,21 @@ Macro read data to the read register       half a period, less the macro delay, 
 Front-end inputs                           12 ns input delay at 31.25 ns
 ``dm_ready``                               45% of the core period input delay
 ``dm_*`` and ``st_*`` outputs              40% of the core period output delay
-Gray pointers, FIFO words, synchronizers   set_max_delay of at most 12.5 ns, no hold check
-Reset inputs                               set_max_delay of at most 12.5 ns to the synchronizers
-Clock gate enables                         the period less up to 2.05 ns, to the gate copy's clock pin
+Gray pointers, FIFO words, synchronizers   set_max_delay of at most 10.0 ns, no hold check
+Reset inputs                               set_max_delay of at most 10.0 ns to the synchronizers
+Clock gate enables                         the period less up to 1.8 ns, to the gate copy's clock pin
 =========================================  ==========================================================
 
-A gate's enable is checked at its copy's clock pin, which the row driver
-reaches 1.68 to 2.05 ns before the registers' mean arrival at the slow
-corner, so an enable has that much less time than a path between
-registers. Every enable therefore comes from a register or from a few
-gates after one (section 12.3). In release 2.0 the worst enable slack is
-+2.549 ns at 13.0 ns and +2.064 ns at 12.5 ns, at a bank's port gate,
-whose enable is the bank's write request from the crossbar.
+A gate's enable is checked at its copy's clock pin. In release 3.0 the
+copies hang on the row nets and the builder's tree below them, and their
+clock pins are reached 0.46 to 1.80 ns before the registers' mean arrival
+at the slow corner (release 2.0: 1.68 to 2.05 ns), so an enable has that
+much less time than a path between registers. Every enable comes from a
+register or from an OR of registers (section 12.1). The worst enable slack
+is +3.180 ns at 10.0 ns, +5.605 ns at 12.5 ns and +6.090 ns at 13.0 ns,
+at an input buffer's port gate (run 032, ``make gate-enable-slack``). In
+release 2.0 it was +2.549 ns at 13.0 ns and +2.064 ns at 12.5 ns, at a
+bank's port gate, whose enable then passed the crossbar's write select.
 
 The path from ``dm_ready`` to the output data registers carries the
 largest input budget, so it is the tightest port path. It passes the
@@ -1100,18 +1105,23 @@ worst setup slack is +1.19 ns at 13.0 ns (``dm_data[27]``, run 017). The
 worst setup path of the block at 13.0 ns lies inside a butterfly unit
 (+1.08 ns in release 1.0, +0.72 ns in release 1.1).
 
+From release 3.0 the skid buffer of section 11 takes ``dm_ready`` into the
+output registers through one gate. At 10.0 ns the path misses by
+-0.885 ns in the 2.0 RTL without setup repair (run 028a) and has
++1.174 ns at sign-off in release 3.0 (run 032, ``dm_data[4]``).
+
 Logic nets are held to the cells' own 1.5 ns transition limit. The SRAM
 inputs, whose Liberty tables end at 0.04 ns, are held to 0.75 ns by the
 layout's view of the macro. Release 1.0 held every net to 0.75 ns, and
 its repair buffers for that limit were the largest single cause of its
 area growth.
 
-The base keeps a setup margin at 13.0 ns instead of spending all of its
-slack on area and power: at least 0.5 ns at sign-off, because the ECO
-revision runs the same layout 0.5 ns faster (with 0.015 ns less
-uncertainty). The router's own slack reads about 0.19 ns below
-sign-off's on this layout, so its repair aims at that margin from its
-side. Recovery therefore removes the buffers that the tighter slew limit
+Release 2.0's base kept a setup margin at 13.0 ns of at least 0.5 ns at
+sign-off, because its ECO revision ran the same layout 0.5 ns faster. The
+release 3.0 layout closes at 10.0 ns with no margin given away: the router
+reads about 0.13 to 0.24 ns below sign-off (runs 028b and 032), and its
+repair aims at 0.05 ns from its side, so that sign-off lands
+non-negative. Recovery therefore removes the buffers that the tighter slew limit
 needed and confines setup repair to the paths below its margin; the
 clock drivers keep the sizes that the tree's skew targets need.
 
@@ -1153,6 +1163,15 @@ registers lost their recirculation muxes, and its routed layout (run
 026) holds 475,860 um2 of cells, 45.4% as sign-off counts it and 45.1%
 of the frozen core as the floorplan check counts placed cells, within
 the check's 45.0 to 47.0%.
+
+Release 3.0 changes the RTL for the 10.0 ns grade (section 18): the
+butterflies and tracker lanes are rebalanced, the output has a skid
+buffer, and the coefficient unit takes more cycles. The outline stays. The
+RTL synthesizes to 417,077 um2 at 10.0 ns, 44.4% of the core, and its
+routed layout (run 032) holds 512,510 um2 of cells, 46.0% as sign-off
+counts it and 46.0% of the frozen core as the floorplan check counts
+placed cells, about a point above release 2.0 for 808 added registers and
+the repair of a 10.0 ns layout. No cell was added to hold a window.
 
 18 Release 3.0: 100 MHz speed grade
 ===================================
