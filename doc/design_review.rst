@@ -668,7 +668,7 @@ below, each with its fix, the test or run that shows it and its result.
        simulation, and the check runs on each configuration's own timing.
      - ``make check-sync-configs`` on the three configurations;
        ``make sync-mtbf-bad-base``; ``make flop-resolution`` (run 029).
-     - @@Y2@@
+     - partly met: every stage pair of the three configurations has at least 6.0 ns (block MTBF 3.9e28 years at 10.0 ns, run 032), and the bad inputs fail; the placement part fails on two write-pointer stages 28.5 and 46.8 um apart (limit 25 um)
    * - Y3
      - A 26.4 mW bound at 13.0 and 12.5 ns on a layout closed at 10.0 ns
        leaves little room once repair and added registers take their
@@ -680,7 +680,7 @@ below, each with its fix, the test or run that shows it and its result.
        against repair.
      - Power goals of ``fdc`` and ``fdc-eco``; power by class against 2.0
        (release 3.0 notes).
-     - @@Y3@@
+     - passed: 25.26 mW at 13.0 ns and 25.58 mW at 12.5 ns against 26.4 mW (run 032); the combiner's restructure was dropped for costing 0.54 mW and 42,390 um2 more than repair
    * - Y4
      - An early sign-off judges constraints, not slack, and the gate copies
        exist only after the tree step.

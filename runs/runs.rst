@@ -19,7 +19,8 @@ designed clock tree, and 012a failed the check ``crossings`` (run 012).
 Runs 020 to 023 are of the release 1.2 metal-only stepping, whose cells
 and cell area are the release 1.1 die's. Runs 024 on are of release 2.0;
 025b's ECO figure is the round 0 timing at 12.5 ns. Runs 028 on are of
-release 3.0, laid out at 10.0 ns; 028a ran without setup repair.
+release 3.0, laid out at 10.0 ns; 028a ran without setup repair, and
+032 gives sign-off's slack at 13.0, 12.5 and 10.0 ns.
 
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================
 Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Overflow  DRC       Cell area (um2)
@@ -89,4 +90,8 @@ Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Ov
                power only
 030c  dea9193  routed at 10.0 ns,      +0.660 sign-off  0.000      +0.095     0         0 router  517,255
                timing at 10.0 ns
+031   working  clock tree trials,      not timed        not timed  not timed  0         0 router  not measured
+               routed at 10.0 ns
+032   54c5797  make signoff, three     +2.734, +2.474,  0.000      +0.090     0         0         512,510
+               clocks, recorded        +0.738
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================

@@ -1,0 +1,252 @@
+.. ===========================================================================
+.. release_notes_3_0.rst : FDC release 3.0
+.. ===========================================================================
+
+=====================
+FDC release 3.0 notes
+=====================
+
+Release 3.0 is a full-layer revision of the FDC block for a 100 MHz speed
+grade: the same 5,120-cycle block at a 10.0 ns core clock, 2.5 Msps per
+branch, on release 2.0's outline, pins, pin order, ports and macros. One
+layout, closed at 10.0 ns, is signed off at 13.0 ns (``fdc``), at 12.5 ns
+after the ECO rounds (``fdc-eco``) and at 10.0 ns (``fdc-fast``). The
+butterfly and tracker stages were rebalanced within their 8 and 10 cycles,
+the output gained a skid buffer, and the clock tree balances its gated
+branches without delay cells. The recorded run is 032 at commit
+54c5797. Release 3.0 is not released: the locked testbench's
+``reset_both`` run fails at 10.0 ns for a reason in its case (section 6),
+so ``fdc-fast`` stays open and no ``--release`` run was made. Release 2.0
+remains the signed-off release and rebuilds from commit 8ad9f5e.
+
+1 Changes
+=========
+
+The changes of this release are listed in the table below.
+
+======  ======================================================================
+Change  Description
+======  ======================================================================
+P1      Butterfly (FDC specification, section 7.4): the twiddle's radix-4
+        Booth digits a stage ahead of the multiply, carry-save rows and
+        kept carry trees, the forward X sum moved to t + 3, the inverse
+        term added in carry-save form, multiplicand copies for fanout.
+        Still 8 cycles, 214 registers more in each unit.
+P2      Tracker lanes (section 8.3): the pass constants copied into each
+        lane under an assertion, c h as byte products, carry trees for h'
+        and e, the Kalman step with radix-4 digits of Kf's mantissa. Still
+        10 cycles, 143 registers more in each lane.
+P3      Output (section 11): a two-word skid buffer, so that ``dm_ready``
+        reaches registers through one gate; 40 registers more, at most 10
+        words of a cut block in flight.
+P4      Port gates (section 12.1): the write requests reach each wrapper's
+        port gate through ORs of registers alone, the write data by
+        priority with a source flag that assertions hold to the schedule.
+P5      Coefficient unit: products in carry-save form and a digit adder,
+        106 to 145 cycles a block instead of 77, ready 2,816 cycles before
+        first use.
+P6      Input and control: the front-end clear taken last at the block end
+        and the countdown.
+K1      Clock tree (section 14): ``clk_core`` built in one call through the
+        hand trunk, columns, rows and gate copies, whose branches the
+        builder balances; no delay cells (2.0: 208); ``clk_fe`` built
+        first and held. Skew targets restated for 10.0 ns.
+K2      Synchronizers (section 13.1): resolution limit 6.0 ns from an MTBF
+        estimate with the flop's resolution constant from circuit
+        simulation (run 029), checked on each configuration's timing.
+F1      Crossings and reset inputs bound to 10.0 ns in every configuration.
+F2      ECO trial at 9.15 ns with 0.18 ns hold uncertainty.
+======  ======================================================================
+
+The outline, pins, pin order, power grid, macro placement, unit regions,
+reset trees, synchronizer groups, spares and scan chains carry over from
+release 2.0. ``fdc-fast`` holds ports, pins, pin order and outline to 2.0's
+routed layout (``signoff/footprint``), and the check is seen to fail on a
+layout with one pin moved (``make frozen-footprint-bad``).
+
+2 Pipeline changes and their reasons
+====================================
+
+The 2.0 RTL laid out at 10.0 ns without setup repair missed at 974
+endpoints, worst -1.859 ns (run 028a). With repair it closed (run 028b,
++0.430 ns), so each restructuring was judged by the power and area that
+it saves against repair. The butterflies and tracker lanes were
+rebalanced within their latencies. The combiner and weights were also
+restructured in trial, with three added combiner cycles and two in the
+weights: that met its stages without repair but grew the routed cells by
+42,390 um2 and logic and clock by 0.54 mW against repair (run 030), so it
+was dropped. The 3.0 RTL laid out without setup repair misses at 255
+endpoints, 192 of them in the unchanged combiner (run 030,
+``runs/030-repipelined-paths.txt``). The stage tables are in the FDC
+specification (sections 7.4, 8.3 and 18.3). The workload's block cycles
+stay at 4,096, at 1.92 and at 2.5 Msps.
+
+3 Figures
+=========
+
+The main figures of release 2.0 and release 3.0 are given in the table
+below. The 10.0 ns power uses the 2.5 Msps workload, the others the locked
+workload at 1.92 Msps.
+
+================================  =================  =================  =================  =================  =================
+Figure                            2.0, 13.0 ns       2.0, 12.5 ns       3.0, 13.0 ns       3.0, 12.5 ns       3.0, 10.0 ns
+================================  =================  =================  =================  =================  =================
+Sign-off run                      026                026                032                032                032
+Verdict                           PASS               PASS               PASS               PASS               OPEN (4 pending)
+Synthesized cells                 38,216             38,216             41,949             41,949             41,949
+Registers                         7,063              7,063              7,871              7,871              7,871
+Routed cell area (sign-off)       475,860 um2        475,860 um2        512,510 um2        512,510 um2        512,510 um2
+Utilization (sign-off)            45.4%              45.4%              46.0%              46.0%              46.0%
+Setup WNS, worst mode and corner  +0.613 ns          +0.128 ns          +2.734 ns          +2.474 ns          +0.738 ns
+Hold WNS, worst mode and corner   +0.100 ns          +0.100 ns          +0.090 ns          +0.090 ns          +0.090 ns
+Power, workload, typical corner   98.1 mW            99.8 mW            99.46 mW           101.14 mW          116.69 mW
+Power in logic and clock          23.89 mW           24.19 mW           25.26 mW           25.58 mW           32.27 mW
+Static IR drop, worst rail        0.70%              0.71%              0.70%              0.71%              0.85%
+Block cycles (workload)           4,096              4,096              4,096              4,096              4,096
+================================  =================  =================  =================  =================  =================
+
+The worst setup and hold slack of each mode and corner is given below
+(run 032). The total negative slack is 0 in every one.
+
+=====  ============  ==============  =============  ==============  =============  ==============  =============
+Mode   Corner        Setup, 13.0 ns  Hold, 13.0 ns  Setup, 12.5 ns  Hold, 12.5 ns  Setup, 10.0 ns  Hold, 10.0 ns
+=====  ============  ==============  =============  ==============  =============  ==============  =============
+func   ss_100C_1v60  +2.734 ns       +0.463 ns      +2.474 ns       +0.463 ns      +0.738 ns       +0.463 ns
+func   tt_025C_1v80  +4.210 ns       +0.186 ns      +3.975 ns       +0.186 ns      +2.800 ns       +0.186 ns
+func   ff_n40C_1v95  +4.775 ns       +0.090 ns      +4.540 ns       +0.090 ns      +3.365 ns       +0.090 ns
+shift  ss_100C_1v60  +5.903 ns       +0.463 ns      +5.903 ns       +0.463 ns      +5.903 ns       +0.463 ns
+shift  tt_025C_1v80  +7.704 ns       +0.186 ns      +7.704 ns       +0.186 ns      +7.704 ns       +0.186 ns
+shift  ff_n40C_1v95  +8.516 ns       +0.090 ns      +8.516 ns       +0.090 ns      +8.516 ns       +0.090 ns
+=====  ============  ==============  =============  ==============  =============  ==============  =============
+
+The ECO rounds at 12.5 ns on the routed base met in round 0, with
++2.472 ns setup and +0.090 ns hold at sign-off's parasitics, so no instance was touched and the
+revision keeps the base's layout. The ECO trial, set again on the 3.0
+base, runs at 9.15 ns with a hold uncertainty of 0.18 ns on every clock:
+round 0 missed setup at 12 endpoints (-0.087 ns, TNS -0.458 ns) and hold
+at 165 (-0.040 ns), and round 1 met both (+0.033 ns setup, +0.026 ns
+hold) with 550 instances touched (1.14%, bar 3%) and +0.47% cell area
+(bar 2%). At 9.3 ns round 0 met setup (+0.090 ns) on an earlier layout of
+the same RTL, so the trial would not exercise setup repair there.
+
+The block cycles stay at 4,096 for the workload at 1.92 Msps and at
+2.5 Msps (``make bench-fast``), against the limit of 5,120. The mutant
+draw on the re-pipelined RTL catches 27 of 30 over all modules and 16 of
+20 in control logic (bars 26 and 14), as listed in the testbench notes.
+
+
+4 Clock tree
+============
+
+The ``clk_core`` tree (FDC specification, section 14) is built in one
+call of the tree builder from the pin through the hand trunk, columns and
+rows and through the 40 gate copies, whose branches the builder balances
+against the free ones. No delay cells are used (release 2.0: 208 in six
+passes), and every sink is 9 to 13 cells from the pin, against 2.0's 49
+copies at 58 roots. The copies' clock
+pins are reached 0.46 to 1.80 ns before the registers' mean (2.0: 1.68 to
+2.05 ns), so the worst enable slack is +3.180 ns at 10.0 ns. The figures
+of the routed layout are given in the table below (``make
+check-clock-slew``, run 032).
+
+==============  ==============================  ==========  ==========  ==========  ===================
+Clock           Figure                          ss          tt          ff          Target ss/tt/ff
+==============  ==============================  ==========  ==========  ==========  ===================
+``clk_core``    Mean latency                    4.014 ns    2.267 ns    1.515 ns    4.50/2.60/1.80 ns
+``clk_core``    Skew over all sinks             0.522 ns    0.274 ns    0.177 ns    0.55/0.30/0.20 ns
+``clk_core``    Port registers from their mean  0.087 ns    0.042 ns    0.031 ns    0.20/0.12/0.08 ns
+``clk_fe``      Mean latency                    2.884 ns    1.642 ns    1.105 ns    3.00/1.80/1.20 ns
+``clk_fe``      Skew over all sinks             0.057 ns    0.034 ns    0.027 ns    0.10/0.06/0.04 ns
+Both            Worst slew at a tree pin        0.294 ns    0.179 ns    0.122 ns    0.30 ns
+==============  ==============================  ==========  ==========  ==========  ===================
+
+The builder balances the gated branches coarsely. Over the netlist and
+setting variants routed in run 031 the skew at ss ranged from 0.38 to
+0.52 ns, so the skew targets of release 2.0 were raised for 10.0 ns
+(specification, section 14). A later layout change moved it to 0.60 ns
+(section 6).
+
+
+5 Power and area by cause
+=========================
+
+Power by class at the workload, typical corner and 13.0 ns, from
+``make power-breakdown``, is given below against release 2.0 (run 026).
+
+===================  ===========  ===========
+Class                2.0 (mW)     3.0 (mW)
+===================  ===========  ===========
+Clock tree           7.32         7.16
+Registers            8.08         9.22
+Repair buffers       4.21         4.17
+Synthesis buffers    0.56         0.68
+Combinational        3.71         4.03
+Logic and clock      23.89        25.26
+===================  ===========  ===========
+
+The budget of the specification (section 18.2) gave 25.33 mW from the
+layout of the unchanged RTL at 10.0 ns (24.52 mW) and the added registers.
+The registers take 1.14 mW more, most of it the butterflies' 428 bits at
+50% duty. The tree takes 0.16 mW less without its delay cells. At 10.0 ns
+on the 2.5 Msps workload logic and clock take 32.27 mW against the bound
+of 34.3 mW, 1.28 times the 13.0 ns figure for 1.30 times the clock and
+block rate.
+
+Cell area by cause, from synthesis to the routed layout (``make
+area-growth``), is given below against release 2.0.
+
+==============================  ============  ============
+Cause                           2.0 (um2)     3.0 (um2)
+==============================  ============  ============
+Synthesized                     382,019       417,077
+Scan flop swap                  +44,240       +49,286
+Timing buffers                  +23,062       +20,787
+Setup repair, rebuilt logic     +7,109        +12,601
+Clock tree                      +17,987       +14,544
+Reset trees                     +1,224        +1,219
+Spares                          +4,636        +4,636
+Other repair, resizing,         -4,417        -7,640
+removals
+Routed                          475,860       512,510
+==============================  ============  ============
+
+The synthesized area rises by 35,058 um2: 23,775 um2 from the
+re-pipelined units (butterflies 14,276, tracker lanes 11,244), the rest
+from synthesis at 10.0 ns instead of 13.0 ns. The routed layout stays
+10,890 um2 under the bound of 523,400 um2.
+
+
+6 Open items and known limits
+=============================
+
+The items below are open or known limits of release 3.0.
+
+* The locked testbench's run 10 (``reset_both``) fails at 10.0 ns. Its
+  case marks the fourth block as cut by a core reset that comes 3,298
+  core cycles after the block's last sample word at 13.0 ns, but 4,287
+  cycles at 10.0 ns, after the block has ended (4,144 cycles), so the
+  testbench stops on a ``dm_last`` with no marked block. Every word
+  compared up to then matches. ``fdc-fast`` lists bench, coverage,
+  mutants and gatesim as pending for it, so 3.0 cannot pass ``--release``
+  with the locked testbench and cases as they are. No ``--release`` run
+  was made.
+* ``make signoff`` fails one own check on run 032: two stages of the Gray
+  write pointer's synchronizer stand 28.5 and 46.8 um apart (limit
+  25 um), because the chain of bit 3 meets the ``u_ib1`` macro at the end
+  of its row. Their resolution slack is 11.1 ns against 6.0 ns. A
+  placement fix that keeps a chain off macros and row ends (tried after
+  run 032, not committed) moved the tree's skew to 0.601 ns at ss, over
+  the target, so it needs the next item first.
+* The tree builder's balance of the gated branches moves with small
+  changes of the netlist or placement (0.38 to 0.60 ns at ss). A tree that
+  balances by construction, for example gate copies at the leaf level with
+  sized leaf drivers, is left for a later release.
+* The combiner and weights close by repair at 10.0 ns (192 endpoints
+  short without it); their restructuring cost more power and area than
+  the repair.
+* The block countdown in ``u_input`` (11 bits, about 40 uW) stays on the
+  free clock at one tap, where a gate would save about 20 uW net.
+* Unchanged from 2.0: typical-only SRAM views (estimates), the ``rtl``
+  check resting on random cycles for 269 points, the transform sequencer
+  and crossbar on the free clock.
+
