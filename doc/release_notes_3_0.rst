@@ -134,16 +134,15 @@ The block cycles stay at 4,096 for the workload at 1.92 Msps and at
 draw on the re-pipelined RTL catches 27 of 30 over all modules and 16 of
 20 in control logic (bars 26 and 14), as listed in the testbench notes.
 
-
 4 Clock tree
 ============
 
 The ``clk_core`` tree (FDC specification, section 14) is built in one
 call of the tree builder from the pin through the hand trunk, columns and
 rows and through the 40 gate copies, whose branches the builder balances
-against the free ones. No delay cells are used (release 2.0: 208 in six
-passes), and every sink is 9 to 13 cells from the pin, against 2.0's 49
-copies at 58 roots. The copies' clock
+against the free ones (release 2.0: 49 copies at 58 roots, each with a
+tree of its own). No delay cells are used (release 2.0: 208 in six
+passes), and every sink is 9 to 13 cells from the pin. The copies' clock
 pins are reached 0.46 to 1.80 ns before the registers' mean (2.0: 1.68 to
 2.05 ns), so the worst enable slack is +3.180 ns at 10.0 ns. The figures
 of the routed layout are given in the table below (``make
