@@ -1136,7 +1136,12 @@ stream protocol, the resets and the status flags, and measures
 ``signoff`` with the configuration of the block's base revision. The ECO
 revision at 12.5 ns has its own configuration and limits, which equal the
 base's except for the core period and its 3% setup uncertainty
-(0.375 ns), and a frozen table that compares its netlist with the base's.
+(0.375 ns), and a frozen table that compares its netlist with the base's. From
+release 3.0 the layout closes at 10.0 ns, and a third configuration
+(``fdc-fast``) signs it off at 10.0 ns with its own limits (a 0.30 ns
+setup uncertainty and a 10.0 ns bound on crossings), a frozen table that
+holds ports, pins, pin order and outline to release 2.0's routed layout,
+and the 2.5 Msps workload for its power.
 
 17 RTL freeze
 =============
