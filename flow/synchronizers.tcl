@@ -143,12 +143,14 @@ proc place_synchronizers {entries} {
     set row_ys [lsort -integer [dict keys $rows]]
     set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
     set spans {}
+    set blocked {}
     foreach inst [$block getInsts] {
         if {![$inst isFixed] && ![[$inst getMaster] isBlock] && ![string match *tapvpwrvgnd* [[$inst getMaster] getName]]} continue
         set box [$inst getBBox]
         foreach row_y $row_ys {
             if {$row_y >= [$box yMax] || $row_y + $row_height <= [$box yMin]} continue
             dict lappend spans $row_y [list [$box xMin] [$box xMax]]
+            if {[[$inst getMaster] isBlock]} { dict lappend blocked $row_y [list [$box xMin] [$box xMax]] }
         }
     }
 
@@ -169,20 +171,42 @@ proc place_synchronizers {entries} {
         dict lappend spans $row_y [list $previous [expr {[$core xMax] + 100000}]]
         dict lappend spans $row_y [list -100000 [$core xMin]]
     }
+    # Macros, the gaps between a row's segments and the space beyond the
+    # core's ends, which a chain's stretch must not meet: a stage put
+    # past one stands a macro's width from the stage before it
+    dict for {row_y row_spans} $spans {
+        foreach span $row_spans {
+            if {[lindex $span 0] < [$core xMin] || [lindex $span 1] > [$core xMax]} { dict lappend blocked $row_y $span }
+        }
+    }
+    dict for {row_y row_segments} $segments {
+        set previous [$core xMin]
+        foreach segment [lsort -integer -index 0 $row_segments] {
+            if {[lindex $segment 0] > $previous} { dict lappend blocked $row_y [list $previous [lindex $segment 0]] }
+            set previous [lindex $segment 1]
+        }
+        if {$previous < [$core xMax]} { dict lappend blocked $row_y [list $previous [$core xMax]] }
+    }
 
     # A free site for one cell: the row nearest the target whose stretch
     # from x holds no other synchronizer, then the free site there
     # nearest x between the taps
     proc sync_put {inst x target length} {
-        upvar 1 rows rows row_ys row_ys spans spans reserved reserved
+        upvar 1 rows rows row_ys row_ys spans spans reserved reserved blocked blocked
         set order [lsort -integer -command [list apply {{target a b} {
             expr {abs($a - $target) - abs($b - $target)}
         }} $target] $row_ys]
         set row_y [lindex $order 0]
-        foreach candidate [expr {$length > 0 ? [lrange $order 0 20] : {}}] {
+        # The first cell of a chain takes the nearest row whose stretch
+        # from x holds no other synchronizer and meets no macro or row end
+        foreach candidate [expr {$length > 0 ? [lrange $order 0 40] : {}}] {
             set clear 1
-            foreach span [expr {[dict exists $reserved $candidate] ? [dict get $reserved $candidate] : {}}] {
-                if {$x < [lindex $span 1] && $x + $length > [lindex $span 0]} { set clear 0; break }
+            foreach table {reserved blocked} {
+                set table_spans [expr {[dict exists [set $table] $candidate] ? [dict get [set $table] $candidate] : {}}]
+                foreach span $table_spans {
+                    if {$x < [lindex $span 1] && $x + $length > [lindex $span 0]} { set clear 0; break }
+                }
+                if {!$clear} break
             }
             if {$clear} { set row_y $candidate; break }
         }
