@@ -69,6 +69,11 @@ clock_tree_synthesis \
 # Timing after the tree
 # ===================================================================
 set_propagated_clock [all_clocks]
+
+# Balance by the size of the builder's cells and the gate copies below
+# the hand levels (clock_trim.tcl)
+source [file dirname [info script]]/clock_trim.tcl
+trim_clock_tree clk_core $hand_cells -placement
 detailed_placement
 
 # Port budgets count from the registers' mean clock arrival, which

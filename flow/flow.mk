@@ -63,8 +63,8 @@ $(eval $(call stage_key,synth,$(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) tools/s
 $(eval $(call stage_key,floorplan,$(SYNTH_NETLIST) flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(FDC_SDC),period $(CORE_PERIOD)))
 $(eval $(call stage_key,place,$(FLOORPLAN_DB) $(SYNC_LIST) flow/setup.tcl flow/parasitics.tcl flow/place.tcl flow/scan.tcl \
     flow/synchronizers.tcl flow/reset_tree.tcl flow/spares.tcl $(FDC_SDC),period $(CORE_PERIOD) repair $(SETUP_REPAIR)))
-$(eval $(call stage_key,cts,$(PLACED_DB) flow/corners.tcl flow/parasitics.tcl flow/clock_tree.tcl flow/cts.tcl flow/clock_report.tcl $(FDC_SDC),period $(CORE_PERIOD) repair $(SETUP_REPAIR)))
-$(eval $(call stage_key,route,$(CTS_DB) flow/corners.tcl flow/parasitics.tcl flow/route.tcl flow/clock_report.tcl $(FDC_SDC),period $(CORE_PERIOD)))
+$(eval $(call stage_key,cts,$(PLACED_DB) flow/corners.tcl flow/parasitics.tcl flow/clock_tree.tcl flow/clock_trim.tcl flow/cts.tcl flow/clock_report.tcl $(FDC_SDC),period $(CORE_PERIOD) repair $(SETUP_REPAIR)))
+$(eval $(call stage_key,route,$(CTS_DB) flow/corners.tcl flow/parasitics.tcl flow/route.tcl flow/clock_trim.tcl flow/clock_report.tcl $(FDC_SDC),period $(CORE_PERIOD)))
 $(eval $(call stage_key,gds,$(ROUTED_DEF) flow/gds.py $(SRAM_LEF),gds))
 
 # ===================================================================

@@ -24,6 +24,14 @@ global_route \
 # ===================================================================
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# The tree's balance again, on the global routes' wires (clock_trim.tcl)
+source [file dirname [info script]]/clock_trim.tcl
+set hand_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_(core|fe)_(trunk|column|row|tap)} [$inst getName]]} { lappend hand_cells [$inst getName] }
+}
+trim_clock_tree clk_core $hand_cells -global_routing
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -few_cells
 repair_timing -hold  -hold_margin 0.10
