@@ -933,8 +933,22 @@ and the tree builder adds the rest:
   through the copies. It balances the branches behind the copies against
   the free branches, so that no delay cells are needed (release 2.0 used
   208), with ``clkbuf_8`` and ``clkbuf_16`` and a slew aim of 0.19 ns at
-  the registers. Every register and macro clock pin is 9 to 13 cells
-  from the pin.
+  the registers.
+* Trim: the builder balances in whole stages, so that a branch one stage
+  short, or behind a heavily loaded leaf driver, ends 0.15 to 0.25 ns off
+  the mean (run 033). The layout script therefore takes the tree below
+  the hand levels as it stands and moves whole branches by the size of
+  their highest free cell (``clkbuf_2`` to ``clkbuf_16``, gate copies
+  ``sdlclkp_1`` to ``sdlclkp_4``): a branch of ``clk_core`` whose every
+  sink is more than 0.05 ns early gets a smaller cell, a late one a larger
+  cell, and a move stands only if the branch's centre comes nearer the
+  mean and the estimated slew at the cell's loads stays within 0.20 ns.
+  A branch that stays more than 0.15 ns early, which no size slows within
+  that bound, is one stage short and gets one ``clkbuf_8`` in front. The
+  trim runs after the tree on placement estimates and again on the global
+  routes before repair. On the release 3.0 layout it resizes 72 cells and
+  adds two buffers, and every register and macro clock pin is 10 to 13
+  cells from the pin.
 
 The tree is balanced for skew alone, without regard to the data paths,
 because skew on purpose would move the port registers and the SRAM read
@@ -967,7 +981,10 @@ that for every netlist. The skew target of release 2.0 (0.45 ns at ss)
 is therefore raised to 0.55 ns at ss, 5.5% of the 10.0 ns period, with
 the other corners at the ratio of the tree's measured skews (0.30 and
 0.20 ns). The cost is setup margin, which sign-off's timing includes, and
-the layout keeps more than 0.4 ns of setup slack at 10.0 ns. Port
+the layout keeps more than 0.4 ns of setup slack at 10.0 ns. The trim
+takes the release layout to about 0.32 ns at ss (run 033), but it judges
+on estimates, and on a second placement of the same netlist it left
+0.35 ns, so the targets stay as they are. Port
 registers are those that a port reaches in one stage of logic, the first
 and last flops of the scan chains among them. At 10.0 ns the latest port
 registers are the output stage's valid flags, behind the output gate,
