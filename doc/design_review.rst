@@ -657,7 +657,7 @@ below, each with its fix, the test or run that shows it and its result.
        and the bench runs it as an extra run that compares every word.
      - ``fdc-fast`` power goal; ``make bench-fast`` (word compare and
        block cycles) and its bad run at 13.0 ns.
-     - passed: 32.27 mW at 10.0 ns on the 2.5 Msps workload against 34.3 mW; the extra run compares every word at 4,096 block cycles, and the same stream at 13.0 ns fails (run 032)
+     - passed: 32.61 mW at 10.0 ns on the 2.5 Msps workload against 34.3 mW; the extra run compares every word at 4,096 block cycles, and the same stream at 13.0 ns fails (run 034; run 032: 32.27 mW)
    * - Y2
      - The synchronizer check's 10 ns resolution slack cannot hold at a
        10.0 ns core clock, where a wire-only stage pair has about 8.3 ns,
@@ -668,7 +668,7 @@ below, each with its fix, the test or run that shows it and its result.
        simulation, and the check runs on each configuration's own timing.
      - ``make check-sync-configs`` on the three configurations;
        ``make sync-mtbf-bad-base``; ``make flop-resolution`` (run 029).
-     - partly met: every stage pair of the three configurations has at least 6.0 ns (block MTBF 3.9e28 years at 10.0 ns, run 032), and the bad inputs fail; the placement part fails on two write-pointer stages 28.5 and 46.8 um apart (limit 25 um)
+     - passed: every stage pair of the three configurations has at least 6.0 ns (least 8.106 ns at 10.0 ns, block MTBF 3.8e28 years, run 034), the stages stand at most 15.6 um apart (limit 25 um), and the bad inputs fail; run 032 failed the placement part on two write-pointer stages 28.5 and 46.8 um apart, which the placement fix of run 033 closed
    * - Y3
      - A 26.4 mW bound at 13.0 and 12.5 ns on a layout closed at 10.0 ns
        leaves little room once repair and added registers take their
@@ -680,7 +680,7 @@ below, each with its fix, the test or run that shows it and its result.
        against repair.
      - Power goals of ``fdc`` and ``fdc-eco``; power by class against 2.0
        (release 3.0 notes).
-     - passed: 25.26 mW at 13.0 ns and 25.58 mW at 12.5 ns against 26.4 mW (run 032); the combiner's restructure was dropped for costing 0.54 mW and 42,390 um2 more than repair
+     - passed: 25.51 mW at 13.0 ns and 25.83 mW at 12.5 ns against 26.4 mW (run 034; run 032: 25.26 and 25.58 mW); the combiner's restructure was dropped for costing 0.54 mW and 42,390 um2 more than repair
    * - Y4
      - An early sign-off judges constraints, not slack, and the gate copies
        exist only after the tree step.
@@ -708,4 +708,4 @@ below, each with its fix, the test or run that shows it and its result.
      - ``fdc-fast`` port timing of ``dm_ready``; the locked backpressure
        and overrun runs; the output unit's testbench and its bad skid
        buffer.
-     - passed: dm_ready +1.174 ns at 10.0 ns (run 032); backpressure and overrun pass at 13.0 and 10.0 ns with at most 10 words in flight; the output unit's testbench fails on a broken skid buffer
+     - passed: dm_ready +1.662 ns at 10.0 ns (run 034; run 032: +1.174 ns); backpressure and overrun pass at 13.0 and 10.0 ns with at most 10 words in flight; the output unit's testbench fails on a broken skid buffer

@@ -403,19 +403,20 @@ also needs the demodulator to take the faster output stream: a block
 takes the same 4,096 core cycles at every clock, 40.96 us at 10.0 ns.
 
 The block's worst port slack of the 10.0 ns and 13.0 ns sets is given in
-the table below (run 032; setup at the slow corner, hold at the fast one,
-functional mode).
+the table below (run 034; setup at the slow corner, hold at the fast one,
+functional mode; run 032 before the clock tree trim gave +1.174 ns for
+``dm_ready`` at 10.0 ns).
 
-.. figure-source: build/signoff/fdc-fast/ (run 032) timing/func/ss_100C_1v60/sta.tsv
-.. figure-source: build/signoff/fdc/ (run 032) timing/func/ff_n40C_1v95/sta.tsv
+.. figure-source: build/signoff/fdc-fast/ (run 034) timing/func/ss_100C_1v60/sta.tsv
+.. figure-source: build/signoff/fdc/ (run 034) timing/func/ss_100C_1v60/sta.tsv, timing/func/ff_n40C_1v95/sta.tsv
 
 ======================================  ============  ===================  ==================  ==================  ========
 Ports                                   Clock         Budget outside       Setup, 10.0 ns      Setup, 13.0 ns      Hold
 ======================================  ============  ===================  ==================  ==================  ========
-``fe_valid``, ``fe_data``               ``clk_fe``    input, 0 to 12 ns    +13.242 ns          +13.242 ns          +0.091
-``dm_ready``                            ``clk_core``  input, 0 to 45%      +1.174 ns           +2.734 ns           +0.342
-``dm_valid``, ``dm_data``, ``dm_last``  ``clk_core``  output, 0 to 40%     +2.074 ns           +3.784 ns           +0.471
-``st_*``                                ``clk_core``  output, 0 to 40%     +1.550 ns           +3.260 ns           +0.664
+``fe_valid``, ``fe_data``               ``clk_fe``    input, 0 to 12 ns    +13.266 ns          +13.266 ns          +0.088
+``dm_ready``                            ``clk_core``  input, 0 to 45%      +1.662 ns           +3.222 ns           +0.486
+``dm_valid``, ``dm_data``, ``dm_last``  ``clk_core``  output, 0 to 40%     +1.719 ns           +3.429 ns           +0.516
+``st_*``                                ``clk_core``  output, 0 to 40%     +1.454 ns           +3.164 ns           +0.699
 ======================================  ============  ===================  ==================  ==================  ========
 
 The output stage now takes ``dm_ready`` into registers through one gate

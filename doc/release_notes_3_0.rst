@@ -13,8 +13,9 @@ layout, closed at 10.0 ns, is signed off at 13.0 ns (``fdc``), at 12.5 ns
 after the ECO rounds (``fdc-eco``) and at 10.0 ns (``fdc-fast``). The
 butterfly and tracker stages were rebalanced within their 8 and 10 cycles,
 the output gained a skid buffer, and the clock tree balances its gated
-branches without delay cells. The recorded run is 032 at commit
-54c5797. Release 3.0 is not released: the locked testbench's
+branches by the size of its cells, with two added buffers (release 2.0:
+208 delay cells). The recorded run is 034 at commit 54a58a3 (run 032 at
+54c5797 before it). Release 3.0 is not released: the locked testbench's
 ``reset_both`` run fails at 10.0 ns for a reason in its case (section 6),
 so ``fdc-fast`` stays open and no ``--release`` run was made. Release 2.0
 remains the signed-off release and rebuilds from commit 8ad9f5e.
@@ -49,8 +50,13 @@ P6      Input and control: the front-end clear taken last at the block end
         and the countdown.
 K1      Clock tree (section 14): ``clk_core`` built in one call through the
         hand trunk, columns, rows and gate copies, whose branches the
-        builder balances; no delay cells (2.0: 208); ``clk_fe`` built
-        first and held. Skew targets restated for 10.0 ns.
+        builder balances; ``clk_fe`` built first and held. A trim after
+        the tree and on the global routes resizes whole branches toward
+        the mean and adds a buffer where a branch is a stage short
+        (2 buffers; 2.0 used 208 delay cells). Skew targets restated for
+        10.0 ns.
+K3      Synchronizer placement: a chain's first stage takes the nearest row
+        whose stretch meets no macro or row end.
 K2      Synchronizers (section 13.1): resolution limit 6.0 ns from an MTBF
         estimate with the flop's resolution constant from circuit
         simulation (run 029), checked on each configuration's timing.
@@ -91,42 +97,45 @@ workload at 1.92 Msps.
 ================================  =================  =================  =================  =================  =================
 Figure                            2.0, 13.0 ns       2.0, 12.5 ns       3.0, 13.0 ns       3.0, 12.5 ns       3.0, 10.0 ns
 ================================  =================  =================  =================  =================  =================
-Sign-off run                      026                026                032                032                032
+Sign-off run                      026                026                034                034                034
 Verdict                           PASS               PASS               PASS               PASS               OPEN (4 pending)
 Synthesized cells                 38,216             38,216             41,949             41,949             41,949
 Registers                         7,063              7,063              7,871              7,871              7,871
-Routed cell area (sign-off)       475,860 um2        475,860 um2        512,510 um2        512,510 um2        512,510 um2
+Routed cell area (sign-off)       475,860 um2        475,860 um2        516,117 um2        516,117 um2        516,117 um2
 Utilization (sign-off)            45.4%              45.4%              46.0%              46.0%              46.0%
-Setup WNS, worst mode and corner  +0.613 ns          +0.128 ns          +2.734 ns          +2.474 ns          +0.738 ns
-Hold WNS, worst mode and corner   +0.100 ns          +0.100 ns          +0.090 ns          +0.090 ns          +0.090 ns
-Power, workload, typical corner   98.1 mW            99.8 mW            99.46 mW           101.14 mW          116.69 mW
-Power in logic and clock          23.89 mW           24.19 mW           25.26 mW           25.58 mW           32.27 mW
+Setup WNS, worst mode and corner  +0.613 ns          +0.128 ns          +2.999 ns          +2.764 ns          +0.729 ns
+Hold WNS, worst mode and corner   +0.100 ns          +0.100 ns          +0.086 ns          +0.086 ns          +0.086 ns
+Power, workload, typical corner   98.1 mW            99.8 mW            99.70 mW           101.38 mW          117.02 mW
+Power in logic and clock          23.89 mW           24.19 mW           25.51 mW           25.83 mW           32.61 mW
 Static IR drop, worst rail        0.70%              0.71%              0.70%              0.71%              0.85%
 Block cycles (workload)           4,096              4,096              4,096              4,096              4,096
 ================================  =================  =================  =================  =================  =================
 
 The worst setup and hold slack of each mode and corner is given below
-(run 032). The total negative slack is 0 in every one.
+(run 034; setup includes recovery and output checks, hold removal and
+output checks). The total negative slack is 0 in every one.
 
 =====  ============  ==============  =============  ==============  =============  ==============  =============
 Mode   Corner        Setup, 13.0 ns  Hold, 13.0 ns  Setup, 12.5 ns  Hold, 12.5 ns  Setup, 10.0 ns  Hold, 10.0 ns
 =====  ============  ==============  =============  ==============  =============  ==============  =============
-func   ss_100C_1v60  +2.734 ns       +0.463 ns      +2.474 ns       +0.463 ns      +0.738 ns       +0.463 ns
-func   tt_025C_1v80  +4.210 ns       +0.186 ns      +3.975 ns       +0.186 ns      +2.800 ns       +0.186 ns
-func   ff_n40C_1v95  +4.775 ns       +0.090 ns      +4.540 ns       +0.090 ns      +3.365 ns       +0.090 ns
-shift  ss_100C_1v60  +5.903 ns       +0.463 ns      +5.903 ns       +0.463 ns      +5.903 ns       +0.463 ns
-shift  tt_025C_1v80  +7.704 ns       +0.186 ns      +7.704 ns       +0.186 ns      +7.704 ns       +0.186 ns
-shift  ff_n40C_1v95  +8.516 ns       +0.090 ns      +8.516 ns       +0.090 ns      +8.516 ns       +0.090 ns
+func   ss_100C_1v60  +2.999 ns       +0.482 ns      +2.764 ns       +0.482 ns      +0.729 ns       +0.482 ns
+func   tt_025C_1v80  +4.259 ns       +0.185 ns      +4.024 ns       +0.185 ns      +2.849 ns       +0.185 ns
+func   ff_n40C_1v95  +4.801 ns       +0.086 ns      +4.566 ns       +0.086 ns      +3.391 ns       +0.086 ns
+shift  ss_100C_1v60  +6.011 ns       +0.482 ns      +6.011 ns       +0.482 ns      +6.011 ns       +0.482 ns
+shift  tt_025C_1v80  +7.763 ns       +0.185 ns      +7.763 ns       +0.185 ns      +7.763 ns       +0.185 ns
+shift  ff_n40C_1v95  +8.545 ns       +0.086 ns      +8.545 ns       +0.086 ns      +8.545 ns       +0.086 ns
 =====  ============  ==============  =============  ==============  =============  ==============  =============
 
 The ECO rounds at 12.5 ns on the routed base met in round 0, with
-+2.472 ns setup and +0.090 ns hold at sign-off's parasitics, so no instance was touched and the
-revision keeps the base's layout. The ECO trial, set again on the 3.0
-base, runs at 9.15 ns with a hold uncertainty of 0.18 ns on every clock:
-round 0 missed setup at 12 endpoints (-0.087 ns, TNS -0.458 ns) and hold
-at 165 (-0.040 ns), and round 1 met both (+0.033 ns setup, +0.026 ns
-hold) with 550 instances touched (1.14%, bar 3%) and +0.47% cell area
-(bar 2%). At 9.3 ns round 0 met setup (+0.090 ns) on an earlier layout of
++2.607 ns setup and +0.086 ns hold at sign-off's parasitics (TNS 0), so
+no instance was touched and the revision keeps the base's layout. The
+ECO trial, set again on the 3.0 base, runs at 9.15 ns with a hold
+uncertainty of 0.18 ns on every clock: round 0 missed setup at 4
+endpoints (-0.096 ns, TNS -0.227 ns) and hold at 124 (-0.044 ns, THS
+-1.972 ns), and round 1 met both (+0.031 ns setup, +0.033 ns hold) with
+569 instances touched (1.18%, bar 3%) and +0.47% cell area (bar 2%),
+run 034. Run 032's trial on the layout before the trim was alike (12
+and 165 ends, 550 touched). At 9.3 ns round 0 met setup (+0.090 ns) on an earlier layout of
 the same RTL, so the trial would not exercise setup repair there.
 
 The block cycles stay at 4,096 for the workload at 1.92 Msps and at
@@ -139,31 +148,39 @@ draw on the re-pipelined RTL catches 27 of 30 over all modules and 16 of
 
 The ``clk_core`` tree (FDC specification, section 14) is built in one
 call of the tree builder from the pin through the hand trunk, columns and
-rows and through the 40 gate copies, whose branches the builder balances
+rows and through the 41 gate copies, whose branches the builder balances
 against the free ones (release 2.0: 49 copies at 58 roots, each with a
-tree of its own). No delay cells are used (release 2.0: 208 in six
-passes), and every sink is 9 to 13 cells from the pin. The copies' clock
-pins are reached 0.46 to 1.80 ns before the registers' mean (2.0: 1.68 to
-2.05 ns), so the worst enable slack is +3.180 ns at 10.0 ns. The figures
+tree of its own). The builder balances in whole stages, so a trim then
+moves every branch that lies wholly off the mean by the size of its
+highest free cell, after the tree on placement estimates and again on the
+global routes (run 033). It resized 72 cells and added two ``clkbuf_8``
+in front of branches a stage short (release 2.0: 208 delay cells in six
+passes), and every sink is 10 to 13 cells from the pin. The copies' clock
+pins are reached 0.14 to 1.83 ns before the registers' mean (2.0: 1.68 to
+2.05 ns), so the worst enable slack is +3.601 ns at 10.0 ns. The figures
 of the routed layout are given in the table below (``make
-check-clock-slew``, run 032).
+check-clock-slew``, run 034; run 032 before the trim in brackets).
 
 ==============  ==============================  ==========  ==========  ==========  ===================
 Clock           Figure                          ss          tt          ff          Target ss/tt/ff
 ==============  ==============================  ==========  ==========  ==========  ===================
-``clk_core``    Mean latency                    4.014 ns    2.267 ns    1.515 ns    4.50/2.60/1.80 ns
-``clk_core``    Skew over all sinks             0.522 ns    0.274 ns    0.177 ns    0.55/0.30/0.20 ns
-``clk_core``    Port registers from their mean  0.087 ns    0.042 ns    0.031 ns    0.20/0.12/0.08 ns
-``clk_fe``      Mean latency                    2.884 ns    1.642 ns    1.105 ns    3.00/1.80/1.20 ns
-``clk_fe``      Skew over all sinks             0.057 ns    0.034 ns    0.027 ns    0.10/0.06/0.04 ns
-Both            Worst slew at a tree pin        0.294 ns    0.179 ns    0.122 ns    0.30 ns
+``clk_core``    Mean latency                    4.082 ns    2.301 ns    1.535 ns    4.50/2.60/1.80 ns
+``clk_core``    Skew over all sinks             0.315 ns    0.159 ns    0.099 ns    0.55/0.30/0.20 ns
+                (run 032)                       (0.522)     (0.274)     (0.177)
+``clk_core``    Port registers from their mean  0.089 ns    0.060 ns    0.035 ns    0.20/0.12/0.08 ns
+``clk_fe``      Mean latency                    2.765 ns    1.583 ns    1.069 ns    3.00/1.80/1.20 ns
+``clk_fe``      Skew over all sinks             0.083 ns    0.048 ns    0.035 ns    0.10/0.06/0.04 ns
+Both            Worst slew at a tree pin        0.294 ns    0.185 ns    0.136 ns    0.30 ns
 ==============  ==============================  ==========  ==========  ==========  ===================
 
 The builder balances the gated branches coarsely. Over the netlist and
 setting variants routed in run 031 the skew at ss ranged from 0.38 to
 0.52 ns, so the skew targets of release 2.0 were raised for 10.0 ns
-(specification, section 14). A later layout change moved it to 0.60 ns
-(section 6).
+(specification, section 14). The trim brings the release layout to
+0.315 ns at ss; on a second placement of the same netlist it left
+0.348 ns (run 033), so the targets stay. The trim costs about 170 um2 of
+cells and 0.014 mW of logic and clock power at 10.0 ns against the same
+layout without it (run 033a).
 
 
 5 Power and area by cause
@@ -175,21 +192,23 @@ Power by class at the workload, typical corner and 13.0 ns, from
 ===================  ===========  ===========
 Class                2.0 (mW)     3.0 (mW)
 ===================  ===========  ===========
-Clock tree           7.32         7.16
-Registers            8.08         9.22
-Repair buffers       4.21         4.17
+Clock tree           7.32         7.34
+Registers            8.08         9.23
+Repair buffers       4.21         4.24
 Synthesis buffers    0.56         0.68
 Combinational        3.71         4.03
-Logic and clock      23.89        25.26
+Logic and clock      23.89        25.51
 ===================  ===========  ===========
 
 The budget of the specification (section 18.2) gave 25.33 mW from the
 layout of the unchanged RTL at 10.0 ns (24.52 mW) and the added registers.
-The registers take 1.14 mW more, most of it the butterflies' 428 bits at
-50% duty. The tree takes 0.16 mW less without its delay cells. At 10.0 ns
-on the 2.5 Msps workload logic and clock take 32.27 mW against the bound
-of 34.3 mW, 1.28 times the 13.0 ns figure for 1.30 times the clock and
-block rate.
+The registers take 1.15 mW more, most of it the butterflies' 428 bits at
+50% duty. The tree takes as much as 2.0's: run 032's tree without delay
+cells took 7.16 mW, and the placement change of the synchronizer fix
+moved the layout by 0.24 mW, of which the trim itself is 0.011 mW at
+13.0 ns (runs 033a and 034). At 10.0 ns on the 2.5 Msps workload logic
+and clock take 32.61 mW against the bound of 34.3 mW, 1.28 times the
+13.0 ns figure for 1.30 times the clock and block rate.
 
 Cell area by cause, from synthesis to the routed layout (``make
 area-growth``), is given below against release 2.0.
@@ -197,22 +216,22 @@ area-growth``), is given below against release 2.0.
 ==============================  ============  ============
 Cause                           2.0 (um2)     3.0 (um2)
 ==============================  ============  ============
-Synthesized                     382,019       417,077
+Synthesized                     382,019       417,078
 Scan flop swap                  +44,240       +49,286
-Timing buffers                  +23,062       +20,787
-Setup repair, rebuilt logic     +7,109        +12,601
-Clock tree                      +17,987       +14,544
-Reset trees                     +1,224        +1,219
+Timing buffers                  +23,062       +21,746
+Setup repair, rebuilt logic     +7,109        +13,039
+Clock tree                      +17,987       +15,335
+Reset trees                     +1,224        +1,204
 Spares                          +4,636        +4,636
-Other repair, resizing,         -4,417        -7,640
+Other repair, resizing,         -4,417        -6,207
 removals
-Routed                          475,860       512,510
+Routed                          475,860       516,117
 ==============================  ============  ============
 
 The synthesized area rises by 35,058 um2: 23,775 um2 from the
 re-pipelined units (butterflies 14,276, tracker lanes 11,244), the rest
 from synthesis at 10.0 ns instead of 13.0 ns. The routed layout stays
-10,890 um2 under the bound of 523,400 um2.
+7,283 um2 under the bound of 523,400 um2 (run 034; run 032: 512,510 um2).
 
 
 6 Open items and known limits
@@ -229,15 +248,15 @@ The items below are open or known limits of release 3.0.
   mutants and gatesim as pending for it, so 3.0 cannot pass ``--release``
   with the locked testbench and cases as they are. No ``--release`` run
   was made.
-* ``make signoff`` fails one own check on run 032: two stages of the Gray
-  write pointer's synchronizer stand 28.5 and 46.8 um apart (limit
-  25 um), because the chain of bit 3 meets the ``u_ib1`` macro at the end
-  of its row. Their resolution slack is 11.1 ns against 6.0 ns. A
-  placement fix that keeps a chain off macros and row ends (tried after
-  run 032, not committed) moved the tree's skew to 0.601 ns at ss, over
-  the target, so it needs the next item first.
+* Run 032's failing own check (two write-pointer synchronizer stages
+  28.5 and 46.8 um apart, limit 25 um) is closed: the stages stand at most
+  15.6 um apart in run 034, and ``make signoff`` passes every own check.
 * The tree builder's balance of the gated branches moves with small
-  changes of the netlist or placement (0.38 to 0.60 ns at ss). A tree that
+  changes of the netlist or placement (0.38 to 0.60 ns at ss before the
+  trim). The trim judges on estimates: it does not see the late end behind
+  the middle north row's loaded leaf driver until extraction, and it does
+  not repair slew, so on a second placement a builder net it left alone
+  routed to 0.314 ns at ss, over the 0.30 ns limit (run 033). A tree that
   balances by construction, for example gate copies at the leaf level with
   sized leaf drivers, is left for a later release.
 * The combiner and weights close by repair at 10.0 ns (192 endpoints
@@ -246,6 +265,6 @@ The items below are open or known limits of release 3.0.
 * The block countdown in ``u_input`` (11 bits, about 40 uW) stays on the
   free clock at one tap, where a gate would save about 20 uW net.
 * Unchanged from 2.0: typical-only SRAM views (estimates), the ``rtl``
-  check resting on random cycles for 269 points, the transform sequencer
+  check resting on random cycles for 259 points (run 034), the transform sequencer
   and crossbar on the free clock.
 

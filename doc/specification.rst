@@ -691,7 +691,7 @@ its registers' load conditions. A register whose load condition equals its
 gate's enable loads on every gated edge, so it has no recirculation mux.
 The gates are listed in the table below with their registers in release
 3.0 and their share of open cycles in the workload run (``make
-gate-duty``, 81,327 cycles, run 032).
+gate-duty``, 81,327 cycles, runs 032 and 034).
 
 =========================  ============================================  =====  =========================  ======
 Gate                       Registers                                     Bits   Enable                     Open
@@ -720,7 +720,7 @@ workload with release 2.0's balance cells. Release 3.0 has no balance
 cells, and the inventory keeps the 20 uW figure as its cost. A group is gated only where its registers'
 saving clears that cost with margin. The registers left on the free core
 clock (558 bits in release 3.0, 553 in 2.0) are listed with a reason each
-in the clock-gate inventory (run 032; run 024 for 2.0): synchronizer stages, registers that load every
+in the clock-gate inventory (runs 032 and 034; run 024 for 2.0): synchronizer stages, registers that load every
 cycle (the transform sequencer's pipeline, the bank crossbar's write
 registers, the request flags of the SRAM wrappers, the parser's pulse
 outputs), registers whose enable fires on every input word, the phase
@@ -923,9 +923,10 @@ and the tree builder adds the rest:
   the channel and the south strip. It stands in the channel, and the
   north and south row nets run about 650 um through the gap into their
   strip. A strip with fewer than 100 sinks would join its column's
-  channel row; none has so few in run 032, which has nine rows.
+  channel row; none has so few in run 034, which has nine rows.
 * Gate copies: at each row, one copy of each clock gate that has
-  registers there (40 copies of the 17 gates of section 12.3). Each copy
+  registers there (41 copies of the 17 gates of section 12.3 in run 034,
+  40 in run 032). Each copy
   takes the gate's enable and its test enable on ``scan_en``.
 * Builder tree: the free registers, the macro clock pins and the copies'
   clock pins hang on the row nets. The tree builder grows one tree from
@@ -1004,20 +1005,21 @@ Clock           Figure                               ss        tt        ff
 ``clk_fe``      Port registers from their mean       0.08 ns   0.05 ns   0.035 ns
 ==============  ===================================  ========  ========  ========
 
-The figures of the routed layout of release 3.0 (run 032), which the
-clock check measured at each corner, are given in the table below. The slew is the
+The figures of the routed layout of release 3.0 (run 034, with the trim),
+which the clock check measured at each corner, are given in the table
+below; run 032, before the trim, had a skew of 0.522, 0.274 and 0.177 ns. The slew is the
 worst over every pin of both trees, against the SDC's clock-path limit of
 0.30 ns.
 
 ==============  ===================================  ========  ========  ========
 Clock           Figure                               ss        tt        ff
 ==============  ===================================  ========  ========  ========
-``clk_core``    Mean latency                         4.014 ns  2.267 ns  1.515 ns
-``clk_core``    Skew over all sinks                  0.522 ns  0.274 ns  0.177 ns
-``clk_core``    Port registers from their mean       0.087 ns  0.042 ns  0.031 ns
-``clk_fe``      Mean latency                         2.884 ns  1.642 ns  1.105 ns
-``clk_fe``      Skew over all sinks                  0.057 ns  0.034 ns  0.027 ns
-Both            Worst slew at a tree pin             0.294 ns  0.179 ns  0.122 ns
+``clk_core``    Mean latency                         4.082 ns  2.301 ns  1.535 ns
+``clk_core``    Skew over all sinks                  0.315 ns  0.159 ns  0.099 ns
+``clk_core``    Port registers from their mean       0.089 ns  0.060 ns  0.035 ns
+``clk_fe``      Mean latency                         2.765 ns  1.583 ns  1.069 ns
+``clk_fe``      Skew over all sinks                  0.083 ns  0.048 ns  0.035 ns
+Both            Worst slew at a tree pin             0.294 ns  0.185 ns  0.136 ns
 ==============  ===================================  ========  ========  ========
 
 The macros' port 1 clock pins face the channel and are clocked from the
@@ -1094,17 +1096,18 @@ Front-end inputs                           12 ns input delay at 31.25 ns
 ``dm_*`` and ``st_*`` outputs              40% of the core period output delay
 Gray pointers, FIFO words, synchronizers   set_max_delay of at most 10.0 ns, no hold check
 Reset inputs                               set_max_delay of at most 10.0 ns to the synchronizers
-Clock gate enables                         the period less up to 1.8 ns, to the gate copy's clock pin
+Clock gate enables                         the period less up to 1.9 ns, to the gate copy's clock pin
 =========================================  ==========================================================
 
 A gate's enable is checked at its copy's clock pin. In release 3.0 the
 copies hang on the row nets and the builder's tree below them, and their
-clock pins are reached 0.46 to 1.80 ns before the registers' mean arrival
-at the slow corner (release 2.0: 1.68 to 2.05 ns), so an enable has that
+clock pins are reached 0.14 to 1.83 ns before the registers' mean arrival
+at the slow corner (run 034; release 2.0: 1.68 to 2.05 ns), so an enable has that
 much less time than a path between registers. Every enable comes from a
 register or from an OR of registers (section 12.1). The worst enable slack
-is +3.180 ns at 10.0 ns, +5.605 ns at 12.5 ns and +6.090 ns at 13.0 ns,
-at an input buffer's port gate (run 032, ``make gate-enable-slack``). In
+is +3.601 ns at 10.0 ns, +6.026 ns at 12.5 ns and +6.511 ns at 13.0 ns,
+at the input unit's word gate (run 034, ``make gate-enable-slack``; run
+032: +3.180 ns at 10.0 ns, at an input buffer's port gate). In
 release 2.0 it was +2.549 ns at 13.0 ns and +2.064 ns at 12.5 ns, at a
 bank's port gate, whose enable then passed the crossbar's write select.
 
@@ -1125,7 +1128,8 @@ worst setup path of the block at 13.0 ns lies inside a butterfly unit
 From release 3.0 the skid buffer of section 11 takes ``dm_ready`` into the
 output registers through one gate. At 10.0 ns the path misses by
 -0.885 ns in the 2.0 RTL without setup repair (run 028a) and has
-+1.174 ns at sign-off in release 3.0 (run 032, ``dm_data[4]``).
++1.662 ns at sign-off in release 3.0 (run 034, ``dm_data[13]``; run 032:
++1.174 ns).
 
 Logic nets are held to the cells' own 1.5 ns transition limit. The SRAM
 inputs, whose Liberty tables end at 0.04 ns, are held to 0.75 ns by the
@@ -1190,7 +1194,7 @@ Release 3.0 changes the RTL for the 10.0 ns grade (section 18): the
 butterflies and tracker lanes are rebalanced, the output has a skid
 buffer, and the coefficient unit takes more cycles. The outline stays. The
 RTL synthesizes to 417,077 um2 at 10.0 ns, 44.4% of the core, and its
-routed layout (run 032) holds 512,510 um2 of cells, 46.0% as sign-off
+routed layout (run 034) holds 516,117 um2 of cells, 46.0% as sign-off
 counts it and 46.0% of the frozen core as the floorplan check counts
 placed cells, about a point above release 2.0 for 808 added registers and
 the repair of a 10.0 ns layout. No cell was added to hold a window.

@@ -38,7 +38,8 @@ A record run (``make signoff SIGNOFF_FLAGS=--record``) of this commit was
 stopped once both sign-off runs had ended and the own checks were under
 way, because the trim below was ready; its sign-off figures are given
 here, and were not kept in ``runs/signoff.csv``: ``fdc`` SIGNOFF PASS,
-+3.028 ns setup, +0.087 ns hold, cell area 515,950 um2, logic and clock
++3.028 ns setup, +0.087 ns hold, cell area about 515,950 um2 (the log
+gives four digits), logic and clock
 25.498 mW; ``fdc-fast`` SIGNOFF OPEN on the four pending rows of
 ``reset_both``, +0.754 ns setup, 32.594 mW on the 2.5 Msps workload.
 

@@ -1,49 +1,49 @@
 name,figure,value
 fdc,bench_block_cycles,4096
-fdc,cell_area_um2,512510
+fdc,cell_area_um2,516117
 fdc,core_area_um2,6.20583e+06
 fdc,die_area_um2,6.32925e+06
 fdc,excepted_endpoints,2604
 fdc,exceptions,14
-fdc,hold_slack_ns,0.090427
-fdc,logic_clock_power_mw,25.2601
+fdc,hold_slack_ns,0.086376
+fdc,logic_clock_power_mw,25.5087
 fdc,max_delays_ns,10
 fdc,period_ns,13
-fdc,power_mw,99.4595
-fdc,setup_slack_ns,2.73404
+fdc,power_mw,99.7019
+fdc,setup_slack_ns,2.99916
 fdc,synth_cells,41949
-fdc,timed_endpoints,34435
-fdc,wire_length_um,2.72967e+06
+fdc,timed_endpoints,34437
+fdc,wire_length_um,2.73896e+06
 fdc-eco,bench_block_cycles,4096
-fdc-eco,cell_area_um2,512510
+fdc-eco,cell_area_um2,516117
 fdc-eco,core_area_um2,6.20583e+06
 fdc-eco,die_area_um2,6.32925e+06
 fdc-eco,excepted_endpoints,2604
 fdc-eco,exceptions,14
-fdc-eco,hold_slack_ns,0.090427
-fdc-eco,logic_clock_power_mw,25.5757
+fdc-eco,hold_slack_ns,0.086376
+fdc-eco,logic_clock_power_mw,25.831
 fdc-eco,max_delays_ns,10
 fdc-eco,period_ns,12.5
-fdc-eco,power_mw,101.135
-fdc-eco,setup_slack_ns,2.47404
+fdc-eco,power_mw,101.384
+fdc-eco,setup_slack_ns,2.76417
 fdc-eco,synth_cells,41949
-fdc-eco,timed_endpoints,34435
-fdc-eco,wire_length_um,2.72967e+06
+fdc-eco,timed_endpoints,34437
+fdc-eco,wire_length_um,2.73896e+06
 fdc-fast,bench_block_cycles,4096
-fdc-fast,cell_area_um2,512510
+fdc-fast,cell_area_um2,516117
 fdc-fast,core_area_um2,6.20583e+06
 fdc-fast,die_area_um2,6.32925e+06
 fdc-fast,excepted_endpoints,2604
 fdc-fast,exceptions,14
-fdc-fast,hold_slack_ns,0.090427
-fdc-fast,logic_clock_power_mw,32.2733
+fdc-fast,hold_slack_ns,0.086376
+fdc-fast,logic_clock_power_mw,32.6084
 fdc-fast,max_delays_ns,10
 fdc-fast,period_ns,10
-fdc-fast,power_mw,116.69
-fdc-fast,setup_slack_ns,0.738349
+fdc-fast,power_mw,117.017
+fdc-fast,setup_slack_ns,0.728914
 fdc-fast,synth_cells,41949
-fdc-fast,timed_endpoints,34435
-fdc-fast,wire_length_um,2.72967e+06
+fdc-fast,timed_endpoints,34437
+fdc-fast,wire_length_um,2.73896e+06
 fdc-metal,bench_block_cycles,4096
 fdc-metal,cell_area_um2,477026
 fdc-metal,core_area_um2,6.20583e+06
