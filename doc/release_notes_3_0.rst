@@ -20,6 +20,12 @@ branches by the size of its cells, with two added buffers (release 2.0:
 so ``fdc-fast`` stays open and no ``--release`` run was made. Release 2.0
 remains the signed-off release and rebuilds from commit 8ad9f5e.
 
+The routed die of run 034, drawn from its GDS (``make route-image``):
+
+.. image:: img/fdc_routed.png
+   :width: 900
+   :alt: routed FDC block of release 3.0 (run 034): two rows of four SRAM macros, logic in the central channel and outer strips, met5 supply straps
+
 1 Changes
 =========
 
