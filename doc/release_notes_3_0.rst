@@ -24,7 +24,7 @@ The routed die of run 034, drawn from its GDS (``make route-image``):
 
 .. image:: img/fdc_routed.png
    :width: 900
-   :alt: routed FDC block of release 3.0 (run 034): two rows of four SRAM macros, logic in the central channel and outer strips, met5 supply straps
+   :alt: routed FDC block of release 3.0 (run 034): two rows of four SRAM macros, logic in the central channel and the outer strips, under the power grid
 
 1 Changes
 =========
