@@ -145,7 +145,8 @@ and 165 ends, 550 touched). At 9.3 ns round 0 met setup (+0.090 ns) on an earlie
 the same RTL, so the trial would not exercise setup repair there.
 
 The block cycles stay at 4,096 for the workload at 1.92 Msps and at
-2.5 Msps (``make bench-fast``), against the limit of 5,120. The mutant
+2.5 Msps (``make bench-fast``), against the limit of 5,120, and for the
+``reset_both_fast`` case at 2.5 Msps (``make bench-fast-reset``). The mutant
 draw on the re-pipelined RTL catches 27 of 30 over all modules and 16 of
 20 in control logic (bars 26 and 14), as listed in the testbench notes.
 
@@ -246,14 +247,18 @@ from synthesis at 10.0 ns instead of 13.0 ns. The routed layout stays
 The items below are open or known limits of release 3.0.
 
 * The locked testbench's run 10 (``reset_both``) fails at 10.0 ns. Its
-  case marks the fourth block as cut by a core reset that comes 3,298
-  core cycles after the block's last sample word at 13.0 ns, but 4,287
-  cycles at 10.0 ns, after the block has ended (4,144 cycles), so the
-  testbench stops on a ``dm_last`` with no marked block. Every word
-  compared up to then matches. ``fdc-fast`` lists bench, coverage,
-  mutants and gatesim as pending for it, so 3.0 cannot pass ``--release``
-  with the locked testbench and cases as they are. No ``--release`` run
-  was made.
+  case marks the fourth block as cut by a core reset that follows the
+  block's last sample word by 41.65 us, 3,205 core cycles at 13.0 ns, but
+  4,165 cycles at 10.0 ns, after the block has ended (4,095 cycles after
+  that word), so the testbench stops on a ``dm_last`` with no marked
+  block. Every word compared up to then matches. ``fdc-fast`` lists
+  bench, coverage, mutants and gatesim as pending for it, so 3.0 cannot
+  pass ``--release`` with the locked testbench and cases as they are. The
+  same case written at 2.5 Msps (``reset_both_fast``) puts the reset
+  3,206 core cycles after that word at 10.0 ns; run with run 10's
+  plusargs by ``make bench-fast-reset`` (and as an extra run of
+  ``fdc-fast``'s coverage and mutant checks), it cuts the block and
+  passes.
 * Run 032's failing own check (two write-pointer synchronizer stages
   28.5 and 46.8 um apart, limit 25 um) is closed: the stages stand at most
   15.6 um apart in run 034, and ``make signoff`` passes every own check.

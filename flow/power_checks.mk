@@ -219,3 +219,38 @@ bench-fast-bad: $(FAST_BENCH_SOURCES) tests/cases/workload_fast/stim.hex tests/c
 	$(FAST_BENCH_RUN) +period_ns=$(BASE_PERIOD) > $(FAST_BENCH_DIR)/bad.log 2>&1 || true
 	if $(FAST_BLOCK_CHECK) $(FAST_BENCH_DIR)/bad.log; then echo "bench-fast passed the 2.5 Msps stream at 13.0 ns"; exit 1; fi
 	grep -m 3 'BENCH FAIL\|block_cycles' $(FAST_BENCH_DIR)/bad.log
+
+# The locked case reset_both cuts its fourth block by a core reset that
+# follows the block's last sample word by 41.65 us: 3,205 core cycles at
+# 13.0 ns, but 4,165 at 10.0 ns, after the block has ended (4,095). The
+# model writes the same case at 2.5 Msps (reset_both_fast), where the
+# reset comes 3,206 cycles after that word at 10.0 ns. The locked bench
+# runs it with run 10's plusargs: every word compared, the cut block's
+# words abandoned at the reset, and the block cycles held to 5,120. At
+# 13.0 ns the same stream outruns the core, which the bad run must show.
+FAST_RESET_RUN = taskset -c $(SIM_CPUS) $(NETLIST_SIM) $(addprefix -I,$(RTL_INC)) \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+    $(FAST_BENCH_SOURCES) --top fdc_tb +test=reset_both +case=reset_both_fast +reset_ns=125 +reset_delay=5 +seed=10
+FAST_RESET_CHECK = awk '$$1 == "BENCH" && $$2 == "PASS" { passed = 1 } $$1 == "block_cycles" && $$2 == "max" && $$5 > 0 { cycles = $$3 } \
+    /^core reset: [0-9]+ expected words abandoned/ && $$3 > 0 { cut = $$3 } \
+    END { if (!passed) { print "bench-fast-reset: no BENCH PASS"; exit 1 } \
+          if (cycles == "") { print "bench-fast-reset: no block_cycles line"; exit 1 } \
+          if (cycles > 5120) { print "bench-fast-reset: " cycles " block cycles, limit 5120"; exit 1 } \
+          if (cut == "") { print "bench-fast-reset: no block cut by the core reset"; exit 1 } \
+          print "bench-fast-reset: BENCH PASS, " cut " words of the cut block abandoned, " cycles " block cycles at 2.5 Msps" }'
+
+.PHONY: bench-fast-reset bench-fast-reset-bad
+
+bench-fast-reset: UNIT_DELAY :=
+bench-fast-reset: $(FAST_BENCH_SOURCES) tests/cases/reset_both_fast/stim.hex tests/cases/reset_both_fast/expect.hex
+	mkdir -p $(FAST_BENCH_DIR)
+	$(FAST_RESET_RUN) +period_ns=$(FAST_PERIOD) > $(FAST_BENCH_DIR)/reset.log 2>&1 || { tail -20 $(FAST_BENCH_DIR)/reset.log; exit 1; }
+	$(FAST_RESET_CHECK) $(FAST_BENCH_DIR)/reset.log
+
+bench-fast-reset-bad: UNIT_DELAY :=
+bench-fast-reset-bad: $(FAST_BENCH_SOURCES) tests/cases/reset_both_fast/stim.hex tests/cases/reset_both_fast/expect.hex
+	mkdir -p $(FAST_BENCH_DIR)
+	$(FAST_RESET_RUN) +period_ns=$(BASE_PERIOD) > $(FAST_BENCH_DIR)/reset_bad.log 2>&1 || true
+	if $(FAST_RESET_CHECK) $(FAST_BENCH_DIR)/reset_bad.log; then echo "bench-fast-reset passed the 2.5 Msps stream at 13.0 ns"; exit 1; fi
+	grep -m 3 'BENCH FAIL\|block_cycles' $(FAST_BENCH_DIR)/reset_bad.log

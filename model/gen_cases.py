@@ -552,6 +552,30 @@ def case_reset_both():
     return scenario
 
 
+def case_reset_both_fast():
+    """reset_both's stream at the 100 MHz grade's rate of 2.5 Msps.
+
+    In reset_both the core and front-end reset follows the fourth block's
+    last sample word by 41.65 us (1,331 front-end cycles to the next
+    block's 80th word, and the run's reset_delay of 5 core cycles after
+    it): 3,205 core cycles at 13.0 ns, but 4,165 at 10.0 ns, after the
+    block has ended (4,095). Here the same words come at 12.8 front-end
+    cycles, and the reset follows that word by 3,206 core cycles at
+    10.0 ns, so the fourth block is cut at this grade as reset_both cuts
+    it at 13.0 ns."""
+    scenario = Scenario(seed=19, pilot_level=400.0, noise=12.0, sample_interval=FAST_SAMPLE_INTERVAL)
+    scenario.set_channels(SHORT_CHANNELS)
+    scenario.start(tracking_config())
+    scenario.blocks(4)
+    scenario.samples(80)
+    scenario.reset(fdc.KIND_BOTH_RESETS)
+    scenario.samples(1)
+    scenario.packet(config_packet(tracking_config(period=3)))
+    scenario.packet(sync_packet())
+    scenario.blocks(4)
+    return scenario
+
+
 CASES = {
     "workload": case_workload,
     "workload_fast": case_workload_fast,
@@ -563,11 +587,12 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_fe": case_reset_fe,
     "reset_both": case_reset_both,
+    "reset_both_fast": case_reset_both_fast,
 }
 
 
 # Word interval of the cases that do not stream at the 13.0 ns rate
-CASE_INTERVALS = {"workload_fast": FAST_SAMPLE_INTERVAL}
+CASE_INTERVALS = {"workload_fast": FAST_SAMPLE_INTERVAL, "reset_both_fast": FAST_SAMPLE_INTERVAL}
 
 
 # ===========================================================================
