@@ -680,7 +680,7 @@ below, each with its fix, the test or run that shows it and its result.
        against repair.
      - Power goals of ``fdc`` and ``fdc-eco``; power by class against 2.0
        (release 3.0 notes).
-     - passed: 25.51 mW at 13.0 ns and 25.83 mW at 12.5 ns against 26.4 mW (run 034; run 032: 25.26 and 25.58 mW); the combiner's restructure was dropped for costing 0.54 mW and 42,390 um2 more than repair
+     - passed: 25.51 mW at 13.0 ns and 25.83 mW at 12.5 ns against 26.4 mW (run 034, and run 035 with the release bars; run 032: 25.26 and 25.58 mW); the combiner's restructure was dropped for costing 0.54 mW and 42,390 um2 more than repair
    * - Y4
      - An early sign-off judges constraints, not slack, and the gate copies
        exist only after the tree step.

@@ -17,8 +17,12 @@ branches by the size of its cells, with two added buffers (release 2.0:
 208 delay cells). The recorded run is 034 at commit 54a58a3 (run 032 at
 54c5797 before it). Release 3.0 is not released: the locked testbench's
 ``reset_both`` run fails at 10.0 ns for a reason in its case (section 6),
-so ``fdc-fast`` stays open and no ``--release`` run was made. Release 2.0
-remains the signed-off release and rebuilds from commit 8ad9f5e.
+so ``fdc-fast`` stays open. ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean checkout of e01d242 (run 035) rebuilt run 034's routed DEF byte
+for byte and gave SIGNOFF PASS for ``fdc`` and ``fdc-eco`` with the
+release bars, and SIGNOFF FAIL for ``fdc-fast`` on its four pending
+items alone. Release 2.0 remains the signed-off release and rebuilds
+from commit 8ad9f5e.
 
 The routed die of run 034, drawn from its GDS (``make route-image``):
 
@@ -253,12 +257,15 @@ The items below are open or known limits of release 3.0.
   that word), so the testbench stops on a ``dm_last`` with no marked
   block. Every word compared up to then matches. ``fdc-fast`` lists
   bench, coverage, mutants and gatesim as pending for it, so 3.0 cannot
-  pass ``--release`` with the locked testbench and cases as they are. The
+  pass ``--release`` with the locked testbench and cases as they are
+  (run 035: SIGNOFF FAIL on those four items alone). The
   same case written at 2.5 Msps (``reset_both_fast``) puts the reset
   3,206 core cycles after that word at 10.0 ns; run with run 10's
   plusargs by ``make bench-fast-reset`` (and as an extra run of
   ``fdc-fast``'s coverage and mutant checks), it cuts the block and
-  passes.
+  passes. A block that ended more than 4,165 cycles after its last
+  sample word would let the locked run pass at 10.0 ns; the schedule is
+  not lengthened to suit the case.
 * Run 032's failing own check (two write-pointer synchronizer stages
   28.5 and 46.8 um apart, limit 25 um) is closed: the stages stand at most
   15.6 um apart in run 034, and ``make signoff`` passes every own check.

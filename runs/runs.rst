@@ -20,8 +20,9 @@ Runs 020 to 023 are of the release 1.2 metal-only stepping, whose cells
 and cell area are the release 1.1 die's. Runs 024 on are of release 2.0;
 025b's ECO figure is the round 0 timing at 12.5 ns. Runs 028 on are of
 release 3.0, laid out at 10.0 ns; 028a ran without setup repair, and
-032 and 034 give sign-off's slack at 13.0, 12.5 and 10.0 ns; 033 holds
-the trials of the clock tree trim (033b to 033e are in its record).
+032, 034 and 035 give sign-off's slack at 13.0, 12.5 and 10.0 ns; 033
+holds the trials of the clock tree trim (033b to 033e are in its
+record); 035 is the clean checkout with the release bars.
 
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================
 Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Overflow  DRC       Cell area (um2)
@@ -101,4 +102,6 @@ Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Ov
                clock tree trim
 034   54a58a3  make signoff, three     +2.999, +2.764,  0.000      +0.086     0         0         516,117
                clocks, recorded        +0.729
+035   e01d242  make signoff, release   +2.999, +2.764,  0.000      +0.086     0         0         516,117
+               bars, clean checkout    +0.729
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================
