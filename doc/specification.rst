@@ -274,6 +274,14 @@ Total                                                                     about 
 The output of the block is read from its half after the inverse transform
 (section 11), in cycles when no other unit reads the banks.
 
+With ``dm_ready`` held high, the block's ``dm_last`` is transferred at the
+4,096th ``clk_core`` rising edge after the ``clk_fe`` edge that transferred
+its 128th sample word. The figure is the same at every word rate and clock
+grade of this specification (every block of the workload at 13.0 and
+12.5 ns, and of its 2.5 Msps stream at 10.0 ns, gave 4,096). The
+test cases that cut a block by a core reset are written against it
+(FDC reference model, section 2).
+
 6.1 Loading
 -----------
 

@@ -220,14 +220,17 @@ bench-fast-bad: $(FAST_BENCH_SOURCES) tests/cases/workload_fast/stim.hex tests/c
 	if $(FAST_BLOCK_CHECK) $(FAST_BENCH_DIR)/bad.log; then echo "bench-fast passed the 2.5 Msps stream at 13.0 ns"; exit 1; fi
 	grep -m 3 'BENCH FAIL\|block_cycles' $(FAST_BENCH_DIR)/bad.log
 
-# The locked case reset_both cuts its fourth block by a core reset that
-# follows the block's last sample word by 41.65 us: 3,205 core cycles at
-# 13.0 ns, but 4,165 at 10.0 ns, after the block has ended (4,095). The
-# model writes the same case at 2.5 Msps (reset_both_fast), where the
-# reset comes 3,206 cycles after that word at 10.0 ns. The locked bench
-# runs it with run 10's plusargs: every word compared, the cut block's
-# words abandoned at the reset, and the block cycles held to 5,120. At
-# 13.0 ns the same stream outruns the core, which the bad run must show.
+# The case reset_both_late (reset_both as first written) cuts its fourth
+# block by a core reset that follows the block's last sample word by
+# 41.65 us: 3,205 core cycles at 13.0 ns, but 4,165 at 10.0 ns, after the
+# block has ended. Its twin reset_both_fast has the same stream at
+# 2.5 Msps, where the reset comes 3,206 cycles after that word at 10.0 ns.
+# The locked bench runs both with run 10's plusargs: every word compared,
+# the cut block's words abandoned at the reset, and the block cycles held
+# to 5,120. Each has a bad run at the other grade. At 13.0 ns the fast
+# stream outruns the core, and at 10.0 ns the late case's block ends
+# before its reset, so the bench stops on a dm_last that no marked sample
+# word announced.
 FAST_RESET_RUN = taskset -c $(SIM_CPUS) $(NETLIST_SIM) $(addprefix -I,$(RTL_INC)) \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
@@ -254,3 +257,25 @@ bench-fast-reset-bad: $(FAST_BENCH_SOURCES) tests/cases/reset_both_fast/stim.hex
 	$(FAST_RESET_RUN) +period_ns=$(BASE_PERIOD) > $(FAST_BENCH_DIR)/reset_bad.log 2>&1 || true
 	if $(FAST_RESET_CHECK) $(FAST_BENCH_DIR)/reset_bad.log; then echo "bench-fast-reset passed the 2.5 Msps stream at 13.0 ns"; exit 1; fi
 	grep -m 3 'BENCH FAIL\|block_cycles' $(FAST_BENCH_DIR)/reset_bad.log
+
+LATE_RESET_RUN = taskset -c $(SIM_CPUS) $(NETLIST_SIM) $(addprefix -I,$(RTL_INC)) \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+    $(FAST_BENCH_SOURCES) --top fdc_tb +test=reset_both +case=reset_both_late +reset_ns=125 +reset_delay=5 +seed=10
+LATE_RESET_CHECK = $(subst bench-fast-reset,bench-late-reset,$(subst at 2.5 Msps,at 1.92 Msps,$(FAST_RESET_CHECK)))
+
+.PHONY: bench-late-reset bench-late-reset-bad
+
+bench-late-reset: UNIT_DELAY :=
+bench-late-reset: $(FAST_BENCH_SOURCES) tests/cases/reset_both_late/stim.hex tests/cases/reset_both_late/expect.hex
+	mkdir -p $(FAST_BENCH_DIR)
+	$(LATE_RESET_RUN) +period_ns=$(BASE_PERIOD) > $(FAST_BENCH_DIR)/late.log 2>&1 || { tail -20 $(FAST_BENCH_DIR)/late.log; exit 1; }
+	$(LATE_RESET_CHECK) $(FAST_BENCH_DIR)/late.log
+
+bench-late-reset-bad: UNIT_DELAY :=
+bench-late-reset-bad: $(FAST_BENCH_SOURCES) tests/cases/reset_both_late/stim.hex tests/cases/reset_both_late/expect.hex
+	mkdir -p $(FAST_BENCH_DIR)
+	$(LATE_RESET_RUN) +period_ns=$(FAST_PERIOD) > $(FAST_BENCH_DIR)/late_bad.log 2>&1 || true
+	if $(LATE_RESET_CHECK) $(FAST_BENCH_DIR)/late_bad.log; then echo "bench-late-reset passed the late case at 10.0 ns"; exit 1; fi
+	grep -q 'BENCH FAIL.*dm_last of a block with no marked 128th sample word' $(FAST_BENCH_DIR)/late_bad.log
+	grep -m 3 'BENCH FAIL\|block_cycles' $(FAST_BENCH_DIR)/late_bad.log

@@ -16,12 +16,22 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import fdc_model as fdc  # noqa: E402
 
 CORE_PERIOD = Fraction("13.0")
+ECO_CORE_PERIOD = Fraction("12.5")
 FAST_CORE_PERIOD = Fraction("10.0")
+GRADES = (CORE_PERIOD, ECO_CORE_PERIOD, FAST_CORE_PERIOD)
 FE_PERIOD = Fraction("31.25")
 SAMPLE_INTERVAL = 40 * CORE_PERIOD / FE_PERIOD
 FAST_SAMPLE_INTERVAL = 40 * FAST_CORE_PERIOD / FE_PERIOD
 RESET_GAP = 40
 END_GAP = 2500
+
+# With dm_ready high, dm_last of a block is transferred at this clk_core
+# edge after the clk_fe edge that transfers its 128th sample word
+BLOCK_LATENCY = 4096
+
+
+class CaseError(Exception):
+    pass
 
 
 # ===========================================================================
@@ -256,15 +266,42 @@ class Scenario:
         reset_times = [t for t, e in zip(times, entries)
                        if e[1] in (fdc.KIND_CORE_RESET, fdc.KIND_BOTH_RESETS)]
         block_fe_cycles = math.ceil(fdc.SAMPLES_PER_BLOCK * self.sample_interval)
+        self.cuts = []
         for t, entry in zip(times, entries):
             if entry[1] == fdc.KIND_LAST_SAMPLE:
-                if any(t < r <= t + block_fe_cycles for r in reset_times):
+                cutting = [r for r in reset_times if t < r <= t + block_fe_cycles]
+                if cutting:
                     entry[1] = fdc.KIND_WORD
+                    self.cuts.append((t, cutting[0]))
 
         self.model = model
         self.entries = [tuple(entry) for entry in entries]
         self.block_ends = block_ends
         return self.entries, model.output
+
+    def check_cuts(self, periods):
+        """Fail unless every cut block is cut at each of the given core periods.
+
+        The testbench applies a reset at most one clk_fe cycle after the end
+        of its gap (it may move it earlier, to a few core cycles after the
+        sample word before it), so that is the latest time taken here. It
+        must come before dm_last, which is transferred at the 4,096th core
+        edge after the block's 128th word, with dm_ready high. The other
+        side needs no check: the cut window is one block period at the
+        case's word rate (5,120 core cycles at the grade it is written for),
+        so a reset beyond it comes after dm_last at every grade the case
+        holds at (66.6 us against 53.2 us at 13.0 ns)."""
+        for word_time, reset_time in self.cuts:
+            latest = (reset_time - word_time) * FE_PERIOD
+            for period in periods:
+                last = (BLOCK_LATENCY - 1) * period
+                if latest >= last:
+                    raise CaseError(
+                        f"the block cut by the reset at clk_fe cycle {reset_time} ends before it at"
+                        f" {float(period):.1f} ns: the reset may come {float(latest / period):.0f} core"
+                        f" cycles after the block's 128th sample word, and dm_last at the {BLOCK_LATENCY}th")
+        return [(float((r - t) * FE_PERIOD), [float((r - t) * FE_PERIOD / p) for p in periods])
+                for t, r in self.cuts]
 
     # Reference
 
@@ -539,6 +576,36 @@ def case_reset_fe():
 
 
 def case_reset_both():
+    """Both resets in the track-and-combine or inverse phase of block 4.
+
+    The resets follow the fourth block's last sample word by 73 words.
+    With run 10's reset_delay of 5 the core reset comes 2,925 core cycles
+    after that word at 13.0 ns and 3,042 at 12.5 ns, in the block's
+    track-and-combine phase, and 3,801 at 10.0 ns, in its inverse
+    transform, about 294 cycles before dm_last. Applied as late as the
+    testbench can (39.25 us after the word), it still comes 170 cycles
+    ahead of dm_last at 10.0 ns."""
+    scenario = Scenario(seed=19, pilot_level=400.0, noise=12.0)
+    scenario.set_channels(SHORT_CHANNELS)
+    scenario.start(tracking_config())
+    scenario.blocks(4)
+    scenario.samples(73)
+    scenario.reset(fdc.KIND_BOTH_RESETS)
+    scenario.samples(1)
+    scenario.packet(config_packet(tracking_config(period=3)))
+    scenario.packet(sync_packet())
+    scenario.blocks(4)
+    return scenario
+
+
+def case_reset_both_late():
+    """reset_both as first written, with the resets 80 words after block 4.
+
+    With run 10's reset_delay the core reset comes 3,205 core cycles after
+    the fourth block's last sample word at 13.0 ns and 3,333 at 12.5 ns,
+    both in the track-and-combine phase. At 10.0 ns it comes at 4,165,
+    after the block's dm_last, so the case holds at the two slower grades
+    only."""
     scenario = Scenario(seed=19, pilot_level=400.0, noise=12.0)
     scenario.set_channels(SHORT_CHANNELS)
     scenario.start(tracking_config())
@@ -553,16 +620,12 @@ def case_reset_both():
 
 
 def case_reset_both_fast():
-    """reset_both's stream at the 100 MHz grade's rate of 2.5 Msps.
+    """reset_both_late's twin at the 100 MHz grade's rate of 2.5 Msps.
 
-    In reset_both the core and front-end reset follows the fourth block's
-    last sample word by 41.65 us (1,331 front-end cycles to the next
-    block's 80th word, and the run's reset_delay of 5 core cycles after
-    it): 3,205 core cycles at 13.0 ns, but 4,165 at 10.0 ns, after the
-    block has ended (4,095). Here the same words come at 12.8 front-end
-    cycles, and the reset follows that word by 3,206 core cycles at
-    10.0 ns, so the fourth block is cut at this grade as reset_both cuts
-    it at 13.0 ns."""
+    The same words come at 12.8 front-end cycles, and the core reset
+    follows the fourth block's last sample word by 3,206 core cycles at
+    10.0 ns, in the track-and-combine phase, as the late case's does by
+    3,205 at 13.0 ns."""
     scenario = Scenario(seed=19, pilot_level=400.0, noise=12.0, sample_interval=FAST_SAMPLE_INTERVAL)
     scenario.set_channels(SHORT_CHANNELS)
     scenario.start(tracking_config())
@@ -587,6 +650,7 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_fe": case_reset_fe,
     "reset_both": case_reset_both,
+    "reset_both_late": case_reset_both_late,
     "reset_both_fast": case_reset_both_fast,
 }
 
@@ -594,14 +658,25 @@ CASES = {
 # Word interval of the cases that do not stream at the 13.0 ns rate
 CASE_INTERVALS = {"workload_fast": FAST_SAMPLE_INTERVAL, "reset_both_fast": FAST_SAMPLE_INTERVAL}
 
+# Core clock grades at which a case holds, where not all three
+CASE_GRADES = {
+    "workload_fast":   (FAST_CORE_PERIOD,),
+    "reset_both_fast": (FAST_CORE_PERIOD,),
+    "reset_both_late": (CORE_PERIOD, ECO_CORE_PERIOD),
+}
+
 
 # ===========================================================================
 # Main
 # ===========================================================================
 
-def write_case(name, folder):
+def write_case(name, folder, grades=None):
     scenario = CASES[name]()
     entries, output = scenario.build()
+    try:
+        scenario.check_cuts(grades or CASE_GRADES.get(name, GRADES))
+    except CaseError as error:
+        raise CaseError(f"{name}: {error}") from None
     path = os.path.join(folder, name)
     os.makedirs(path, exist_ok=True)
     with open(os.path.join(path, "stim.hex"), "w") as handle:
@@ -615,14 +690,21 @@ def main():
     parser = argparse.ArgumentParser(description="write the FDC test vector cases")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
+    parser.add_argument("--grade", action="append", type=Fraction, metavar="NS",
+                        help="core period to check the cut blocks at, in place of the case's own")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     arguments = parser.parse_args()
     for name in arguments.cases:
-        scenario = write_case(name, arguments.out)
+        try:
+            scenario = write_case(name, arguments.out, arguments.grade)
+        except CaseError as error:
+            print(f"gen_cases: {error}", file=sys.stderr)
+            return 1
         words = sum(1 for item in scenario.model.output if item[0] == "word")
         print(f"{name:12s} entries {len(scenario.entries):5d}  blocks {len(scenario.block_ends):3d}"
               f"  words {words:5d}")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

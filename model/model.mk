@@ -14,6 +14,16 @@ cases:
 model-test:
 	$(MODEL_PYTHON) $(MODEL_DIR)/test_model.py --cases $(CASES_DIR)
 
+# The generator must refuse reset_both_late at 10.0 ns, where its fourth
+# block ends before the reset that should cut it
+.PHONY: cases-grade-bad
+cases-grade-bad:
+	rm -rf build/cases_bad && mkdir -p build/cases_bad
+	if $(MODEL_PYTHON) $(MODEL_DIR)/gen_cases.py --out build/cases_bad --grade 10.0 reset_both_late \
+	    > build/cases_bad/gen.log 2>&1; then echo "gen_cases wrote reset_both_late for 10.0 ns"; exit 1; fi
+	grep -q 'reset_both_late: the block cut by the reset .* ends before it at 10.0 ns' build/cases_bad/gen.log
+	cat build/cases_bad/gen.log
+
 # ===========================================================================
 # Generated RTL tables
 # ===========================================================================

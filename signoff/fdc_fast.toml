@@ -119,10 +119,11 @@ reason = "scan_mode passes the reset ports around the reset synchronizers, so th
 # ===========================================================================
 # The locked workload streams at 1.92 Msps, which is 6,656 core cycles a
 # block at 10.0 ns. The same blocks at 2.5 Msps, 12.8 front-end cycles a
-# word, give 5,120 core cycles a block. reset_both_fast is the locked
-# case reset_both at 2.5 Msps, run with run 10's plusargs: its core reset
-# follows the fourth block's last sample word by 3,206 core cycles at
-# 10.0 ns, as reset_both's does by 3,205 at 13.0 ns, and cuts that block.
+# word, give 5,120 core cycles a block. reset_both_fast is the twin of
+# reset_both_late (reset_both as first written) at 2.5 Msps, run with run
+# 10's plusargs: its core reset follows the fourth block's last sample
+# word by 3,206 core cycles at 10.0 ns, as the late case's does by 3,205
+# at 13.0 ns, and cuts that block.
 [[extra_bench]]
 top      = "fdc_tb"
 files    = ["tb/fdc_tb.sv"]
