@@ -63,8 +63,8 @@ K1      Clock tree (section 14): ``clk_core`` built in one call through the
         builder balances; ``clk_fe`` built first and held. A trim after
         the tree and on the global routes resizes whole branches toward
         the mean and adds a buffer where a branch is a stage short
-        (2 buffers; 2.0 used 208 delay cells). Skew targets restated for
-        10.0 ns.
+        (2 buffers; 2.0 used 208 delay cells). Skew targets of
+        ``clk_core`` restated from the trimmed tree.
 K3      Synchronizer placement: a chain's first stage takes the nearest row
         whose stretch meets no macro or row end.
 K2      Synchronizers (section 13.1): resolution limit 6.0 ns from an MTBF
@@ -176,7 +176,7 @@ check-clock-slew``, run 034; run 032 before the trim in brackets).
 Clock           Figure                          ss          tt          ff          Target ss/tt/ff
 ==============  ==============================  ==========  ==========  ==========  ===================
 ``clk_core``    Mean latency                    4.082 ns    2.301 ns    1.535 ns    4.50/2.60/1.80 ns
-``clk_core``    Skew over all sinks             0.315 ns    0.159 ns    0.099 ns    0.55/0.30/0.20 ns
+``clk_core``    Skew over all sinks             0.315 ns    0.159 ns    0.099 ns    0.40/0.25/0.17 ns
                 (run 032)                       (0.522)     (0.274)     (0.177)
 ``clk_core``    Port registers from their mean  0.089 ns    0.060 ns    0.035 ns    0.20/0.12/0.08 ns
 ``clk_fe``      Mean latency                    2.765 ns    1.583 ns    1.069 ns    3.00/1.80/1.20 ns
@@ -184,14 +184,21 @@ Clock           Figure                          ss          tt          ff      
 Both            Worst slew at a tree pin        0.294 ns    0.185 ns    0.136 ns    0.30 ns
 ==============  ==============================  ==========  ==========  ==========  ===================
 
-The builder balances the gated branches coarsely. Over the netlist and
-setting variants routed in run 031 the skew at ss ranged from 0.38 to
-0.52 ns, so the skew targets of release 2.0 were raised for 10.0 ns
-(specification, section 14). The trim brings the release layout to
-0.315 ns at ss; on a second placement of the same netlist it left
-0.348 ns (run 033), so the targets stay. The trim costs about 170 um2 of
-cells and 0.014 mW of logic and clock power at 10.0 ns against the same
-layout without it (run 033a).
+The builder alone balances the gated branches coarsely, and over the
+netlist and setting variants routed in run 031 the skew at ss ranged from
+0.38 to 0.52 ns, so release 3.0 first set the skew targets of
+``clk_core`` at 0.55, 0.30 and 0.20 ns. After the trim those would have
+let a loss of 0.2 ns pass, so they are restated from the trimmed tree
+(FDC specification, section 14). The target at ss is 4% of the 10.0 ns
+period, 0.40 ns, within the +0.729 ns of setup slack at ss (run 034). It
+stands 0.085 ns above the release layout (0.315 ns, run 034) and 0.052 ns
+above the 0.348 ns that the trim left on a second placement of the same
+netlist (run 033). The targets at tt and ff, 0.25 and 0.17 ns, take the
+larger of the two layouts' ratios to their ss skew, because the second
+placement reads 0.221 and 0.144 ns there, over the 0.20 and 0.13 ns that
+the release layout's ratios alone would give. The trim costs about
+170 um2 of cells and 0.014 mW of logic and clock power at 10.0 ns against the
+same layout without it (run 033a).
 
 
 5 Power and area by cause
@@ -274,9 +281,16 @@ The items below are open or known limits of release 3.0.
   trim). The trim judges on estimates: it does not see the late end behind
   the middle north row's loaded leaf driver until extraction, and it does
   not repair slew, so on a second placement a builder net it left alone
-  routed to 0.314 ns at ss, over the 0.30 ns limit (run 033). A tree that
-  balances by construction, for example gate copies at the leaf level with
-  sized leaf drivers, is left for a later release.
+  routed to 0.314 ns at ss, over the 0.30 ns limit (run 033). The restated
+  skew targets stand only 0.026 to 0.052 ns above that second placement's
+  skew, so a placement change that moves the balance further fails the
+  clock check. The slew check's bad input is timed with placement
+  estimates, under which the unedited layout is already over the slew
+  limit, so it does not show that the weak leaf buffers alone are caught.
+  The skew check's bad input is timed with the routed layout's extraction
+  for that reason. A tree that balances by construction, for example gate
+  copies at the leaf level with sized leaf drivers, is left for a later
+  release.
 * The combiner and weights close by repair at 10.0 ns (192 endpoints
   short without it); their restructuring cost more power and area than
   the repair.

@@ -982,18 +982,23 @@ the FIFO (section 13.1). Sign-off's port skew limit is 0.5 ns.
 
 The targets of the trees, which the project's clock check measures at
 every corner on the routed layout with sign-off's extraction rules, are
-given in the table below. The builder balances the gated branches against
-the free ones coarsely: over the four netlist and setting variants routed
-in run 031 the skew of ``clk_core`` at ss ranged from 0.38 to 0.52 ns,
-with one gated group off by up to 0.2 ns each time, and no setting held
-that for every netlist. The skew target of release 2.0 (0.45 ns at ss)
-is therefore raised to 0.55 ns at ss, 5.5% of the 10.0 ns period, with
-the other corners at the ratio of the tree's measured skews (0.30 and
-0.20 ns). The cost is setup margin, which sign-off's timing includes, and
-the layout keeps more than 0.4 ns of setup slack at 10.0 ns. The trim
-takes the release layout to about 0.32 ns at ss (run 033), but it judges
-on estimates, and on a second placement of the same netlist it left
-0.35 ns, so the targets stay as they are. Port
+given in the table below. The skew target of ``clk_core`` at ss is 4% of
+the 10.0 ns period, 0.40 ns, which the fastest grade's setup slack at ss
+(+0.729 ns, run 034) covers with room to spare. It stands 0.085 ns above
+the release 3.0 layout (0.315 ns, run 034) and 0.052 ns above the
+0.348 ns that the trim left on a second placement of the same netlist
+(run 033), so the tree may move that much with the placement, but a loss
+of balance of 0.1 ns fails. The ratio of the corners also moves with the
+placement. The release layout reads 0.50 and 0.31 of its ss skew at tt
+and ff, and the second placement 0.64 and 0.41 (0.221 and 0.144 ns), so
+the targets at tt and ff take the larger ratios, 0.25 and 0.17 ns. These
+stand 0.091 and 0.071 ns above the release layout and 0.029 and
+0.026 ns above the second placement. Release 3.0 first set 0.55, 0.30
+and 0.20 ns, while the builder alone left 0.38 to 0.52 ns at ss
+(run 031), and after the trim those figures would have let a loss of
+0.2 ns pass. The check is seen to fail on skew once the root buffer
+behind the middle north copy of the ``u_bank0`` port gate is a
+``clkbuf_8`` instead of a ``clkbuf_16``. Port
 registers are those that a port reaches in one stage of logic, the first
 and last flops of the scan chains among them. At 10.0 ns the latest port
 registers are the output stage's valid flags, behind the output gate,
@@ -1006,7 +1011,7 @@ output stage keep more than 0.9 ns of slack without setup repair
 Clock           Figure                               ss        tt        ff
 ==============  ===================================  ========  ========  ========
 ``clk_core``    Mean latency, at most                4.50 ns   2.60 ns   1.80 ns
-``clk_core``    Skew over all sinks, at most         0.55 ns   0.30 ns   0.20 ns
+``clk_core``    Skew over all sinks, at most         0.40 ns   0.25 ns   0.17 ns
 ``clk_core``    Port registers from their mean       0.20 ns   0.12 ns   0.08 ns
 ``clk_fe``      Mean latency, at most                3.00 ns   1.80 ns   1.20 ns
 ``clk_fe``      Skew over all sinks, at most         0.10 ns   0.06 ns   0.04 ns

@@ -242,7 +242,7 @@ equiv-bad: $(PLACED_DB)
 # The command judges the routed layout. Its verdict and the own checks
 # below all run, and the target fails if any of them failed.
 SIGNOFF_CHECKS = check-scan check-scan-bad check-reset-known check-reset-known-bad \
-    check-clock-slew check-clock-slew-bad check-floorplan-routed check-floorplan-routed-bad \
+    check-clock-slew check-clock-slew-bad check-clock-skew-bad check-floorplan-routed check-floorplan-routed-bad \
     equiv-routed equiv-routed-bad check-sync check-sync-bad reset-tree reset-tree-bad \
     check-spares check-spares-bad area-growth area-growth-bad power-breakdown power-breakdown-bad \
     register-power register-power-bad gate-duty-bad clock-inventory clock-inventory-bad \
@@ -354,6 +354,29 @@ check-clock-slew-bad: $(ROUTED_CONNECTIONS)
 	    > $(CHECK_DIR)/clock_slew_bad.log 2>&1; then echo "check-clock-slew passed weak leaf buffers"; exit 1; fi
 	grep -q '^FAIL' $(CHECK_DIR)/clock_slew_bad.rpt
 	grep -m3 '^FAIL' $(CHECK_DIR)/clock_slew_bad.rpt
+
+# The check must fail on skew once the root buffer behind one gate copy
+# of the latest group is a size smaller. Placement estimates already put
+# the unedited layout over the skew target, so the bad layout is timed
+# with the routed layout's own extraction at ss instead, and that layout
+# must pass first. The swapped cell keeps its pin names, so the routed
+# parasitics still fit its nets.
+SKEW_BAD_CELL = clkbuf_0_u_bank0_u_cg_port_u_gate_middle_north_gclk
+
+check-clock-skew-bad: $(ROUTED_CONNECTIONS)
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/clock_skew_routed.rpt $(CHECK_DIR)/clock_skew_bad.rpt
+	$(call SLEW_RUN,$(ROUTED_DEF),ss_100C_1v60,$(CHECK_DIR)/clock_skew_routed.rpt) > $(CHECK_DIR)/clock_skew_routed.log 2>&1 \
+	    || { cat $(CHECK_DIR)/clock_skew_routed.rpt; echo "check-clock-slew failed the routed layout"; exit 1; }
+	grep '^latency clk_core' $(CHECK_DIR)/clock_skew_routed.rpt
+	sed -E 's/^ *- ($(SKEW_BAD_CELL)) sky130_fd_sc_hd__clkbuf_16 /    - \1 sky130_fd_sc_hd__clkbuf_8 /' \
+	    $(ROUTED_CONNECTIONS) > $(CHECK_DIR)/clock_skew_bad.def
+	! cmp -s $(ROUTED_CONNECTIONS) $(CHECK_DIR)/clock_skew_bad.def
+	if SLEW_SPEF=$(CHECK_DIR)/clock_skew_routed.spef \
+	    $(call SLEW_RUN,$(CHECK_DIR)/clock_skew_bad.def,ss_100C_1v60,$(CHECK_DIR)/clock_skew_bad.rpt) \
+	    > $(CHECK_DIR)/clock_skew_bad.log 2>&1; then echo "check-clock-slew passed a late gated branch"; exit 1; fi
+	grep -q '^FAIL  skew clk_core' $(CHECK_DIR)/clock_skew_bad.rpt
+	grep '^latency clk_core\|^FAIL  skew\|pins over' $(CHECK_DIR)/clock_skew_bad.rpt
 
 # Floorplan and scan targets on the routed layout. The check reads
 # connections only, so its copy of the DEF has the wiring taken out.

@@ -29,11 +29,15 @@ read_lef $sram_lef
 read_def $def_file
 
 # The timer sees extracted parasitics only once they are read back. A
-# DEF without wiring (the bad input) has nothing to extract, and is
-# timed with placement estimates only when SLEW_PLACED is set, so that a
-# SPEF of an earlier run is never read in its place.
+# DEF without wiring (a bad input) has nothing to extract, and is timed
+# with placement estimates only when SLEW_PLACED is set, or with the
+# parasitics of the routed layout only when SLEW_SPEF names them, so
+# that a SPEF of an earlier run is never read in its place unasked.
 file delete -force $spef
-if {[info exists ::env(SLEW_PLACED)] && $::env(SLEW_PLACED)} {
+if {[info exists ::env(SLEW_SPEF)] && $::env(SLEW_SPEF) ne ""} {
+    if {![file exists $::env(SLEW_SPEF)]} { error "clock slew: no parasitics in $::env(SLEW_SPEF)" }
+    read_spef $::env(SLEW_SPEF)
+} elseif {[info exists ::env(SLEW_PLACED)] && $::env(SLEW_PLACED)} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
 } else {
@@ -184,9 +188,9 @@ foreach clock {clk_core clk_fe} {
 # Tree targets of the specification: mean insertion delay, skew over all
 # sinks and spread of the port registers about their mean, in ns
 set tree_targets {
-    ss_100C_1v60 {clk_core 4.50 0.55 0.20  clk_fe 3.00 0.10 0.08}
-    tt_025C_1v80 {clk_core 2.60 0.30 0.12  clk_fe 1.80 0.06 0.05}
-    ff_n40C_1v95 {clk_core 1.80 0.20 0.08  clk_fe 1.20 0.04 0.035}
+    ss_100C_1v60 {clk_core 4.50 0.40 0.20  clk_fe 3.00 0.10 0.08}
+    tt_025C_1v80 {clk_core 2.60 0.25 0.12  clk_fe 1.80 0.06 0.05}
+    ff_n40C_1v95 {clk_core 1.80 0.17 0.08  clk_fe 1.20 0.04 0.035}
 }
 foreach {clock latency skew port} [dict get $tree_targets $corner] {
     lassign [dict get $limits_seen $clock] mean measured_skew spread
