@@ -402,22 +402,21 @@ bounds the crossings and the reset inputs by 10.0 ns. The 10.0 ns grade
 also needs the demodulator to take the faster output stream: a block
 takes the same 4,096 core cycles at every clock, 40.96 us at 10.0 ns.
 
-The block's worst port slack of the 10.0 ns and 13.0 ns sets is given in
-the table below (run 034; setup at the slow corner, hold at the fast one,
-functional mode; run 032 before the clock tree trim gave +1.174 ns for
-``dm_ready`` at 10.0 ns).
+The block's worst port slack of the 10.0 ns and 13.0 ns sets in run 034
+is given in the table below, with setup at the slow corner and hold at the
+fast corner of the 13.0 ns set, in the functional mode. The table is
+written from sign-off's timing tables by ``make port-table
+PORT_TABLE_RUN=034``. Run 032, before the clock tree trim, gave +1.174 ns
+for ``dm_ready`` at 10.0 ns.
 
-.. figure-source: build/signoff/fdc-fast/ (run 034) timing/func/ss_100C_1v60/sta.tsv
-.. figure-source: build/signoff/fdc/ (run 034) timing/func/ss_100C_1v60/sta.tsv, timing/func/ff_n40C_1v95/sta.tsv
+.. include:: port_slack.inc
 
-======================================  ============  ===================  ==================  ==================  ========
-Ports                                   Clock         Budget outside       Setup, 10.0 ns      Setup, 13.0 ns      Hold
-======================================  ============  ===================  ==================  ==================  ========
-``fe_valid``, ``fe_data``               ``clk_fe``    input, 0 to 12 ns    +13.266 ns          +13.266 ns          +0.088
-``dm_ready``                            ``clk_core``  input, 0 to 45%      +1.662 ns           +3.222 ns           +0.486
-``dm_valid``, ``dm_data``, ``dm_last``  ``clk_core``  output, 0 to 40%     +1.719 ns           +3.429 ns           +0.516
-``st_*``                                ``clk_core``  output, 0 to 40%     +1.454 ns           +3.164 ns           +0.699
-======================================  ============  ===================  ==================  ==================  ========
+Sign-off's timing table lists only the worst path into each endpoint, so
+an input's figure is its worst over the endpoints whose worst path it
+starts. A path from that input to any other endpoint is not listed and
+can have less slack. No setup path from ``fe_data`` is listed, so the
+setup figures of the first row are those of ``fe_valid``. The output
+figures have no such gap, because each output is an endpoint.
 
 The output stage now takes ``dm_ready`` into registers through one gate
 (a skid buffer), with the handshake of the FDC interface unchanged. The

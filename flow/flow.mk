@@ -247,7 +247,7 @@ SIGNOFF_CHECKS = check-scan check-scan-bad check-reset-known check-reset-known-b
     check-spares check-spares-bad area-growth area-growth-bad power-breakdown power-breakdown-bad \
     register-power register-power-bad gate-duty-bad clock-inventory clock-inventory-bad \
     gate-enable-slack gate-enable-slack-bad frozen-footprint-bad bench-fast bench-fast-bad \
-    bench-fast-reset bench-fast-reset-bad cases-grade-bad bench-late-reset bench-late-reset-bad \
+    bench-fast-reset bench-fast-reset-bad cases-grade-bad bench-late-reset bench-late-reset-bad port-table-bad \
     sync-mtbf-bad-base
 
 .PHONY: signoff signoff-run $(SIGNOFF_CHECKS)
@@ -526,3 +526,33 @@ path-table-bad: $(FDC_BUILD)/paths.tsv
 	if $(PYTHON) scripts/path_table.py $(FDC_BUILD)/check/bad_paths.tsv --margin 0 --title bad > /dev/null 2>&1; then \
 	    echo "path table read a cut row"; exit 1; fi
 	echo "path-table-bad: a cut row is refused"
+
+# ===================================================================
+# Port slack table of the integration notes
+# ===================================================================
+# Sign-off's reports do not carry the run number, so it is given with
+# the target (make port-table PORT_TABLE_RUN=034), which fails without
+# it. The target writes into doc/, so it is run by hand after a sign-off
+# run, and make signoff runs only its bad input.
+PORT_TABLE_RUN   ?=
+PORT_FAST_SETUP  ?= build/signoff/fdc-fast/timing/func/ss_100C_1v60/sta.tsv
+PORT_BASE_SETUP  ?= build/signoff/fdc/timing/func/ss_100C_1v60/sta.tsv
+PORT_BASE_HOLD   ?= build/signoff/fdc/timing/func/ff_n40C_1v95/sta.tsv
+PORT_TABLE_BAD    = $(CHECK_DIR)/port_table_bad
+PORT_TABLE        = $(PYTHON) scripts/port_table.py --fast-setup $(PORT_FAST_SETUP) --base-hold $(PORT_BASE_HOLD)
+
+.PHONY: port-table port-table-bad
+
+port-table:
+	$(PORT_TABLE) --base-setup $(PORT_BASE_SETUP) --run "$(PORT_TABLE_RUN)" --out doc/port_slack.inc
+
+# The table must fail on a base report without its dm_ready rows
+port-table-bad:
+	rm -rf $(PORT_TABLE_BAD) && mkdir -p $(PORT_TABLE_BAD)
+	awk -F'\t' '{ for (i = 1; i <= NF; i++) if ($$i == "dm_ready") next; print }' $(PORT_BASE_SETUP) > $(PORT_TABLE_BAD)/sta.tsv
+	! cmp -s $(PORT_BASE_SETUP) $(PORT_TABLE_BAD)/sta.tsv
+	if $(PORT_TABLE) --base-setup $(PORT_TABLE_BAD)/sta.tsv --run 0 --out $(PORT_TABLE_BAD)/port_slack.inc \
+	    > $(PORT_TABLE_BAD)/table.log 2>&1; then echo "port-table passed a report without dm_ready rows"; exit 1; fi
+	grep -q 'no setup row for dm_ready' $(PORT_TABLE_BAD)/table.log
+	test ! -e $(PORT_TABLE_BAD)/port_slack.inc
+	cat $(PORT_TABLE_BAD)/table.log
