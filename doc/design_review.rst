@@ -709,3 +709,126 @@ below, each with its fix, the test or run that shows it and its result.
        and overrun runs; the output unit's testbench and its bad skid
        buffer.
      - passed: dm_ready +1.662 ns at 10.0 ns (run 034; run 032: +1.174 ns); backpressure and overrun pass at 13.0 and 10.0 ns with at most 10 words in flight; the output unit's testbench fails on a broken skid buffer
+
+7 Release 3.0 record review
+===========================
+
+Release 3.0's records (runs 032 to 035), README, release notes and layout
+picture were read once, and the plan that finishes the release was then
+read against the case generator, the locked testbench and the block
+schedule. Z1 to Z4 come from the first reading, Z5 to Z8 from the second.
+The findings are listed in the table below, each with its fix, the test or
+run that shows it and its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - Z1
+     - The case ``reset_both`` reset both domains 80 words (41.65 us)
+       after the fourth block's last sample word and marked that block as
+       cut. At 13.0 ns that is 3,205 core cycles into the block, at
+       10.0 ns 4,165, after ``dm_last`` at 4,096, and the testbench stops
+       on "dm_last of a block with no marked 128th sample word" (run 035;
+       release 2.0's RTL fails the same way).
+     - serious
+     - The case left the lock until release. The generator writes it so
+       that the resets cut the block at every grade (73 words), and keeps
+       the old case as ``reset_both_late`` for 13.0 and 12.5 ns.
+     - The twelve locked runs at 13.0, 12.5 and 10.0 ns; ``fdc-fast``
+       with ``--release``; ``make bench-late-reset`` and its bad run at
+       10.0 ns.
+     - passed: the twelve locked runs pass at 13.0, 12.5 and 10.0 ns on the new case, and the late case passes at 13.0 ns and fails at 10.0 ns on that message (run 036); ``fdc-fast`` SIGNOFF PASS with ``--release`` from a clean checkout (run 037), as run 035 had failed
+   * - Z2
+     - The clock tree's skew targets (0.55, 0.30 and 0.20 ns at ss, tt
+       and ff) stood far above the measured 0.315, 0.159 and 0.099 ns, so
+       a 0.2 ns regression would pass.
+     - minor
+     - Targets restated to 0.40, 0.25 and 0.17 ns (FDC specification,
+       section 14): 4% of the 10.0 ns period at ss, 0.085 ns above the
+       release layout and 0.052 ns above a second placement of the same
+       netlist (run 033); tt and ff at the larger of the two layouts'
+       ratios to their ss skew.
+     - ``make check-clock-slew`` on the release layout; ``make check-clock-skew-bad`` (the root buffer behind the middle north copy of ``u_bank0``'s port gate a ``clkbuf_8`` instead of a ``clkbuf_16``, timed on the routed extraction).
+     - passed: 0.315, 0.159 and 0.099 ns on the release layout; the edited layout fails at 0.439 ns at ss, which the old 0.55 ns target would have passed (run 037)
+   * - Z3
+     - The worst clock slew at ss is 0.294 ns against 0.30 ns, on
+       wire-limited nets (the middle north row's leaf net of 546 um, the
+       ``clk_fe`` tap's first-level net, ``trunk_3``). A second placement
+       routed one builder net to 0.314 ns (run 033).
+     - minor
+     - Listed as open, with its fix for the next layout: a split with an
+       added buffer and a new balance. The 3.0 layout is not changed for
+       it.
+     - README and release 3.0 notes.
+     - listed in both; 0.294 ns at ss on the release layout (run 034, run 037 rebuilt the same layout)
+   * - Z4
+     - The integration notes' port table was regenerated from the
+       sign-off timing table by a script that was not committed.
+     - minor
+     - ``make port-table`` writes the table from the sign-off reports of
+       ``fdc`` and ``fdc-fast`` with a committed generator, and the table
+       names the run it reads.
+     - ``make port-table``; ``make port-table-bad`` (a report without the
+       ``dm_ready`` rows).
+     - passed: the table of run 037's reports, which it names, gives run 034's figures; the generator refuses a report without the ``dm_ready`` rows (run 037)
+   * - Z5
+     - A reset point past the forward transforms at 13.0 ns leaves at most
+       about 400 cycles to ``dm_last`` at 10.0 ns, and 64 words would put
+       the slower grades' reset in the forward transforms, where
+       ``reset_core`` already resets, losing the reset in
+       track-and-combine.
+     - serious
+     - 73 words: with run 10's ``+reset_delay=5`` the core reset comes
+       2,925, 3,042 and 3,801 core cycles after the word at 13.0, 12.5 and
+       10.0 ns (track-and-combine, track-and-combine, inverse transform),
+       about 294 cycles before ``dm_last`` at 10.0 ns, with the latency of
+       4,096 cycles stated in the specification (section 6).
+     - The case's docstring; run 10 at the three periods with a monitor of
+       the control state at the reset.
+     - passed: the control unit was in its combine run state at 13.0 and
+       12.5 ns and its inverse run state at 10.0 ns when the reset came,
+       and the block's 128 words were abandoned at each (run 036)
+   * - Z6
+     - A check that every case holds at all three grades would fail on the
+       cases valid at one grade by design (the two 2.5 Msps cases, the
+       kept late case), and the model's test writes every case, so CI
+       would fail.
+     - serious
+     - The generator keeps a table of the grades of each case beside its
+       word interval and checks each case at its own grades; the late case
+       asked for at 10.0 ns is the bad input.
+     - ``make model-test`` in CI (every case written and checked);
+       ``make cases-grade-bad``.
+     - passed: every case written at its grades; the late case at 10.0 ns
+       refused, the reset coming up to 4,288 cycles after the word (run 036)
+   * - Z7
+     - The model cannot know the run's ``reset_delay`` or the latency under
+       random ``dm_ready``, so a two-sided check cannot be decided.
+     - serious
+     - The check takes the latest time the testbench can apply each reset
+       (the end of its gap and one front-end cycle) against the latency
+       with ``dm_ready`` high. The other side holds by construction (a
+       66.6 us window against a 53.2 us latency at 13.0 ns) and is stated
+       in the generator and the model notes.
+     - ``make model-test``; ``make cases-grade-bad``.
+     - passed: the new case's latest reset is 3,925 cycles after the word
+       at 10.0 ns, 170 before ``dm_last`` (run 036)
+   * - Z8
+     - After the rewrite ``reset_both_fast`` (80 words at 2.5 Msps) is no
+       longer ``reset_both``'s stream, and five places described it so.
+       The mutant figures of 27 of 30 and 16 of 20 were the release
+       notes', not run 034's record.
+     - minor
+     - The texts call it the late case's twin. Mutant figures are
+       compared for the same configuration and set of runs.
+     - The generator, ``fdc-fast``'s configuration, the power checks' make
+       include, the testbench notes and the release 3.0 notes; the mutant
+       figures of runs 034, 036 and 037.
+     - passed: the five places call it the late case's twin; the draw gives 27 of 30 and 16 of 20 at 13.0 and 12.5 ns as in run 034, and 27 of 30 and 15 of 20 at 10.0 ns with and without the extra runs (runs 036 and 037), mutant 91 being the new survivor there

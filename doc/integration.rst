@@ -402,12 +402,13 @@ bounds the crossings and the reset inputs by 10.0 ns. The 10.0 ns grade
 also needs the demodulator to take the faster output stream: a block
 takes the same 4,096 core cycles at every clock, 40.96 us at 10.0 ns.
 
-The block's worst port slack of the 10.0 ns and 13.0 ns sets in run 034
-is given in the table below, with setup at the slow corner and hold at the
-fast corner of the 13.0 ns set, in the functional mode. The table is
-written from sign-off's timing tables by ``make port-table
-PORT_TABLE_RUN=034``. Run 032, before the clock tree trim, gave +1.174 ns
-for ``dm_ready`` at 10.0 ns.
+The block's worst port slack of the 10.0 ns and 13.0 ns sets in the
+release run 037 is given in the table below, with setup at the slow corner
+and hold at the fast corner of the 13.0 ns set, in the functional mode.
+The table is written from sign-off's timing tables by ``make port-table
+PORT_TABLE_RUN=037``, and run 034's reports give the same figures. Run
+032, before the clock tree trim, gave +1.174 ns for ``dm_ready`` at
+10.0 ns.
 
 .. include:: port_slack.inc
 
@@ -420,8 +421,7 @@ figures have no such gap, because each output is an endpoint.
 
 The output stage now takes ``dm_ready`` into registers through one gate
 (a skid buffer), with the handshake of the FDC interface unchanged. The
-10.0 ns grade is not signed off: its locked ``reset_both`` run fails for a
-reason in the test case (FDC release 3.0 notes, section 6).
+10.0 ns grade is signed off with the two others (release run 037).
 
 10 Hand-off views
 =================

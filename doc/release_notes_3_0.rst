@@ -15,14 +15,13 @@ butterfly and tracker stages were rebalanced within their 8 and 10 cycles,
 the output gained a skid buffer, and the clock tree balances its gated
 branches by the size of its cells, with two added buffers (release 2.0:
 208 delay cells). The recorded run is 034 at commit 54a58a3 (run 032 at
-54c5797 before it). Release 3.0 is not released: the locked testbench's
-``reset_both`` run fails at 10.0 ns for a reason in its case (section 6),
-so ``fdc-fast`` stays open. ``make signoff SIGNOFF_FLAGS=--release`` in a
-clean checkout of e01d242 (run 035) rebuilt run 034's routed DEF byte
-for byte and gave SIGNOFF PASS for ``fdc`` and ``fdc-eco`` with the
-release bars, and SIGNOFF FAIL for ``fdc-fast`` on its four pending
-items alone. Release 2.0 remains the signed-off release and rebuilds
-from commit 8ad9f5e.
+54c5797 before it). Release 3.0 is signed off: ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of the release commit
+74a1d7a (run 037) rebuilt run 034's routed DEF byte for byte and gave
+SIGNOFF PASS for all three configurations with the release bars and an
+empty ``signoff/pending``. Run 035 had failed ``fdc-fast`` on the locked
+testbench's ``reset_both`` run, for a reason in its case, which was
+written again (section 6).
 
 The routed die of run 034, drawn from its GDS (``make route-image``):
 
@@ -108,7 +107,7 @@ workload at 1.92 Msps.
 Figure                            2.0, 13.0 ns       2.0, 12.5 ns       3.0, 13.0 ns       3.0, 12.5 ns       3.0, 10.0 ns
 ================================  =================  =================  =================  =================  =================
 Sign-off run                      026                026                034                034                034
-Verdict                           PASS               PASS               PASS               PASS               OPEN (4 pending)
+Verdict                           PASS (027)         PASS (027)         PASS (037)         PASS (037)         PASS (037)
 Synthesized cells                 38,216             38,216             41,949             41,949             41,949
 Registers                         7,063              7,063              7,871              7,871              7,871
 Routed cell area (sign-off)       475,860 um2        475,860 um2        516,117 um2        516,117 um2        516,117 um2
@@ -151,8 +150,9 @@ the same RTL, so the trial would not exercise setup repair there.
 The block cycles stay at 4,096 for the workload at 1.92 Msps and at
 2.5 Msps (``make bench-fast``), against the limit of 5,120, and for the
 ``reset_both_fast`` case at 2.5 Msps (``make bench-fast-reset``). The mutant
-draw on the re-pipelined RTL catches 27 of 30 over all modules and 16 of
-20 in control logic (bars 26 and 14), as listed in the testbench notes.
+draw on the re-pipelined RTL catches 27 of 30 over all modules at every
+clock, and 16 of 20 in control logic at 13.0 and 12.5 ns and 15 of 20 at
+10.0 ns (bars 26 and 14, run 037), as listed in the testbench notes.
 
 4 Clock tree
 ============
@@ -252,27 +252,69 @@ from synthesis at 10.0 ns instead of 13.0 ns. The routed layout stays
 7,283 um2 under the bound of 523,400 um2 (run 034; run 032: 512,510 um2).
 
 
-6 Open items and known limits
+6 The reset_both case
+=====================
+
+The locked testbench's run 10 (``+test=reset_both +reset_ns=125
++reset_delay=5 +seed=10``) resets both domains inside the fourth block of
+the case ``reset_both``, which the model marks as cut. The case was first
+written with the resets 80 words after that block's last sample word
+(41.65 us). At 13.0 ns the core reset came 3,205 core cycles after that
+word and cut the block. At 10.0 ns it came at 4,165 cycles, after the
+block's ``dm_last`` at the 4,096th, and the testbench stopped on "dm_last
+of a block with no marked 128th sample word" with every word compared up
+to then equal. Run 035 (``make signoff SIGNOFF_FLAGS=--release`` in a
+clean checkout of e01d242) failed ``fdc-fast`` on that run alone, in
+bench, coverage, mutants and gatesim, and release 2.0's RTL fails it the
+same way. The expected output of the case held only for core periods
+above about 10.2 ns, so the fault lay in the case.
+
+The generator now writes ``reset_both`` with the resets 73 words after
+that word. The point of the core reset with run 10's ``+reset_delay=5``,
+the phase of the block it meets (the control unit's state, run 036) and
+the cycles left before ``dm_last`` are given in the table below for each
+grade.
+
+=======  =================================  =======================  ====================
+Grade    Core reset after the 128th word    Phase                    Before ``dm_last``
+=======  =================================  =======================  ====================
+13.0 ns  2,925 cycles                       track and combine        about 1,170 cycles
+12.5 ns  3,042 cycles                       track and combine        about 1,050 cycles
+10.0 ns  3,801 cycles                       inverse transform        about 294 cycles
+=======  =================================  =======================  ====================
+
+The seed, channels, configuration and synchronization packets after the
+reset and the four blocks that follow are those of the first case. The
+generator keeps the grades at which each case holds, and refuses to write
+a case in which the latest time the testbench can apply a reset (the end
+of its gap and one front-end cycle) falls after the cut block's
+``dm_last`` at one of them (FDC reference model, section 2). The first
+case is kept as ``reset_both_late`` for 13.0 and 12.5 ns. ``make
+bench-late-reset`` runs it with run 10's plusargs at 13.0 ns, where it
+passes, and at 10.0 ns, where it must fail on that message.
+``reset_both_fast`` is its twin at 2.5 Msps.
+
+The final runs are given in the table below.
+
+====  =======  ==============================================  ===============================================
+Run   Commit   Runs                                            Result
+====  =======  ==============================================  ===============================================
+035   e01d242  ``make signoff SIGNOFF_FLAGS=--release``,       ``fdc`` and ``fdc-eco`` PASS, ``fdc-fast``
+               clean checkout, first case                      FAIL on run 10 (bench, coverage, mutants,
+                                                               gatesim)
+036   9bd1a3a  ``signoff run --only bench`` of the three       every locked run passes at 13.0, 12.5 and
+               configurations; coverage, mutants and           10.0 ns; ``fdc-fast`` with its extra runs:
+               gatesim of ``fdc-fast``                         98.9% lines, 27 of 30 and 15 of 20 mutants
+037   74a1d7a  ``make signoff SIGNOFF_FLAGS=--release`` and    SIGNOFF PASS ``fdc`` (30 passed), ``fdc-fast``
+               ``make handoff``, clean checkout, new case      (31) and ``fdc-eco`` (31); every own check
+                                                               passes; routed DEF equal to run 034's
+====  =======  ==============================================  ===============================================
+
+7 Open items and known limits
 =============================
 
 The items below are open or known limits of release 3.0.
 
-* The locked testbench's run 10 (``reset_both``) fails at 10.0 ns. Its
-  case marks the fourth block as cut by a core reset that follows the
-  block's last sample word by 41.65 us, 3,205 core cycles at 13.0 ns, but
-  4,165 cycles at 10.0 ns, after the block has ended (4,095 cycles after
-  that word), so the testbench stops on a ``dm_last`` with no marked
-  block. Every word compared up to then matches. ``fdc-fast`` lists
-  bench, coverage, mutants and gatesim as pending for it, so 3.0 cannot
-  pass ``--release`` with the locked testbench and cases as they are
-  (run 035: SIGNOFF FAIL on those four items alone). The
-  same case written at 2.5 Msps (``reset_both_fast``) puts the reset
-  3,206 core cycles after that word at 10.0 ns; run with run 10's
-  plusargs by ``make bench-fast-reset`` (and as an extra run of
-  ``fdc-fast``'s coverage and mutant checks), it cuts the block and
-  passes. A block that ended more than 4,165 cycles after its last
-  sample word would let the locked run pass at 10.0 ns; the schedule is
-  not lengthened to suit the case.
 * Run 032's failing own check (two write-pointer synchronizer stages
   28.5 and 46.8 um apart, limit 25 um) is closed: the stages stand at most
   15.6 um apart in run 034, and ``make signoff`` passes every own check.
@@ -291,6 +333,19 @@ The items below are open or known limits of release 3.0.
   for that reason. A tree that balances by construction, for example gate
   copies at the leaf level with sized leaf drivers, is left for a later
   release.
+* The worst clock slew at ss is 0.294 ns against the SDC's clock-path
+  limit of 0.30 ns (run 034). It lies on wire-limited nets: the middle
+  north row's leaf net (a ``clkbuf_16`` driving 8 loads over 546 um), the
+  ``clk_fe`` tap's first-level net (883 um) and ``trunk_3`` (785 um), where
+  a larger driver does not help. It passes, and the 3.0 layout is not
+  changed for it. The next layout splits these nets with an added buffer
+  each and balances the tree again.
+* At 10.0 ns the mutant draw catches 15 of the 20 control mutants (bar
+  14), one fewer than at 13.0 and 12.5 ns. Mutant 91 (``load_start`` stuck
+  at 0 in the loader's step register) makes the loader issue slot 0 twice
+  and finish one cycle late, which changes no port value in the locked
+  runs at that clock. The input and loader unit testbench catches it, but
+  a unit testbench does not count in the draw.
 * The combiner and weights close by repair at 10.0 ns (192 endpoints
   short without it); their restructuring cost more power and area than
   the repair.

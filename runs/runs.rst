@@ -22,7 +22,9 @@ and cell area are the release 1.1 die's. Runs 024 on are of release 2.0;
 release 3.0, laid out at 10.0 ns; 028a ran without setup repair, and
 032, 034 and 035 give sign-off's slack at 13.0, 12.5 and 10.0 ns; 033
 holds the trials of the clock tree trim (033b to 033e are in its
-record); 035 is the clean checkout with the release bars.
+record); 035 is the clean checkout with the release bars, 036 the
+function checks of the rewritten ``reset_both`` case, and 037 the release
+run from a clean checkout.
 
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================
 Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Overflow  DRC       Cell area (um2)
@@ -103,5 +105,9 @@ Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Ov
 034   54a58a3  make signoff, three     +2.999, +2.764,  0.000      +0.086     0         0         516,117
                clocks, recorded        +0.729
 035   e01d242  make signoff, release   +2.999, +2.764,  0.000      +0.086     0         0         516,117
+               bars, clean checkout    +0.729
+036   9bd1a3a  function checks, new    not timed        not timed  not timed  not run   not run   not measured
+               reset_both case
+037   74a1d7a  make signoff, release   +2.999, +2.764,  0.000      +0.086     0         0         516,117
                bars, clean checkout    +0.729
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================
