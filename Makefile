@@ -10,6 +10,7 @@ SIGNOFF ?= signoff
 
 include model/model.mk
 include flow/flow.mk
+include flow/sq.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/layout_checks.mk

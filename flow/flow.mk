@@ -31,6 +31,14 @@ ROUTED_DB     = $(FDC_BUILD)/route/fdc.odb
 ROUTED_DEF    = $(FDC_BUILD)/route/fdc.def
 FINAL_GDS     = $(FDC_BUILD)/gds/fdc.gds
 
+# Stage scripts; the square derivative gives its own (flow/sq.mk)
+FLOORPLAN_TCL  ?= flow/floorplan.tcl
+PDN_TCL        ?= flow/pdn.tcl
+PLACE_TCL      ?= flow/place.tcl
+CLOCK_TREE_TCL ?= flow/clock_tree.tcl
+CTS_TCL        ?= flow/cts.tcl
+LAYOUT_EXTRA   ?=
+
 FDC_SYNC_LIST = $(SYNC_LIST)
 FDC_SETUP_REPAIR = $(SETUP_REPAIR)
 export FDC_BUILD FDC_SDC CORE_PERIOD FDC_SYNC_LIST FDC_SETUP_REPAIR
@@ -60,16 +68,22 @@ endef
 FORCE:
 
 $(eval $(call stage_key,synth,$(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) tools/synth.tcl $(FDC_SDC) scripts/unit_cells.py,period $(CORE_PERIOD)))
-$(eval $(call stage_key,floorplan,$(SYNTH_NETLIST) flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(FDC_SDC),period $(CORE_PERIOD)))
-$(eval $(call stage_key,place,$(FLOORPLAN_DB) $(SYNC_LIST) flow/setup.tcl flow/parasitics.tcl flow/place.tcl flow/scan.tcl \
-    flow/synchronizers.tcl flow/reset_tree.tcl flow/spares.tcl $(FDC_SDC),period $(CORE_PERIOD) repair $(SETUP_REPAIR)))
-$(eval $(call stage_key,cts,$(PLACED_DB) flow/corners.tcl flow/parasitics.tcl flow/clock_tree.tcl flow/clock_trim.tcl flow/cts.tcl flow/clock_report.tcl $(FDC_SDC),period $(CORE_PERIOD) repair $(SETUP_REPAIR)))
+$(eval $(call stage_key,floorplan,$(SYNTH_NETLIST) flow/setup.tcl flow/parasitics.tcl $(FLOORPLAN_TCL) flow/scan.tcl $(PDN_TCL) $(LAYOUT_EXTRA) $(FDC_SDC),period $(CORE_PERIOD)))
+$(eval $(call stage_key,place,$(FLOORPLAN_DB) $(SYNC_LIST) flow/setup.tcl flow/parasitics.tcl $(PLACE_TCL) flow/scan.tcl \
+    flow/synchronizers.tcl flow/reset_tree.tcl flow/spares.tcl $(LAYOUT_EXTRA) $(FDC_SDC),period $(CORE_PERIOD) repair $(SETUP_REPAIR)))
+$(eval $(call stage_key,cts,$(PLACED_DB) flow/corners.tcl flow/parasitics.tcl $(CLOCK_TREE_TCL) flow/clock_trim.tcl $(CTS_TCL) flow/clock_report.tcl $(LAYOUT_EXTRA) $(FDC_SDC),period $(CORE_PERIOD) repair $(SETUP_REPAIR)))
 $(eval $(call stage_key,route,$(CTS_DB) flow/corners.tcl flow/parasitics.tcl flow/route.tcl flow/clock_trim.tcl flow/clock_report.tcl $(FDC_SDC),period $(CORE_PERIOD)))
 $(eval $(call stage_key,gds,$(ROUTED_DEF) flow/gds.py $(SRAM_LEF),gds))
 
 # ===================================================================
 # Synthesis
 # ===================================================================
+# The square derivative takes release 3.0's netlist as it stands
+ifdef SYNTH_FROM
+$(SYNTH_NETLIST): $(SYNTH_FROM)/fdc.v
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(SYNTH_FROM)/. $(@D)/
+else
 $(SYNTH_NETLIST): $(FDC_BUILD)/synth.key
 	rm -rf $(@D) && mkdir -p $(@D)
 	DESIGN_JSON=$(DESIGN_JSON) SYNTH_DIR=$(@D) SDC_FILE=$(FDC_SDC) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 \
@@ -77,6 +91,7 @@ $(SYNTH_NETLIST): $(FDC_BUILD)/synth.key
 	$(SYNTH_LOG_CHECK) $(@D)/synth.log
 	$(PYTHON) scripts/unit_cells.py $@ --top fdc > $(@D)/unit_cells.rpt
 	cat $(@D)/unit_cells.rpt
+endif
 
 # Synchronizer instances of the RTL, which placement, scan stitching and
 # the synchronizer check take
@@ -90,13 +105,13 @@ $(SYNC_LIST): $(DESIGN_JSON) $(RTL_FILES) scripts/sync_list.py
 $(FLOORPLAN_DB): $(FDC_BUILD)/floorplan.key
 	rm -rf $(@D) && mkdir -p $(@D)
 	FDC_STAGE_INPUT=$(SYNTH_NETLIST) FDC_STAGE_DIR=$(@D) \
-	    $(LAYOUT_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+	    $(LAYOUT_RUN) $(FLOORPLAN_TCL) > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
 	cat $(@D)/floorplan.rpt
 
 $(PLACED_DB): $(FDC_BUILD)/place.key
 	rm -rf $(@D) && mkdir -p $(@D)
 	FDC_STAGE_INPUT=$(FLOORPLAN_DB) FDC_STAGE_DIR=$(@D) \
-	    $(LAYOUT_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	    $(LAYOUT_RUN) $(PLACE_TCL) > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
 	head -5 $(@D)/timing.rpt
 
 $(PLACED_DEF): $(PLACED_DB)
@@ -104,7 +119,7 @@ $(PLACED_DEF): $(PLACED_DB)
 $(CTS_DB): $(FDC_BUILD)/cts.key
 	rm -rf $(@D) && mkdir -p $(@D)
 	FDC_STAGE_INPUT=$(PLACED_DB) FDC_STAGE_DIR=$(@D) \
-	    $(LAYOUT_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	    $(LAYOUT_RUN) $(CTS_TCL) > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 	cat $(@D)/slack.rpt $(@D)/clock_pins.rpt
 
 $(ROUTED_DB): $(FDC_BUILD)/route.key
@@ -327,7 +342,8 @@ check-reset-known-bad: $(ROUTED_DB)
 # Clock slew at every tree pin, each corner and mode
 SLEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SRAM_LIB     = $(FDC_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-SLEW_RUN = SLEW_CORNER=$(2) SLEW_DEF=$(1) SLEW_SRAM_LEF=$(SRAM_LEF) SLEW_SRAM_LIB=$(SRAM_LIB) SLEW_SDC=$(FDC_SDC) \
+SLEW_LAYOUT ?= release
+SLEW_RUN = SLEW_LAYOUT=$(SLEW_LAYOUT) SLEW_CORNER=$(2) SLEW_DEF=$(1) SLEW_SRAM_LEF=$(SRAM_LEF) SLEW_SRAM_LIB=$(SRAM_LIB) SLEW_SDC=$(FDC_SDC) \
     SLEW_REPORT=$(3) openroad -exit -no_init -no_splash -threads 4 scripts/clock_slew.tcl
 
 check-clock-slew: $(ROUTED_DB)

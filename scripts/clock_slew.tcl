@@ -110,6 +110,15 @@ if {![regexp -line {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)} $sdc_text 
     error "clock slew: $sdc_file sets no set_max_transition -clock_path"
 }
 
+# The square derivative's tree is held to a tighter slew at ss than the
+# SDC's limit (SLEW_LAYOUT=square)
+set layout [expr {[info exists ::env(SLEW_LAYOUT)] ? $::env(SLEW_LAYOUT) : "release"}]
+switch $layout {
+    release {}
+    square  { if {$corner eq "ss_100C_1v60"} { set limit [expr {min($limit, 0.27)}] } }
+    default { error "clock slew: unknown layout $layout" }
+}
+
 set channel [open $report w]
 set over 0
 foreach mode {func shift} {
@@ -121,8 +130,10 @@ foreach mode {func shift} {
     set worst 0.0
     set worst_pin ""
     set count 0
+    set slews {}
     foreach name $clock_pins {
         set slew [get_property [get_pins $name] slew_max]
+        lappend slews [list $name $slew]
         incr count
         if {$slew > $worst} {
             set worst $slew
@@ -135,6 +146,9 @@ foreach mode {func shift} {
     }
     puts $channel [format "%-6s %-14s %6d pins  worst %.3f ns at %s  limit %.3f ns" \
         $mode $corner $count $worst $worst_pin $limit]
+    foreach entry [lrange [lsort -real -decreasing -index 1 $slews] 0 7] {
+        puts $channel [format "slew   %-6s %-14s %.3f ns  %s" $mode $corner [lindex $entry 1] [lindex $entry 0]]
+    }
 }
 puts $channel [format "%-6s %-14s %d pins over the limit" all $corner $over]
 
@@ -186,13 +200,18 @@ foreach clock {clk_core clk_fe} {
 }
 
 # Tree targets of the specification: mean insertion delay, skew over all
-# sinks and spread of the port registers about their mean, in ns
-set tree_targets {
+# sinks and spread of the port registers about their mean, in ns, for
+# release 3.0's layout and for the square derivative
+set tree_targets [dict create release {
     ss_100C_1v60 {clk_core 4.50 0.40 0.20  clk_fe 3.00 0.10 0.08}
     tt_025C_1v80 {clk_core 2.60 0.25 0.12  clk_fe 1.80 0.06 0.05}
     ff_n40C_1v95 {clk_core 1.80 0.17 0.08  clk_fe 1.20 0.04 0.035}
-}
-foreach {clock latency skew port} [dict get $tree_targets $corner] {
+} square {
+    ss_100C_1v60 {clk_core 5.20 0.40 0.20  clk_fe 4.80 0.10 0.08}
+    tt_025C_1v80 {clk_core 2.90 0.25 0.12  clk_fe 2.70 0.06 0.05}
+    ff_n40C_1v95 {clk_core 1.95 0.17 0.08  clk_fe 1.80 0.04 0.035}
+}]
+foreach {clock latency skew port} [dict get $tree_targets $layout $corner] {
     lassign [dict get $limits_seen $clock] mean measured_skew spread
     if {$mean > $latency} {
         puts $channel [format "FAIL  latency %s %s: mean %.3f ns over %.3f ns" $clock $corner $mean $latency]

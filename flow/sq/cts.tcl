@@ -1,0 +1,113 @@
+# ===================================================================
+# cts.tcl : clock trees, timing repair and reports of the square
+# ===================================================================
+
+set flow_dir [file dirname [file dirname [info script]]]
+source $flow_dir/corners.tcl
+source [file dirname [info script]]/bands.tcl
+
+set out_dir $::env(FDC_STAGE_DIR)
+
+# ===================================================================
+# Tree
+# ===================================================================
+# The trunk, spine, band and tap levels are placed by hand (see
+# clock_tree.tcl), with a copy of each clock gate at every tap that has
+# its registers. The square's target for the worst clock slew is 0.27
+# ns at ss, and the builder's estimate falls short of the extraction by
+# up to 13%, so both calls see 0.24 ns.
+source [file dirname [info script]]/clock_tree.tcl
+set_max_transition -clock_path 0.24 [all_clocks]
+
+# Sink clusters stay within 100 um and register pins at 4/5 of 0.24
+# ns, so that no leaf net reaches a macro clock pin across a band.
+
+# clk_fe: local tree below its tap
+clock_tree_synthesis \
+    -clk_nets  [$fe_tap_net getName] \
+    -root_buf  sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -max_slew  0.18 \
+    -max_sink_slew 0.24 \
+    -sink_clustering_max_diameter 100 \
+    -max_skew  0.05 \
+    -no_gate_clones
+
+# The clk_core call below builds every clock from its pin, so the clk_fe
+# tree is fixed and left out of it. Rebuilt from the pin, clk_fe
+# spreads over about 0.1 ns at ss.
+set fe_cells {}
+set fe_nets {}
+set nets [list $fe_tap_net]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend fe_nets [$net getName]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
+        lappend fe_cells [$inst getName]
+        lappend nets [[$inst findITerm X] getNet]
+    }
+}
+set_dont_touch [get_cells $fe_cells]
+set_cts_config -skip_nets $fe_nets
+
+# clk_core: one tree from the pin through the hand levels and the gate
+# copies, with the branches behind the copies balanced against the free
+# ones, without regard to the data paths.
+clock_tree_synthesis \
+    -root_buf  sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -max_slew  0.19 \
+    -max_sink_slew 0.24 \
+    -sink_clustering_max_diameter 100 \
+    -max_skew  0.15 \
+    -no_timing \
+    -no_gate_clones
+
+# ===================================================================
+# Timing after the tree
+# ===================================================================
+set_propagated_clock [all_clocks]
+
+# Balance by the size of the builder's cells and the gate copies below
+# the hand levels (clock_trim.tcl)
+source $flow_dir/clock_trim.tcl
+trim_clock_tree clk_core $hand_cells -placement
+
+# The front-end registers stand in one line along the south strip,
+# which the builder balances to about 0.1 ns at ss, so its tree is
+# trimmed too, to a closer tolerance.
+unset_dont_touch [get_cells $fe_cells]
+trim_clock_tree clk_fe $hand_cells -placement 0.02
+detailed_placement
+
+# Port budgets count from the registers' mean clock arrival, which
+# exists only now, so the constraints are read again.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+repair_design -slew_margin 10 -cap_margin 10
+# Setup repair changes the cells of the paths that miss the margin
+# alone. Sizing every cell together, the repair's default before
+# detailed routing, bought slack that the base does not need with
+# about 9,000 um2 of larger cells.
+if {$::env(FDC_SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin 0.05 -few_cells
+}
+repair_timing -hold  -hold_margin 0.10
+detailed_placement
+check_placement -verbose
+
+write_db  $out_dir/fdc.odb
+write_def $out_dir/fdc.def
+write_verilog $out_dir/fdc.v
+
+# ===================================================================
+# Reports
+# ===================================================================
+estimate_parasitics -placement
+source $flow_dir/clock_report.tcl
