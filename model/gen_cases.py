@@ -22,12 +22,21 @@ GRADES = (CORE_PERIOD, ECO_CORE_PERIOD, FAST_CORE_PERIOD)
 FE_PERIOD = Fraction("31.25")
 SAMPLE_INTERVAL = 40 * CORE_PERIOD / FE_PERIOD
 FAST_SAMPLE_INTERVAL = 40 * FAST_CORE_PERIOD / FE_PERIOD
+EDGE_INTERVAL = Fraction(1266, 128)
+EDGE_SHIFT = 7
+EDGE_SEED = 9
 RESET_GAP = 40
 END_GAP = 2500
 
 # With dm_ready high, dm_last of a block is transferred at this clk_core
 # edge after the clk_fe edge that transfers its 128th sample word
 BLOCK_LATENCY = 4096
+
+# A block starts only when its 128th sample write comes at least this many
+# clk_core cycles after the previous block's: its load starts in the next
+# cycle and the schedule is idle again 3,956 cycles later. One cycle
+# earlier the block is dropped.
+BLOCK_SCHEDULE = 3957
 
 
 class CaseError(Exception):
@@ -151,6 +160,10 @@ class Scenario:
         if kind in (fdc.KIND_CORE_RESET, fdc.KIND_BOTH_RESETS):
             self.control.core_reset()
 
+    def pace(self, interval, shift=0):
+        """Time the following sample words from the last entry, shift cycles later."""
+        self.operations.append(("pace", interval, shift))
+
     def start(self, config):
         self.reset(fdc.KIND_BOTH_RESETS)
         self.samples(1)
@@ -232,12 +245,18 @@ class Scenario:
         minimum = 0
         anchor = None
         count = 0
+        interval = self.sample_interval
         for operation in self.operations:
+            if operation[0] == "pace":
+                interval = operation[1]
+                anchor = now + operation[2]
+                count = 1
+                continue
             if operation[0] == "sample":
                 if anchor is None:
                     anchor = now + 1 + max(minimum, 16)
                     count = 0
-                target = anchor + math.floor(count * self.sample_interval)
+                target = anchor + math.floor(count * interval)
                 count += 1
                 gap = max(minimum, target - now - 1)
                 data = pack_sample_word(received[operation[1]])
@@ -261,6 +280,10 @@ class Scenario:
             entries.append([gap, kind, data])
             times.append(now)
         entries.append([END_GAP, fdc.KIND_END, 0])
+
+        # Block starts and core resets, for the schedule check
+        self.starts = [(t, e[1]) for t, e in zip(times, entries)
+                       if e[1] in (fdc.KIND_LAST_SAMPLE, fdc.KIND_CORE_RESET, fdc.KIND_BOTH_RESETS)]
 
         # A block cut short by a core reset is not measured
         reset_times = [t for t, e in zip(times, entries)
@@ -302,6 +325,31 @@ class Scenario:
                         f" cycles after the block's 128th sample word, and dm_last at the {BLOCK_LATENCY}th")
         return [(float((r - t) * FE_PERIOD), [float((r - t) * FE_PERIOD / p) for p in periods])
                 for t, r in self.cuts]
+
+    def check_schedule(self, periods, edge=False):
+        """Fail unless every block starts after the previous block's schedule at each period.
+
+        Both 128th sample words cross into clk_core through the same
+        synchronizer, so their writes lie their clk_fe distance in core
+        cycles apart, rounded down or up by the clock phase. A block at
+        most BLOCK_SCHEDULE - 1 cycles after the previous one is dropped
+        at every phase. One less than BLOCK_SCHEDULE after it starts only
+        where the phase rounds up, and is refused unless the case is
+        written for that phase (edge set)."""
+        previous = None
+        for time, kind in self.starts:
+            if kind != fdc.KIND_LAST_SAMPLE:
+                previous = None
+                continue
+            if previous is not None:
+                for period in periods:
+                    cycles = (time - previous) * FE_PERIOD / period
+                    if cycles <= BLOCK_SCHEDULE - 1 or (cycles < BLOCK_SCHEDULE and not edge):
+                        raise CaseError(
+                            f"the block ending at clk_fe cycle {time} follows the previous one by"
+                            f" {float(cycles):.2f} core cycles at {float(period):.1f} ns, and a block"
+                            f" starts {BLOCK_SCHEDULE} cycles after the previous one at the earliest")
+            previous = time
 
     # Reference
 
@@ -639,6 +687,33 @@ def case_reset_both_fast():
     return scenario
 
 
+def case_back_to_back():
+    """A block that starts in the first cycle that the schedule allows.
+
+    The workload's rate of 2.5 Msps carries the case but for the sixth
+    block, whose 128 words come in 1,266 front-end cycles, 3,956.25 core
+    cycles at 10.0 ns. Its 128th sample write then follows the fifth
+    block's by 3,956 or 3,957 cycles, as the clk_fe phase rounds it. The
+    fifth block is moved EDGE_SHIFT cycles later, which with the
+    testbench's +seed=EDGE_SEED puts its 128th word 1.76 ns before a
+    clk_core edge and the sixth block's 0.74 ns after one. The write then
+    comes 3,957 cycles on, in the schedule's first idle cycle, and a
+    schedule one cycle longer drops the block. Of the eight shifts, 0 and
+    7 start the block with that seed, and 7 keeps the wider margin; with
+    another seed the block may be dropped."""
+    scenario = Scenario(seed=20, pilot_level=400.0, noise=12.0, sample_interval=FAST_SAMPLE_INTERVAL)
+    scenario.set_channels(SHORT_CHANNELS)
+    scenario.start(tracking_config())
+    scenario.blocks(4)
+    scenario.pace(FAST_SAMPLE_INTERVAL, shift=EDGE_SHIFT)
+    scenario.blocks(1)
+    scenario.pace(EDGE_INTERVAL)
+    scenario.blocks(1)
+    scenario.pace(FAST_SAMPLE_INTERVAL)
+    scenario.blocks(2)
+    return scenario
+
+
 CASES = {
     "workload": case_workload,
     "workload_fast": case_workload_fast,
@@ -652,18 +727,25 @@ CASES = {
     "reset_both": case_reset_both,
     "reset_both_late": case_reset_both_late,
     "reset_both_fast": case_reset_both_fast,
+    "back_to_back": case_back_to_back,
 }
 
 
 # Word interval of the cases that do not stream at the 13.0 ns rate
-CASE_INTERVALS = {"workload_fast": FAST_SAMPLE_INTERVAL, "reset_both_fast": FAST_SAMPLE_INTERVAL}
+CASE_INTERVALS = {"workload_fast": FAST_SAMPLE_INTERVAL, "reset_both_fast": FAST_SAMPLE_INTERVAL,
+                  "back_to_back": EDGE_INTERVAL}
 
 # Core clock grades at which a case holds, where not all three
 CASE_GRADES = {
     "workload_fast":   (FAST_CORE_PERIOD,),
     "reset_both_fast": (FAST_CORE_PERIOD,),
     "reset_both_late": (CORE_PERIOD, ECO_CORE_PERIOD),
+    "back_to_back":    (FAST_CORE_PERIOD,),
 }
+
+# Cases with a block that starts in the schedule's first idle cycle only at
+# the clk_fe phase of the testbench seed given here
+CASE_EDGES = {"back_to_back": EDGE_SEED}
 
 
 # ===========================================================================
@@ -673,8 +755,10 @@ CASE_GRADES = {
 def write_case(name, folder, grades=None):
     scenario = CASES[name]()
     entries, output = scenario.build()
+    periods = grades or CASE_GRADES.get(name, GRADES)
     try:
-        scenario.check_cuts(grades or CASE_GRADES.get(name, GRADES))
+        scenario.check_cuts(periods)
+        scenario.check_schedule(periods, edge=name in CASE_EDGES)
     except CaseError as error:
         raise CaseError(f"{name}: {error}") from None
     path = os.path.join(folder, name)

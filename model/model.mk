@@ -15,7 +15,10 @@ model-test:
 	$(MODEL_PYTHON) $(MODEL_DIR)/test_model.py --cases $(CASES_DIR)
 
 # The generator must refuse reset_both_late at 10.0 ns, where its fourth
-# block ends before the reset that should cut it
+# block ends before the reset that should cut it. It must also refuse
+# workload_fast at 13.0 ns, whose blocks come before the schedule is free,
+# and back_to_back without its entry among the edge cases, whose sixth
+# block then starts only at some clk_fe phases.
 .PHONY: cases-grade-bad
 cases-grade-bad:
 	rm -rf build/cases_bad && mkdir -p build/cases_bad
@@ -23,6 +26,15 @@ cases-grade-bad:
 	    > build/cases_bad/gen.log 2>&1; then echo "gen_cases wrote reset_both_late for 10.0 ns"; exit 1; fi
 	grep -q 'reset_both_late: the block cut by the reset .* ends before it at 10.0 ns' build/cases_bad/gen.log
 	cat build/cases_bad/gen.log
+	if $(MODEL_PYTHON) $(MODEL_DIR)/gen_cases.py --out build/cases_bad --grade 13.0 workload_fast \
+	    > build/cases_bad/rate.log 2>&1; then echo "gen_cases wrote workload_fast for 13.0 ns"; exit 1; fi
+	grep -q 'workload_fast: the block ending .* by 3937.50 core cycles at 13.0 ns' build/cases_bad/rate.log
+	cat build/cases_bad/rate.log
+	if $(MODEL_PYTHON) -c 'import sys; sys.path.insert(0, "$(MODEL_DIR)"); import gen_cases; \
+	    gen_cases.CASE_EDGES.clear(); sys.exit(gen_cases.main())' --out build/cases_bad back_to_back \
+	    > build/cases_bad/edge.log 2>&1; then echo "gen_cases wrote back_to_back as an ordinary case"; exit 1; fi
+	grep -q 'back_to_back: the block ending .* by 3956.25 core cycles at 10.0 ns' build/cases_bad/edge.log
+	cat build/cases_bad/edge.log
 
 # ===========================================================================
 # Generated RTL tables
