@@ -35,4 +35,4 @@ function:
 # through placement, the
 # placed netlist against the RTL, the early sign-off and the floorplan
 # targets, each check also seen to fail on a bad input
-ci: function model-test tables-check unit unit-bad bench-fast bench-fast-bad bench-fast-reset bench-fast-reset-bad cases-grade-bad bench-late-reset bench-late-reset-bad place equiv early check-floorplan check-floorplan-bad
+ci: function model-test tables-check unit unit-bad bench-fast bench-fast-bad bench-fast-reset bench-fast-reset-bad cases-grade-bad bench-late-reset bench-late-reset-bad bench-load-start bench-load-start-bad place equiv early check-floorplan check-floorplan-bad

@@ -262,8 +262,8 @@ SIGNOFF_CHECKS = check-scan check-scan-bad check-reset-known check-reset-known-b
     check-spares check-spares-bad area-growth area-growth-bad power-breakdown power-breakdown-bad \
     register-power register-power-bad gate-duty-bad clock-inventory clock-inventory-bad \
     gate-enable-slack gate-enable-slack-bad frozen-footprint-bad bench-fast bench-fast-bad \
-    bench-fast-reset bench-fast-reset-bad cases-grade-bad bench-late-reset bench-late-reset-bad port-table-bad \
-    sync-mtbf-bad-base
+    bench-fast-reset bench-fast-reset-bad cases-grade-bad bench-late-reset bench-late-reset-bad bench-load-start \
+    bench-load-start-bad port-table-bad sync-mtbf-bad-base
 
 .PHONY: signoff signoff-run $(SIGNOFF_CHECKS)
 

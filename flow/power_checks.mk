@@ -279,3 +279,43 @@ bench-late-reset-bad: $(FAST_BENCH_SOURCES) tests/cases/reset_both_late/stim.hex
 	if $(LATE_RESET_CHECK) $(FAST_BENCH_DIR)/late_bad.log; then echo "bench-late-reset passed the late case at 10.0 ns"; exit 1; fi
 	grep -q 'BENCH FAIL.*dm_last of a block with no marked 128th sample word' $(FAST_BENCH_DIR)/late_bad.log
 	grep -m 3 'BENCH FAIL\|block_cycles' $(FAST_BENCH_DIR)/late_bad.log
+
+# The case back_to_back starts its sixth block in the first idle cycle of
+# the block schedule, 3,957 core cycles after the fifth block's start, at
+# 10.0 ns with +seed=9, whose clk_fe phase rounds the block's 3,956.25
+# cycles up. A schedule one cycle longer drops the block. The loader whose
+# step register ignores load_start (mutant 91 of the sign-off draw) issues
+# slot 0 twice and ends one cycle late, so the bad run on a copy of the
+# RTL with that edit must fail on st_block_drop.
+EDGE_BENCH_ARGS = +test=workload +case=back_to_back +seed=9
+EDGE_BENCH_RUN  = taskset -c $(SIM_CPUS) $(NETLIST_SIM) \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+EDGE_BAD_DIR    = $(FAST_BENCH_DIR)/load_start_bad
+EDGE_CHECK = awk '$$1 == "BENCH" && $$2 == "PASS" { passed = 1 } $$1 == "BENCH" && $$2 == "FAIL" { failed = 1 } \
+    $$2 == "words" && $$3 == "in" && $$6 == "received" { blocks = $$4 } \
+    END { if (!passed || failed) { print "bench-load-start: no BENCH PASS"; exit 1 } \
+          if (blocks != 8) { print "bench-load-start: " blocks + 0 " blocks received, 8 expected"; exit 1 } \
+          print "bench-load-start: BENCH PASS, all 8 blocks received" }'
+
+.PHONY: bench-load-start bench-load-start-bad
+
+bench-load-start: UNIT_DELAY :=
+bench-load-start: $(FAST_BENCH_SOURCES) tests/cases/back_to_back/stim.hex tests/cases/back_to_back/expect.hex
+	mkdir -p $(FAST_BENCH_DIR)
+	$(EDGE_BENCH_RUN) $(addprefix -I,$(RTL_INC)) $(FAST_BENCH_SOURCES) --top fdc_tb $(EDGE_BENCH_ARGS) \
+	    +period_ns=$(FAST_PERIOD) > $(FAST_BENCH_DIR)/load_start.log 2>&1 || { tail -20 $(FAST_BENCH_DIR)/load_start.log; exit 1; }
+	$(EDGE_CHECK) $(FAST_BENCH_DIR)/load_start.log
+
+bench-load-start-bad: UNIT_DELAY :=
+bench-load-start-bad: $(FAST_BENCH_SOURCES) tests/cases/back_to_back/stim.hex tests/cases/back_to_back/expect.hex
+	rm -rf $(EDGE_BAD_DIR) && mkdir -p $(EDGE_BAD_DIR)
+	cp -r rtl $(EDGE_BAD_DIR)/rtl
+	perl -pi -e "s/^(\s*step\s*<= )9'd1;/\$${1}reading ? step + 9'd1 : step;/" $(EDGE_BAD_DIR)/rtl/fdc_loader.sv
+	test "$$(grep -c "step       <= reading ? step + 9'd1 : step;" $(EDGE_BAD_DIR)/rtl/fdc_loader.sv)" = 1
+	$(EDGE_BENCH_RUN) -I$(EDGE_BAD_DIR)/rtl $(addprefix $(EDGE_BAD_DIR)/,$(RTL_FILES)) \
+	    tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/fdc_tb.sv --top fdc_tb $(EDGE_BENCH_ARGS) \
+	    +period_ns=$(FAST_PERIOD) > $(EDGE_BAD_DIR)/run.log 2>&1 || true
+	if $(EDGE_CHECK) $(EDGE_BAD_DIR)/run.log; then echo "bench-load-start passed with the loader's step fault"; exit 1; fi
+	grep -q 'BENCH FAIL.*status flags 0001 set where only 0000 may be' $(EDGE_BAD_DIR)/run.log
+	grep -m 3 'BENCH FAIL' $(EDGE_BAD_DIR)/run.log
