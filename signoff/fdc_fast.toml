@@ -123,12 +123,16 @@ reason = "scan_mode passes the reset ports around the reset synchronizers, so th
 # reset_both_late (reset_both as first written) at 2.5 Msps, run with run
 # 10's plusargs: its core reset follows the fourth block's last sample
 # word by 3,206 core cycles at 10.0 ns, as the late case's does by 3,205
-# at 13.0 ns, and cuts that block.
+# at 13.0 ns, and cuts that block. back_to_back starts its sixth block in
+# the schedule's first idle cycle, which holds with +seed=9's clk_fe
+# phase; a schedule one cycle longer, as with the loader's step not
+# restarted by load_start, drops it.
 [[extra_bench]]
 top      = "fdc_tb"
 files    = ["tb/fdc_tb.sv"]
 plusargs = ["+test=workload +case=workload_fast +seed=1",
-            "+test=reset_both +case=reset_both_fast +reset_ns=125 +reset_delay=5 +seed=10"]
+            "+test=reset_both +case=reset_both_fast +reset_ns=125 +reset_delay=5 +seed=10",
+            "+test=workload +case=back_to_back +seed=9"]
 
 # ===========================================================================
 # Power
