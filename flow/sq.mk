@@ -13,3 +13,17 @@ SQ_VARS   = FDC_BUILD=$(SQ_BUILD) SYNTH_FROM=$(FDC_BUILD)/synth CORE_PERIOD=10.0
 
 sq-%: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory $(SQ_VARS) $*
+
+# ===================================================================
+# Footprint
+# ===================================================================
+# Die, rows, macros and pins of the derivative, frozen from the routed
+# layout of the floorplan freeze
+SQ_FOOTPRINT_DEF     = signoff/footprint/fdc_sq.def
+SQ_FOOTPRINT_RELEASE = 4.0 (run 038, commit d3544c0)
+
+.PHONY: sq-footprint
+
+sq-footprint:
+	$(PYTHON) scripts/footprint_def.py $(SQ_BUILD)/route/fdc.def --release "$(SQ_FOOTPRINT_RELEASE)" \
+	    --target sq-footprint --out $(SQ_FOOTPRINT_DEF)
