@@ -37,6 +37,7 @@ PDN_TCL        ?= flow/pdn.tcl
 PLACE_TCL      ?= flow/place.tcl
 CLOCK_TREE_TCL ?= flow/clock_tree.tcl
 CTS_TCL        ?= flow/cts.tcl
+ROUTE_TCL      ?= flow/route.tcl
 LAYOUT_EXTRA   ?=
 
 FDC_SYNC_LIST = $(SYNC_LIST)
@@ -72,7 +73,7 @@ $(eval $(call stage_key,floorplan,$(SYNTH_NETLIST) flow/setup.tcl flow/parasitic
 $(eval $(call stage_key,place,$(FLOORPLAN_DB) $(SYNC_LIST) flow/setup.tcl flow/parasitics.tcl $(PLACE_TCL) flow/scan.tcl \
     flow/synchronizers.tcl flow/reset_tree.tcl flow/spares.tcl $(LAYOUT_EXTRA) $(FDC_SDC),period $(CORE_PERIOD) repair $(SETUP_REPAIR)))
 $(eval $(call stage_key,cts,$(PLACED_DB) flow/corners.tcl flow/parasitics.tcl $(CLOCK_TREE_TCL) flow/clock_trim.tcl $(CTS_TCL) flow/clock_report.tcl $(LAYOUT_EXTRA) $(FDC_SDC),period $(CORE_PERIOD) repair $(SETUP_REPAIR)))
-$(eval $(call stage_key,route,$(CTS_DB) flow/corners.tcl flow/parasitics.tcl flow/route.tcl flow/clock_trim.tcl flow/clock_report.tcl $(FDC_SDC),period $(CORE_PERIOD)))
+$(eval $(call stage_key,route,$(CTS_DB) flow/corners.tcl flow/parasitics.tcl $(ROUTE_TCL) flow/clock_trim.tcl flow/clock_report.tcl $(FDC_SDC),period $(CORE_PERIOD)))
 $(eval $(call stage_key,gds,$(ROUTED_DEF) flow/gds.py $(SRAM_LEF),gds))
 
 # ===================================================================
@@ -125,7 +126,7 @@ $(CTS_DB): $(FDC_BUILD)/cts.key
 $(ROUTED_DB): $(FDC_BUILD)/route.key
 	rm -rf $(@D) && mkdir -p $(@D)
 	FDC_STAGE_INPUT=$(CTS_DB) FDC_STAGE_DIR=$(@D) \
-	    $(LAYOUT_RUN) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	    $(LAYOUT_RUN) $(ROUTE_TCL) > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	cat $(@D)/slack.rpt $(@D)/clock_pins.rpt
 	test ! -s $(@D)/route_drc.rpt || { echo "route: violations left in $(@D)/route_drc.rpt"; exit 1; }
 

@@ -1,0 +1,105 @@
+# ===================================================================
+# route.tcl : routing, antennas, fill and extraction of the square
+# ===================================================================
+
+set flow_dir [file dirname [file dirname [info script]]]
+source $flow_dir/corners.tcl
+
+set out_dir $::env(FDC_STAGE_DIR)
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# ===================================================================
+# Global routing
+# ===================================================================
+# Signals stay on met1 to met4, below the met5 supply straps. A route
+# with overflow stops the run here, before detailed routing.
+global_route \
+    -congestion_report_file $out_dir/congestion.rpt \
+    -critical_nets_percentage 10 \
+    -verbose
+
+# ===================================================================
+# Repair on global routes
+# ===================================================================
+global_route -start_incremental
+estimate_parasitics -global_routing
+
+# The tree's balance again, on the global routes' wires (clock_trim.tcl)
+source $flow_dir/clock_trim.tcl
+set hand_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_(core|fe)_(trunk|column|row|tap)} [$inst getName]]} { lappend hand_cells [$inst getName] }
+}
+trim_clock_tree clk_core $hand_cells -global_routing
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -few_cells
+repair_timing -hold  -hold_margin 0.10
+
+# Sign-off takes a wire's side area on met4 against 400 wherever the
+# driver's diffusion joins the net only through that layer, while the
+# router credits the diffusion and allows about 2,950. A macro input
+# reached over a met4 bridge then fails sign-off alone (run 038, a state
+# macro's data input at 1,153), so every macro data and control input
+# gets a diode just outside the macro's halo.
+set diodes 0
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] eq "CLOCK" || [string match clk* [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2 > ([$macro_box yMin] + [$macro_box yMax]) / 2 \
+            ? [$macro_box yMax] + 11000 : [$macro_box yMin] - 14000}]
+        set diode [odb::dbInst_create [ord::get_db_block] $diode_master macro_diode_$diodes]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect [$iterm getNet]
+        incr diodes
+    }
+}
+puts "route: $diodes diodes at macro inputs"
+detailed_placement
+global_route -end_incremental
+
+# The SRAM LEF copy gives each macro input a gate area, so nets into
+# the macros are repaired here too.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_placement -verbose
+
+# ===================================================================
+# Detailed routing
+# ===================================================================
+# A route that has not converged after an hour stops with its
+# violations left, so that the run reports them.
+detailed_route \
+    -output_drc $out_dir/route_drc.rpt \
+    -droute_time_limit 3600 \
+    -bottom_routing_layer met1 \
+    -top_routing_layer met4 \
+    -verbose 1
+
+check_antennas -report_file $out_dir/antenna.rpt
+
+# ===================================================================
+# Fill
+# ===================================================================
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+write_db  $out_dir/fdc.odb
+write_def $out_dir/fdc.def
+write_verilog $out_dir/fdc.v
+write_verilog -include_pwr_gnd $out_dir/fdc_pg.v
+
+# ===================================================================
+# Extraction and reports
+# ===================================================================
+extract_corners $out_dir {slow max fast min}
+source $flow_dir/clock_report.tcl
+report_design_area
