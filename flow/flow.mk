@@ -378,7 +378,8 @@ check-clock-slew-bad: $(ROUTED_CONNECTIONS)
 # with the routed layout's own extraction at ss instead, and that layout
 # must pass first. The swapped cell keeps its pin names, so the routed
 # parasitics still fit its nets.
-SKEW_BAD_CELL = clkbuf_0_u_bank0_u_cg_port_u_gate_middle_north_gclk
+SKEW_BAD_CELL   = clkbuf_0_u_bank0_u_cg_port_u_gate_middle_north_gclk
+SKEW_BAD_MASTER = sky130_fd_sc_hd__clkbuf_8
 
 check-clock-skew-bad: $(ROUTED_CONNECTIONS)
 	mkdir -p $(CHECK_DIR)
@@ -386,7 +387,7 @@ check-clock-skew-bad: $(ROUTED_CONNECTIONS)
 	$(call SLEW_RUN,$(ROUTED_DEF),ss_100C_1v60,$(CHECK_DIR)/clock_skew_routed.rpt) > $(CHECK_DIR)/clock_skew_routed.log 2>&1 \
 	    || { cat $(CHECK_DIR)/clock_skew_routed.rpt; echo "check-clock-slew failed the routed layout"; exit 1; }
 	grep '^latency clk_core' $(CHECK_DIR)/clock_skew_routed.rpt
-	sed -E 's/^ *- ($(SKEW_BAD_CELL)) sky130_fd_sc_hd__clkbuf_16 /    - \1 sky130_fd_sc_hd__clkbuf_8 /' \
+	sed -E 's/^ *- ($(SKEW_BAD_CELL)) sky130_fd_sc_hd__clkbuf_16 /    - \1 $(SKEW_BAD_MASTER) /' \
 	    $(ROUTED_CONNECTIONS) > $(CHECK_DIR)/clock_skew_bad.def
 	! cmp -s $(ROUTED_CONNECTIONS) $(CHECK_DIR)/clock_skew_bad.def
 	if SLEW_SPEF=$(CHECK_DIR)/clock_skew_routed.spef \
@@ -489,6 +490,7 @@ unit-picture-bad: $(ROUTED_DEF)
 # slow-corner extraction of the base layout, which the ECO revision of
 # this release keeps unchanged
 GATE_SLACK_SIGNOFF ?= build/signoff/fdc
+GATE_SLACK_PERIODS ?= 13.0 12.5 10.0
 GATE_SLACK_RUN = GATE_DEF=$(1) GATE_SPEF=$(GATE_SLACK_SIGNOFF)/parasitics/ss_100C_1v60.spef \
     GATE_SRAM_LEF=$(SRAM_LEF) GATE_SRAM_LIB=$(SRAM_LIB) GATE_SDC=$(2) GATE_REPORT=$(3) CORE_PERIOD=$(4) \
     openroad -exit -no_init -no_splash -threads 4 scripts/gate_enable_slack.tcl
@@ -497,7 +499,7 @@ GATE_SLACK_RUN = GATE_DEF=$(1) GATE_SPEF=$(GATE_SLACK_SIGNOFF)/parasitics/ss_100
 
 gate-enable-slack: $(ROUTED_DB)
 	mkdir -p $(CHECK_DIR)
-	for period in 13.0 12.5 10.0; do \
+	for period in $(GATE_SLACK_PERIODS); do \
 	    rm -f $(CHECK_DIR)/gate_slack_$$period.rpt; \
 	    $(call GATE_SLACK_RUN,$(ROUTED_DEF),$(FDC_SDC),$(CHECK_DIR)/gate_slack_$$period.rpt,$$period) \
 	        > $(CHECK_DIR)/gate_slack_$$period.log 2>&1 || { tail -5 $(CHECK_DIR)/gate_slack_$$period.log; exit 1; }; \

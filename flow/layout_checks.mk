@@ -159,6 +159,7 @@ FOOTPRINT_DEF     = signoff/footprint/fdc_2_0.def
 FOOTPRINT_RELEASE = 2.0 (run 026, commit 78ed056)
 FOOTPRINT_FROM   ?= build/fdc_2_0/route/fdc.def
 FROZEN_BAD        = $(FDC_BUILD)/check/frozen_bad
+FROZEN_TOML      ?= signoff/fdc_fast.toml
 
 .PHONY: footprint frozen-footprint-bad
 
@@ -173,7 +174,7 @@ frozen-footprint-bad: $(ROUTED_DEF)
 	perl -pe 'if (/^ *- fe_valid \+ NET/ .. /;\s*$$/) { s/(FIXED|PLACED) \( (\d+) (\d+) \)/"$$1 ( " . ($$2 + 460) . " $$3 )"/e }' \
 	    $(ROUTED_DEF) > $(FROZEN_BAD)/route/fdc.def
 	! cmp -s $(ROUTED_DEF) $(FROZEN_BAD)/route/fdc.def
-	if $(SIGNOFF) run signoff/fdc_fast.toml --only frozen -D build=$(FROZEN_BAD) --out $(FROZEN_BAD)/signoff \
+	if $(SIGNOFF) run $(FROZEN_TOML) --only frozen -D build=$(FROZEN_BAD) --out $(FROZEN_BAD)/signoff \
 	    > $(FROZEN_BAD)/signoff.log 2>&1; then \
 	    cat $(FROZEN_BAD)/signoff.log; echo "frozen check passed a moved pin"; exit 1; fi
 	grep -A3 'frozen' $(FROZEN_BAD)/signoff.log | head -8

@@ -10,9 +10,14 @@ POWER_SLOW_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 POWER_SRAM_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 POWER_BAD       = $(POWER_DIR)/power_bad
 
+# Workload of the macro selects, as sign-off's power run has it
+POWER_LIMITS   ?= signoff/fdc.limits.toml
+POWER_CASE     ?= workload
+POWER_PLUSARGS ?= +test=workload +seed=1 +period_ns=$(BASE_PERIOD)
+
 POWER_BREAKDOWN = $(PYTHON) scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) \
     --netlist $(POWER_NETLIST) --def $(ROUTED_DEF) --slow-lib $(POWER_SLOW_LIB) \
-    --sram-lib $(POWER_SRAM_LIB) --limits signoff/fdc.limits.toml --selects $(POWER_SELECTS)
+    --sram-lib $(POWER_SRAM_LIB) --limits $(POWER_LIMITS) --selects $(POWER_SELECTS)
 
 # CPUs of the workload simulations
 SIM_CPUS ?= 0-3
@@ -31,10 +36,10 @@ SELECT_SOURCES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives
 # The RTL's flops switch at the clock edge, so the kit's clock gate model
 # runs without its unit delay, as in sign-off's RTL runs.
 $(POWER_SELECTS): UNIT_DELAY :=
-$(POWER_SELECTS): $(SELECT_SOURCES) tests/cases/workload/stim.hex tests/cases/workload/expect.hex
+$(POWER_SELECTS): $(SELECT_SOURCES) tests/cases/$(POWER_CASE)/stim.hex tests/cases/$(POWER_CASE)/expect.hex
 	mkdir -p $(@D)
 	taskset -c $(SIM_CPUS) $(NETLIST_SIM) $(addprefix -I,$(RTL_INC)) $(SELECT_SOURCES) --top fdc_tb \
-	    +test=workload +seed=1 +period_ns=$(BASE_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	    $(POWER_PLUSARGS) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	grep -q '^BENCH PASS' $@.run || { tail -20 $@.run; exit 1; }
 	mv $@.run $@
 

@@ -11,8 +11,48 @@ SQ_VARS   = FDC_BUILD=$(SQ_BUILD) SYNTH_FROM=$(FDC_BUILD)/synth CORE_PERIOD=10.0
     FLOORPLAN_TCL=flow/sq/floorplan.tcl PDN_TCL=flow/sq/pdn.tcl PLACE_TCL=flow/sq/place.tcl \
     CLOCK_TREE_TCL=flow/sq/clock_tree.tcl CTS_TCL=flow/sq/cts.tcl ROUTE_TCL=flow/sq/route.tcl LAYOUT_EXTRA=flow/sq/bands.tcl SLEW_LAYOUT=square
 
+# Own checks read the derivative's sign-off folder
+SQ_SIGNOFF     = build/signoff/fdc-sq
+SQ_CHECK_VARS  = SIGNOFF_TIMING=$(SQ_SIGNOFF)/timing SIGNOFF_PARASITICS=$(SQ_SIGNOFF)/parasitics \
+    POWER_SIGNOFF=$(SQ_SIGNOFF) POWER_LIMITS=signoff/fdc_sq.limits.toml POWER_CASE=workload_fast \
+    POWER_PLUSARGS="+test=workload +case=workload_fast +seed=1 +period_ns=10.0" \
+    GATE_SLACK_SIGNOFF=$(SQ_SIGNOFF) GATE_SLACK_PERIODS=10.0 FROZEN_TOML=signoff/fdc_sq.toml \
+    SKEW_BAD_CELL=clkbuf_4_2_0_u_cg_bfly_u_gate_middle_channel_b_gclk SKEW_BAD_MASTER=sky130_fd_sc_hd__clkbuf_2
+
 sq-%: $(SYNTH_NETLIST)
-	$(MAKE) --no-print-directory $(SQ_VARS) $*
+	$(MAKE) --no-print-directory $(SQ_VARS) $(SQ_CHECK_VARS) $*
+
+# ===================================================================
+# Own checks of the derivative
+# ===================================================================
+# Those that make signoff runs for fdc-fast, on the derivative's layout
+# and its sign-off run. The skew fault slows the buffer above the
+# latest butterfly registers, behind the middle spine's channel B copy
+# of their gate.
+SQ_CHECKS = check-scan check-scan-bad check-reset-known check-reset-known-bad \
+    check-clock-slew check-clock-slew-bad check-clock-skew-bad check-floorplan-routed check-floorplan-routed-bad \
+    equiv-routed equiv-routed-bad check-sync check-sync-bad sync-mtbf reset-tree reset-tree-bad \
+    check-spares check-spares-bad area-growth area-growth-bad power-breakdown power-breakdown-bad \
+    gate-enable-slack gate-enable-slack-bad frozen-footprint-bad bench-fast bench-fast-reset bench-load-start
+
+.PHONY: sq-signoff-checks sq-handoff sq-handoff-check
+
+sq-signoff-checks: $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory -k $(SQ_VARS) $(SQ_CHECK_VARS) $(SQ_CHECKS)
+
+# ===================================================================
+# Hand-off
+# ===================================================================
+handoff_sq = HANDOFF_BUILD=$(SQ_BUILD) HANDOFF_PERIOD=10.0 HANDOFF_SIGNOFF=$(SQ_SIGNOFF) \
+    HANDOFF_SOURCE_DB=$(SQ_BUILD)/route/fdc.odb HANDOFF_SOURCE_DEF=$(SQ_BUILD)/route/fdc.def \
+    HANDOFF_SOURCE_GDS=$(SQ_BUILD)/gds/fdc.gds \
+    -o $(SQ_BUILD)/route/fdc.odb -o $(SQ_BUILD)/route/fdc.def -o $(SQ_BUILD)/gds/fdc.gds
+
+sq-handoff: sq-gds
+	$(MAKE) $(HANDOFF_MAKEFLAGS) $(SQ_VARS) handoff-revision $(handoff_sq)
+
+sq-handoff-check: sq-handoff
+	$(MAKE) $(HANDOFF_MAKEFLAGS) $(SQ_VARS) handoff-revision-check $(handoff_sq)
 
 # ===================================================================
 # Footprint
