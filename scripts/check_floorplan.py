@@ -17,6 +17,69 @@ ASPECT = (2.7, 3.3)
 STRIP = (100.0, 165.0)
 CHANNEL = (300.0, 360.0)
 GAP = (135.0, 165.0)
+
+# Square derivative fdc-sq
+# Utilization is held around the plan's 44.9%, since the square keeps
+# 3.0's netlist on a core of about the same area. Run 038 placed 45.5%.
+SQUARE_UTILIZATION = (44.0, 47.0)
+SQUARE_FROZEN_CORE = (2496.0, 2497.0)
+SQUARE_ASPECT = (1.0, 1.10)
+DIE_MARGIN = (10.0, 12.72)
+OUTER_STRIP = (45.0, 60.0)
+CHANNEL_A = (290.0, 310.0)
+MIDDLE_STRIP = (95.0, 110.0)
+CHANNEL_B = (320.0, 340.0)
+ROW_END = (470.0, 510.0)
+
+# Figures of each layout
+# Rows are listed in the order in which they are reported, each with its
+# units from west to east, orientation and the band that its read ports
+# face. A band lies between two rows, or a row and the core edge (None),
+# given as indexes into the rows, lower row first. A pin span runs across
+# a group of macros, over the middle macro width of a group, or up from
+# the top of one group to the bottom of another.
+BANKS = ["u_bank0", "u_bank1", "u_bank2", "u_bank3"]
+LAYOUTS = {
+    "release": {
+        "utilization": (UTILIZATION, "target 46%; release 2.0 placed 45.1%, and the registers and repair "
+                                     "of the 10.0 ns layout add about a point"),
+        "core": FROZEN_CORE,
+        "aspect": ASPECT,
+        "margin": None,
+        "rows": [("north row", "u_bank0 to u_bank3", BANKS, "FS", "the channel"),
+                 ("south row", "u_ib0, u_ib1, u_ts0, u_ts1", ["u_ib0", "u_ib1", "u_ts0", "u_ts1"], "N", "the channel")],
+        "bands": [("central channel", CHANNEL, [("", 1, 0)]),
+                  ("outer strips", STRIP, [("south", None, 1), ("north", 0, None)])],
+        "row_end": None,
+        "pins": [(r"fe_", "south", ("across", ["u_ib0", "u_ib1"])),
+                 (r"dm_", "north", ("across", BANKS)),
+                 (r"st_", "east", None),
+                 (r"(clk_|rst_|scan_)", "west", None)],
+        "bit_order": False,
+    },
+    "square": {
+        "utilization": (SQUARE_UTILIZATION, "plan 44.9% on release 3.0's netlist"),
+        "core": SQUARE_FROZEN_CORE,
+        "aspect": SQUARE_ASPECT,
+        "margin": DIE_MARGIN,
+        "rows": [("row 1", "u_ib0, u_ib1", ["u_ib0", "u_ib1"], "N", "channel A"),
+                 ("row 2", "u_ts0, u_ts1", ["u_ts0", "u_ts1"], "FS", "channel A"),
+                 ("row 3", "u_bank0, u_bank1", ["u_bank0", "u_bank1"], "N", "channel B"),
+                 ("row 4", "u_bank2, u_bank3", ["u_bank2", "u_bank3"], "FS", "channel B")],
+        "bands": [("south strip", OUTER_STRIP, [("", None, 0)]),
+                  ("channel A", CHANNEL_A, [("", 0, 1)]),
+                  ("middle strip", MIDDLE_STRIP, [("", 1, 2)]),
+                  ("channel B", CHANNEL_B, [("", 2, 3)]),
+                  ("north strip", OUTER_STRIP, [("", 3, None)])],
+        "row_end": ROW_END,
+        "pins": [(r"fe_", "south", ("across", ["u_ib0", "u_ib1"])),
+                 (r"dm_", "north", ("middle", ["u_bank2", "u_bank3"])),
+                 (r"st_", "east", ("up", ["u_ts0", "u_ts1"], ["u_bank0", "u_bank1"])),
+                 (r"(clk_|rst_|scan_)", "west", ("up", ["u_ts0", "u_ts1"], ["u_bank0", "u_bank1"]))],
+        "bit_order": True,
+    },
+}
+ORIENTATIONS = {"N": "R0", "FS": "MX"}
 HALO = 10.0
 ROW_MIN = 15.0
 CHAINS = 8
@@ -403,6 +466,8 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain report of the placement")
     parser.add_argument("--spares", help="spare cell list of the placement (instance, master, cluster)")
     parser.add_argument("--used-spares", help="spares that a metal-only change has used (instance first)")
+    parser.add_argument("--layout", choices=sorted(LAYOUTS), default="release",
+                        help="figures of release 3.0's outline or of the square derivative")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.cell_lef)
@@ -412,6 +477,7 @@ def main():
         sys.exit("check_floorplan: DEF has no rows, components or pins")
 
     # Outline and utilization
+    layout = LAYOUTS[args.layout]
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[0] + row[2] * row[3] for row in rows), max(row[1] for row in rows) + sizes[TAP][1])
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -425,16 +491,27 @@ def main():
             sys.exit(f"check_floorplan: no LEF size for {cell}")
         placed += sizes[cell][0] * sizes[cell][1]
     utilization = 100.0 * placed / core_area
-    check(UTILIZATION[0] <= utilization <= UTILIZATION[1], "utilization",
-          f"{utilization:.1f}% of the core (placed cells, taps and macros, fill aside), target 46%; "
-          "release 2.0 placed 45.1%, and the registers and repair of the 10.0 ns layout add about a point")
+    bounds, reading = layout["utilization"]
+    check(bounds[0] <= utilization <= bounds[1], "utilization",
+          f"{utilization:.1f}% of the core (placed cells, taps and macros, fill aside), {reading}")
     width, height = core[2] - core[0], core[3] - core[1]
-    check(abs(width - FROZEN_CORE[0]) <= 0.46 and abs(height - FROZEN_CORE[1]) <= 2.72, "frozen outline",
-          f"core {width:.1f} x {height:.1f} um, frozen {FROZEN_CORE[0]:.0f} x {FROZEN_CORE[1]:.0f} um")
+    frozen = layout["core"]
+    check(abs(width - frozen[0]) <= 0.46 and abs(height - frozen[1]) <= 2.72, "frozen outline",
+          f"core {width:.1f} x {height:.1f} um, frozen {frozen[0]:.0f} x {frozen[1]:.0f} um")
     die_area = (die[2] - die[0]) * (die[3] - die[1])
     check(DIE_AREA[0] <= die_area <= DIE_AREA[1], "die area", f"{die_area / 1e6:.3f} mm2")
+
+    # The square's ratio is the longer side over the shorter; 3.0's is the
+    # width over the height, with its long edges south and north
     aspect = (die[2] - die[0]) / (die[3] - die[1])
-    check(ASPECT[0] <= aspect <= ASPECT[1], "outline", f"{die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, aspect {aspect:.2f}")
+    if args.layout == "square":
+        aspect = max(aspect, 1.0 / aspect)
+    check(layout["aspect"][0] <= aspect <= layout["aspect"][1], "outline",
+          f"{die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, aspect {aspect:.2f}")
+    if layout["margin"]:
+        margins = {"west": core[0] - die[0], "south": core[1] - die[1], "east": die[2] - core[2], "north": die[3] - core[3]}
+        check(all(layout["margin"][0] <= margin <= layout["margin"][1] for margin in margins.values()), "die margin",
+              ", ".join(f"{edge} {margin:.2f}" for edge, margin in margins.items()) + " um")
 
     # Macro rows
     check(len(macros) == 8, "macros", f"{len(macros)} SRAM instances")
@@ -444,26 +521,32 @@ def main():
             check(False, f"macro {name}", "not placed")
             continue
         boxes[name] = (place[0], place[1], place[0] + macro_width, place[1] + macro_height)
-    north = sorted((name for name in boxes if re.match(r"u_bank\d\.", name)), key=lambda name: boxes[name][0])
-    south = sorted((name for name in boxes if re.match(r"u_(ib|ts)\d\.", name)), key=lambda name: boxes[name][0])
-    check(north == [f"u_bank{index}.u_macro" for index in range(4)], "north row", "u_bank0 to u_bank3 from west to east: " + " ".join(north))
-    check(south == ["u_ib0.u_macro", "u_ib1.u_macro", "u_ts0.u_macro", "u_ts1.u_macro"], "south row",
-          "u_ib0, u_ib1, u_ts0, u_ts1 from west to east: " + " ".join(south))
-    for name in north:
-        check(macros[name][2] == "FS", f"orientation {name}", f"{macros[name][2]}, MX (FS) puts port 1 on the channel")
-    for name in south:
-        check(macros[name][2] == "N", f"orientation {name}", f"{macros[name][2]}, R0 (N) puts port 1 on the channel")
-    if north and south:
-        check(len({boxes[name][1] for name in north}) == 1 and len({boxes[name][1] for name in south}) == 1,
-              "row alignment", "each row on one line")
-        channel = min(boxes[name][1] for name in north) - max(boxes[name][3] for name in south)
-        check(CHANNEL[0] <= channel <= CHANNEL[1], "central channel", f"{channel:.1f} um")
-        south_strip = min(boxes[name][1] for name in south) - core[1]
-        north_strip = core[3] - max(boxes[name][3] for name in north)
-        check(STRIP[0] <= south_strip <= STRIP[1] and STRIP[0] <= north_strip <= STRIP[1], "outer strips",
-              f"south {south_strip:.1f} um, north {north_strip:.1f} um")
-        gaps = [boxes[right][0] - boxes[left][2] for row in (north, south) for left, right in zip(row, row[1:])]
+    members = []
+    for item, units_text, units, orientation, faces in layout["rows"]:
+        row = sorted((name for name in boxes if name.split(".")[0] in units), key=lambda name: boxes[name][0])
+        check(row == [f"{unit}.u_macro" for unit in units], item, f"{units_text} from west to east: " + " ".join(row))
+        members.append(row)
+    for row, (item, units_text, units, orientation, faces) in zip(members, layout["rows"]):
+        for name in row:
+            check(macros[name][2] == orientation, f"orientation {name}",
+                  f"{macros[name][2]}, {ORIENTATIONS[orientation]} ({orientation}) puts port 1 on {faces}")
+    if all(members):
+        check(all(len({boxes[name][1] for name in row}) == 1 for row in members), "row alignment", "each row on one line")
+        for item, bounds, spans in layout["bands"]:
+            heights = []
+            for label, below, above in spans:
+                bottom = core[1] if below is None else max(boxes[name][3] for name in members[below])
+                top = core[3] if above is None else min(boxes[name][1] for name in members[above])
+                heights.append((label, top - bottom))
+            check(all(bounds[0] <= band <= bounds[1] for label, band in heights), item,
+                  ", ".join(f"{label} {band:.1f} um".strip() for label, band in heights))
+        gaps = [boxes[right][0] - boxes[left][2] for row in members for left, right in zip(row, row[1:])]
         check(all(GAP[0] <= gap <= GAP[1] for gap in gaps), "gaps", " ".join(f"{gap:.1f}" for gap in gaps) + " um")
+        if layout["row_end"]:
+            ends = [(boxes[row[0]][0] - core[0], core[2] - boxes[row[-1]][2]) for row in members]
+            check(all(layout["row_end"][0] <= end <= layout["row_end"][1] for pair in ends for end in pair), "row ends",
+                  "west " + " ".join(f"{west:.1f}" for west, east in ends) + ", east " +
+                  " ".join(f"{east:.1f}" for west, east in ends) + " um")
     site_width = rows[0][3]
     row_height = sizes[TAP][1]
     for name, box in boxes.items():
@@ -492,22 +575,60 @@ def main():
         edges = {"west": abs(x - die[0]), "east": abs(x - die[2]), "south": abs(y - die[1]), "north": abs(y - die[3])}
         return min(edges, key=edges.get)
 
-    expected = [(r"fe_", "south", [boxes.get("u_ib0.u_macro"), boxes.get("u_ib1.u_macro")]),
-                (r"dm_", "north", [boxes.get(name) for name in north]),
-                (r"st_", "east", None),
-                (r"(clk_|rst_|scan_)", "west", None)]
-    for prefix, edge, span in expected:
+    def extent(units):
+        group = [boxes.get(f"{unit}.u_macro") for unit in units]
+        if not all(group):
+            return None
+        return (min(box[0] for box in group), min(box[1] for box in group),
+                max(box[2] for box in group), max(box[3] for box in group))
+
+    # A span is skipped when a macro of its group is missing, which the
+    # row checks fail
+    def span_of(rule):
+        if rule is None:
+            return None
+        if rule[0] == "up":
+            lower, upper = extent(rule[1]), extent(rule[2])
+            return ("y", lower[3], upper[1]) if lower and upper else None
+        box = extent(rule[1])
+        if box is None:
+            return None
+        if rule[0] == "middle":
+            middle = (box[0] + box[2]) / 2.0
+            return ("x", middle - macro_width / 2.0, middle + macro_width / 2.0)
+        return ("x", box[0], box[2])
+
+    for prefix, edge, rule in layout["pins"]:
+        span = span_of(rule)
         names = [name for name in pins if re.match(prefix, name)]
         wrong = []
         for name in names:
             layer, x, y = pins[name][0] if pins[name] else ("", float("nan"), float("nan"))
             inside = True
-            if span and all(span):
-                inside = min(box[0] for box in span) <= x <= max(box[2] for box in span)
+            if span:
+                inside = span[1] <= (x if span[0] == "x" else y) <= span[2]
             if side(layer, x, y) != edge or not inside or layer not in ("met2", "met3"):
                 wrong.append(name)
         check(names and not wrong, f"pins {prefix.strip('()')}", f"{len(names)} on the {edge} edge" +
               (f", misplaced: {' '.join(sorted(wrong)[:6])}" if wrong else ""))
+
+    # Each bus runs from bit 0 at its west or south end
+    if layout["bit_order"]:
+        buses = collections.defaultdict(list)
+        for name, places in pins.items():
+            found = re.match(r"(\w+)\[(\d+)\]$", name)
+            if found and places:
+                layer, x, y = places[0]
+                along = x if side(layer, x, y) in ("south", "north") else y
+                buses[found.group(1)].append((int(found.group(2)), along))
+        out_of_order = []
+        for bus, bits in sorted(buses.items()):
+            positions = [along for index, along in sorted(bits)]
+            if any(second <= first for first, second in zip(positions, positions[1:])):
+                out_of_order.append(bus)
+        check(buses and not out_of_order, "pin order",
+              f"{len(buses)} buses ({' '.join(sorted(buses))}) in bit order from the west or south end" +
+              (f", out of order: {' '.join(out_of_order)}" if out_of_order else ""))
 
     # Routing layers and supplies
     setup = read(args.setup)
