@@ -158,25 +158,32 @@ $(FDC_BUILD)/gds/fdc.png: $(FINAL_GDS) flow/picture.py
 early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/fdc.toml --early $(PLACED_DEF)
 
-FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --sram-lef $(SRAM_LEF) \
-    --setup flow/setup.tcl --pdn flow/pdn.tcl --chains $(FDC_BUILD)/place/scan_chains.rpt \
+FLOORPLAN_LAYOUT ?= release
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --layout $(FLOORPLAN_LAYOUT) --sram-lef $(SRAM_LEF) \
+    --setup flow/setup.tcl --pdn $(PDN_TCL) --chains $(FDC_BUILD)/place/scan_chains.rpt \
     --spares $(FDC_BUILD)/place/spares.txt
 
 check-floorplan: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK) --def $(PLACED_DEF)
 
-# The check must fail on a layout with a bank upright, a front-end pin
-# moved off its span of the south edge, and scan_out[7] taken from the
-# last synchronizer stage of chain 7, whose first flop is moved to
-# clk_core. Its chain report must fail too, with the first synchronizer
-# stage of chain 7 moved to its end and a chain 6 flop moved into it. The
-# second --chains replaces the good report.
+# Macro turned in the bad layouts, from and to
+FLOORPLAN_BAD_MACRO  ?= u_bank0
+FLOORPLAN_BAD_ORIENT ?= FS
+FLOORPLAN_BAD_TURNED ?= N
+
+# The check must fail on a layout with one macro turned from its row's
+# orientation, a front-end pin moved to 5 um from the west corner, off
+# its span of the south edge, and scan_out[7] taken from the last
+# synchronizer stage of chain 7, whose first flop is moved to clk_core.
+# Its chain report must fail too, with the first synchronizer stage of
+# chain 7 moved to its end and a chain 6 flop moved into it. The second
+# --chains replaces the good report.
 check-floorplan-bad: $(PLACED_DEF)
 	mkdir -p $(FDC_BUILD)/check
 	first=$$(awk '$$1 == 7 { print $$4; exit }' $(FDC_BUILD)/place/scan_chains.rpt); \
 	stage=$$(awk '$$1 == 7 && $$3 == "synchronizer" { name = $$4 } END { print name }' $(FDC_BUILD)/place/scan_chains.rpt); \
 	out=$$(awk '/^ *- scan_out\[7\] / { for (i = 3; i + 2 <= NF; i++) if ($$(i + 1) == "X" && $$(i + 2) == ")") print $$i }' $(PLACED_DEF)); \
-	sed -e '/^ *- u_bank0\.u_macro /s/ FS ;/ N ;/' \
+	sed -e '/^ *- $(FLOORPLAN_BAD_MACRO)\.u_macro /s/ $(FLOORPLAN_BAD_ORIENT) ;/ $(FLOORPLAN_BAD_TURNED) ;/' \
 	    -e '/^ *- fe_valid /,/;/s/\(PLACED\|FIXED\) ( [0-9]* \([0-9]*\) ) N/\1 ( 5000 \2 ) N/' \
 	    $(PLACED_DEF) | FIRST="$$first" STAGE="$$stage" OUT="$$out" perl -p \
 	    -e 's/ \( \Q$$ENV{FIRST}\E CLK \)//; s/^(\s*- clk_core \( PIN clk_core \))/$$1 ( $$ENV{FIRST} CLK )/;' \
@@ -190,7 +197,7 @@ check-floorplan-bad: $(PLACED_DEF)
 	if $(FLOORPLAN_CHECK) --def $(FDC_BUILD)/check/bad.def --chains $(FDC_BUILD)/check/bad_chains.rpt \
 	    > $(FDC_BUILD)/check/bad.log 2>&1; then \
 	    cat $(FDC_BUILD)/check/bad.log; echo "check-floorplan passed a bad layout"; exit 1; fi
-	grep -q "FAIL  orientation u_bank0.u_macro" $(FDC_BUILD)/check/bad.log
+	grep -q "FAIL  orientation $(FLOORPLAN_BAD_MACRO).u_macro" $(FDC_BUILD)/check/bad.log
 	grep -q "FAIL  pins fe_.*fe_valid" $(FDC_BUILD)/check/bad.log
 	grep -q "FAIL  chain ends: .*layout chain 7 ends on synchronizer stage" $(FDC_BUILD)/check/bad.log
 	grep -q "FAIL  chain ends: .*report chain 7 ends on synchronizer stage" $(FDC_BUILD)/check/bad.log
@@ -413,7 +420,7 @@ check-floorplan-routed-bad: $(ROUTED_CONNECTIONS)
 	first=$$(awk '$$1 == 7 { print $$4; exit }' $(FDC_BUILD)/place/scan_chains.rpt); \
 	stage=$$(awk '$$1 == 7 && $$3 == "synchronizer" { name = $$4 } END { print name }' $(FDC_BUILD)/place/scan_chains.rpt); \
 	out=$$(awk '/^ *- scan_out\[7\] / { for (i = 3; i + 2 <= NF; i++) if ($$(i + 1) == "X" && $$(i + 2) == ")") print $$i }' $(ROUTED_CONNECTIONS)); \
-	sed -e '/^ *- u_bank0\.u_macro /s/ FS ;/ N ;/' \
+	sed -e '/^ *- $(FLOORPLAN_BAD_MACRO)\.u_macro /s/ $(FLOORPLAN_BAD_ORIENT) ;/ $(FLOORPLAN_BAD_TURNED) ;/' \
 	    -e '/^ *- fe_valid /,/;/s/\(PLACED\|FIXED\) ( [0-9]* \([0-9]*\) ) N/\1 ( 5000 \2 ) N/' \
 	    $(ROUTED_CONNECTIONS) | FIRST="$$first" STAGE="$$stage" OUT="$$out" perl -p \
 	    -e 's/ \( \Q$$ENV{FIRST}\E CLK \)//; s/^(\s*- clk_core \( PIN clk_core \))/$$1 ( $$ENV{FIRST} CLK )/;' \
@@ -427,7 +434,7 @@ check-floorplan-routed-bad: $(ROUTED_CONNECTIONS)
 	if $(FLOORPLAN_CHECK) --def $(CHECK_DIR)/routed_bad.def --chains $(CHECK_DIR)/routed_bad_chains.rpt \
 	    > $(CHECK_DIR)/routed_bad.log 2>&1; then \
 	    cat $(CHECK_DIR)/routed_bad.log; echo "check-floorplan-routed passed a bad layout"; exit 1; fi
-	grep -q "FAIL  orientation u_bank0.u_macro" $(CHECK_DIR)/routed_bad.log
+	grep -q "FAIL  orientation $(FLOORPLAN_BAD_MACRO).u_macro" $(CHECK_DIR)/routed_bad.log
 	grep -q "FAIL  pins fe_.*fe_valid" $(CHECK_DIR)/routed_bad.log
 	grep -q "FAIL  chain ends: .*layout chain 7 ends on synchronizer stage" $(CHECK_DIR)/routed_bad.log
 	grep -q "FAIL  chain ends: .*report chain 7 ends on synchronizer stage" $(CHECK_DIR)/routed_bad.log

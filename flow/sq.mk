@@ -9,7 +9,8 @@
 SQ_BUILD ?= build/fdc_sq
 SQ_VARS   = FDC_BUILD=$(SQ_BUILD) SYNTH_FROM=$(FDC_BUILD)/synth CORE_PERIOD=10.0 \
     FLOORPLAN_TCL=flow/sq/floorplan.tcl PDN_TCL=flow/sq/pdn.tcl PLACE_TCL=flow/sq/place.tcl \
-    CLOCK_TREE_TCL=flow/sq/clock_tree.tcl CTS_TCL=flow/sq/cts.tcl ROUTE_TCL=flow/sq/route.tcl LAYOUT_EXTRA=flow/sq/bands.tcl SLEW_LAYOUT=square
+    CLOCK_TREE_TCL=flow/sq/clock_tree.tcl CTS_TCL=flow/sq/cts.tcl ROUTE_TCL=flow/sq/route.tcl LAYOUT_EXTRA=flow/sq/bands.tcl SLEW_LAYOUT=square \
+    FLOORPLAN_LAYOUT=square FLOORPLAN_BAD_MACRO=u_bank2 FLOORPLAN_BAD_ORIENT=FS FLOORPLAN_BAD_TURNED=N
 
 # Own checks read the derivative's sign-off folder
 SQ_SIGNOFF     = build/signoff/fdc-sq
