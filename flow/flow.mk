@@ -38,6 +38,7 @@ PLACE_TCL      ?= flow/place.tcl
 CLOCK_TREE_TCL ?= flow/clock_tree.tcl
 CTS_TCL        ?= flow/cts.tcl
 ROUTE_TCL      ?= flow/route.tcl
+ROUTE_EXTRA    ?=
 LAYOUT_EXTRA   ?=
 
 FDC_SYNC_LIST = $(SYNC_LIST)
@@ -73,7 +74,7 @@ $(eval $(call stage_key,floorplan,$(SYNTH_NETLIST) flow/setup.tcl flow/parasitic
 $(eval $(call stage_key,place,$(FLOORPLAN_DB) $(SYNC_LIST) flow/setup.tcl flow/parasitics.tcl $(PLACE_TCL) flow/scan.tcl \
     flow/synchronizers.tcl flow/reset_tree.tcl flow/spares.tcl $(LAYOUT_EXTRA) $(FDC_SDC),period $(CORE_PERIOD) repair $(SETUP_REPAIR)))
 $(eval $(call stage_key,cts,$(PLACED_DB) flow/corners.tcl flow/parasitics.tcl $(CLOCK_TREE_TCL) flow/clock_trim.tcl $(CTS_TCL) flow/clock_report.tcl $(LAYOUT_EXTRA) $(FDC_SDC),period $(CORE_PERIOD) repair $(SETUP_REPAIR)))
-$(eval $(call stage_key,route,$(CTS_DB) flow/corners.tcl flow/parasitics.tcl $(ROUTE_TCL) flow/clock_trim.tcl flow/clock_report.tcl $(FDC_SDC),period $(CORE_PERIOD)))
+$(eval $(call stage_key,route,$(CTS_DB) flow/corners.tcl flow/parasitics.tcl $(ROUTE_TCL) flow/clock_trim.tcl flow/clock_report.tcl $(ROUTE_EXTRA) $(FDC_SDC),period $(CORE_PERIOD)))
 $(eval $(call stage_key,gds,$(ROUTED_DEF) flow/gds.py $(SRAM_LEF),gds))
 
 # ===================================================================
@@ -155,8 +156,10 @@ $(FDC_BUILD)/gds/fdc.png: $(FINAL_GDS) flow/picture.py
 # ===================================================================
 # Checks
 # ===================================================================
+EARLY_TOML ?= signoff/fdc.toml
+
 early: $(PLACED_DEF)
-	$(SIGNOFF) run signoff/fdc.toml --early $(PLACED_DEF)
+	$(SIGNOFF) run $(EARLY_TOML) --early $(PLACED_DEF)
 
 FLOORPLAN_LAYOUT ?= release
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --layout $(FLOORPLAN_LAYOUT) --sram-lef $(SRAM_LEF) \
@@ -280,8 +283,9 @@ signoff-run: $(FINAL_GDS)
 	$(SIGNOFF) run signoff/fdc_fast.toml
 
 # The ECO rounds read the base's sign-off extraction, so they follow the
-# base's sign-off run, and the hand-off views of the three clocks come
-# last.
+# base's sign-off run. The square derivative is laid out and signed off
+# after release 3.0's configurations, and the hand-off views of all
+# four come last.
 ECO_CHECKS     = eco eco-check-bad eco-equiv eco-equiv-bad eco-trial eco-trial-check-bad eco-trial-equiv
 HANDOFF_CHECKS = handoff-check handoff-check-bad
 
@@ -296,6 +300,9 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory check-sync-configs || status=1; \
+	$(MAKE) --no-print-directory sq-gds || status=1; \
+	$(SIGNOFF) run signoff/fdc_sq.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory sq-signoff-checks || status=1; \
 	$(MAKE) --no-print-directory -k $(HANDOFF_CHECKS) || status=1; \
 	exit $$status
 

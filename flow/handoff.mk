@@ -1,5 +1,5 @@
 # ===================================================================
-# handoff.mk : hand-off views of the three clocks
+# handoff.mk : hand-off views of the three clocks and the square
 # ===================================================================
 
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -51,11 +51,13 @@ handoff: gds eco-gds
 	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision $(handoff_base)
 	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision $(handoff_eco)
 	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision $(handoff_fast)
+	$(MAKE) $(HANDOFF_MAKEFLAGS) sq-handoff
 
 handoff-check: handoff
 	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision-check $(handoff_base)
 	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision-check $(handoff_eco)
 	$(MAKE) $(HANDOFF_MAKEFLAGS) handoff-revision-check $(handoff_fast)
+	$(MAKE) $(HANDOFF_MAKEFLAGS) sq-handoff-check
 
 # The bad views are made from the base revision's
 handoff-check-bad: handoff

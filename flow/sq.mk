@@ -9,7 +9,7 @@
 SQ_BUILD ?= build/fdc_sq
 SQ_VARS   = FDC_BUILD=$(SQ_BUILD) SYNTH_FROM=$(FDC_BUILD)/synth CORE_PERIOD=10.0 \
     FLOORPLAN_TCL=flow/sq/floorplan.tcl PDN_TCL=flow/sq/pdn.tcl PLACE_TCL=flow/sq/place.tcl \
-    CLOCK_TREE_TCL=flow/sq/clock_tree.tcl CTS_TCL=flow/sq/cts.tcl ROUTE_TCL=flow/sq/route.tcl LAYOUT_EXTRA=flow/sq/bands.tcl SLEW_LAYOUT=square \
+    CLOCK_TREE_TCL=flow/sq/clock_tree.tcl CTS_TCL=flow/sq/cts.tcl ROUTE_TCL=flow/sq/route.tcl ROUTE_EXTRA=flow/sq/clock_sizing.tcl LAYOUT_EXTRA=flow/sq/bands.tcl SLEW_LAYOUT=square \
     FLOORPLAN_LAYOUT=square FLOORPLAN_BAD_MACRO=u_bank2 FLOORPLAN_BAD_ORIENT=FS FLOORPLAN_BAD_TURNED=N
 
 # Own checks read the derivative's sign-off folder
@@ -17,7 +17,7 @@ SQ_SIGNOFF     = build/signoff/fdc-sq
 SQ_CHECK_VARS  = SIGNOFF_TIMING=$(SQ_SIGNOFF)/timing SIGNOFF_PARASITICS=$(SQ_SIGNOFF)/parasitics \
     POWER_SIGNOFF=$(SQ_SIGNOFF) POWER_LIMITS=signoff/fdc_sq.limits.toml POWER_CASE=workload_fast \
     POWER_PLUSARGS="+test=workload +case=workload_fast +seed=1 +period_ns=10.0" \
-    GATE_SLACK_SIGNOFF=$(SQ_SIGNOFF) GATE_SLACK_PERIODS=10.0 FROZEN_TOML=signoff/fdc_sq.toml \
+    GATE_SLACK_SIGNOFF=$(SQ_SIGNOFF) GATE_SLACK_PERIODS=10.0 FROZEN_TOML=signoff/fdc_sq.toml EARLY_TOML=signoff/fdc_sq.toml \
     SKEW_BAD_CELL=clkbuf_4_2_0_u_cg_bfly_u_gate_middle_channel_b_gclk SKEW_BAD_MASTER=sky130_fd_sc_hd__clkbuf_2
 
 sq-%: $(SYNTH_NETLIST)

@@ -74,7 +74,7 @@ set_propagated_clock [all_clocks]
 # Balance by the size of the builder's cells and the gate copies below
 # the hand levels (clock_trim.tcl)
 source $flow_dir/clock_trim.tcl
-trim_clock_tree clk_core $hand_cells -placement
+trim_clock_tree clk_core $hand_cells -placement 0.03
 
 # The front-end registers stand in one line along the south strip,
 # which the builder balances to about 0.1 ns at ss, so its tree is

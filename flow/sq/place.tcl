@@ -39,6 +39,37 @@ foreach {prefix instances} {rst_core {u_rst_core} rst_fe {u_rst_fe u_rst_core_fe
     dict set reset_anchor $prefix [lindex [sync_chains $entry] 0 end]
 }
 
+# ===================================================================
+# Macro input registers
+# ===================================================================
+# The write ports of the state macros face the middle strip, away from
+# the tracker lanes, and the placer leaves their registers in the row
+# ends, so that each input net runs a long met4 stretch up the column to
+# its pin. Sign-off takes that stretch's side area against 400, without
+# credit for the driver (run 038: three data inputs at 1,153 to 5,988).
+# Every register that drives a macro input alone is therefore kept from
+# the placer's repair, and stands just outside the macro's halo at its
+# pin once placed.
+set pinned {}
+foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq "" || ![[$driver getMaster] isSequential]} continue
+        set loads 0
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal] && [$term getInst] ne $driver} { incr loads }
+        }
+        if {$loads != 1} continue
+        $net setDoNotTouch 1
+        lappend pinned [list $driver $iterm]
+    }
+}
+
 global_placement -timing_driven -density $density
 
 # ===================================================================
@@ -46,15 +77,74 @@ global_placement -timing_driven -density $density
 # ===================================================================
 place_synchronizers $synchronizers
 
+# Macro input registers at their pins
+foreach entry $pinned {
+    lassign $entry register iterm
+    set macro_box [[$iterm getInst] getBBox]
+    set box [$iterm getBBox]
+    set y [expr {[$box yMin] > ([$macro_box yMin] + [$macro_box yMax]) / 2 ? [$macro_box yMax] + 12000 : [$macro_box yMin] - 15000}]
+    $register setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
+    $register setPlacementStatus PLACED
+}
+detailed_placement
+set pinned [lmap entry $pinned { lindex $entry 0 }]
+foreach register $pinned { $register setPlacementStatus FIRM }
+puts "macro inputs: [llength $pinned] registers fixed at their pins"
+
+
 # Stitching reconnects each stage's scan input, which its own output
 # holds until then
 release_nets $held
+foreach register $pinned { [[$register findITerm Q] getNet] setDoNotTouch 0 }
 set chains [scan_stitch_chains]
 puts $chains
 set report [open $out_dir/scan_chains.rpt w]
 puts $report $chains
 close $report
 hold_synchronizer_nets $synchronizers 1
+
+# The fixed registers' outputs also reach the next scan input or a scan
+# output, which may lie far off, so a buffer beside each register takes
+# that load.
+# The output net to the macro pin then stays a plain wire, since a
+# repair buffer put back in the row ends would bring the long stretch
+# back.
+set block [ord::get_db_block]
+set scan_buffers 0
+foreach register $pinned {
+    set net [[$register findITerm Q] getNet]
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] || [[[$term getInst] getMaster] isBlock]} continue
+        lappend loads $term
+    }
+    set ports [$net getBTerms]
+    $net setDoNotTouch 0
+    if {[llength $loads] || [llength $ports]} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] macro_scan_buffer_$scan_buffers]
+        lassign [$register getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set scan_net [odb::dbNet_create $block macro_scan_net_$scan_buffers]
+        foreach term $loads {
+            $term disconnect
+            $term connect $scan_net
+        }
+        foreach port $ports {
+            $port disconnect
+            $port connect $scan_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $scan_net
+        incr scan_buffers
+    }
+    $net setDoNotTouch 1
+}
+detailed_placement
+foreach buffer [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] macro_scan_buffer_*] {
+    [$block findInst $buffer] setPlacementStatus FIRM
+}
+puts "macro inputs: $scan_buffers scan buffers"
 
 global_placement -incremental -timing_driven -density $density
 

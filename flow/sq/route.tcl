@@ -32,8 +32,21 @@ set hand_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^clk_(core|fe)_(trunk|column|row|tap)} [$inst getName]]} { lappend hand_cells [$inst getName] }
 }
-trim_clock_tree clk_core $hand_cells -global_routing
-repair_design -slew_margin 20 -cap_margin 10
+trim_clock_tree clk_core $hand_cells -global_routing 0.03
+
+# The global routes' estimate reads about 0.8 of the extracted slew on
+# the trees' longest builder nets (run 038: 0.218 against 0.274 ns), so
+# drivers over 0.20 ns by this estimate are sized up.
+# A sized cell moves its branch early, so the trim runs again and the
+# sizing follows it once more.
+source [file dirname [info script]]/clock_sizing.tcl
+size_clock_drivers 0.20 -global_routing
+trim_clock_tree clk_core $hand_cells -global_routing 0.03
+size_clock_drivers 0.20 -global_routing
+# Port 0 address nets of the banks cross their macro row from channel B
+# and read 1.515 ns of slew after extraction against 1.5 ns with a 20%
+# margin on the global routes (run 038), so the square keeps 30%.
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -few_cells
 repair_timing -hold  -hold_margin 0.10
 
@@ -58,7 +71,11 @@ foreach inst [[ord::get_db_block] getInsts] {
         set diode [odb::dbInst_create [ord::get_db_block] $diode_master macro_diode_$diodes]
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
-        [$diode findITerm DIODE] connect [$iterm getNet]
+        set net [$iterm getNet]
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$diode findITerm DIODE] connect $net
+        $net setDoNotTouch $held
         incr diodes
     }
 }
