@@ -300,6 +300,7 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory check-sync-configs || status=1; \
+	$(MAKE) --no-print-directory -k check-release-3-defs check-release-3-defs-bad || status=1; \
 	$(MAKE) --no-print-directory sq-gds || status=1; \
 	$(SIGNOFF) run signoff/fdc_sq.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory sq-signoff-checks || status=1; \

@@ -211,3 +211,28 @@ check-sync-configs: $(ROUTED_CONNECTIONS) $(SYNC_ECO_CONNECTIONS) $(SYNC_LIST)
 # The MTBF check's bad inputs, on the 13.0 ns sign-off timing
 sync-mtbf-bad-base:
 	$(MAKE) --no-print-directory sync-mtbf-bad CORE_PERIOD=$(BASE_PERIOD)
+
+# ===================================================================
+# Release 3.0 layouts
+# ===================================================================
+# Release 3.0's layout scripts are frozen, so the base and ECO revision
+# DEFs must rebuild byte-equal to run 034's (SHA-256 of each; the ECO
+# rounds touched no cell at 12.5 ns, so both are the same file).
+RELEASE_3_BASE_SHA = 2aa5073431b03aa84a6abf8994a426bc4a5018b1bb34c371527ef82dee52e9e6
+RELEASE_3_ECO_SHA  = 2aa5073431b03aa84a6abf8994a426bc4a5018b1bb34c371527ef82dee52e9e6
+RELEASE_3_BAD      = $(CHECK_DIR)/release_3_bad
+
+.PHONY: check-release-3-defs check-release-3-defs-bad
+
+check-release-3-defs: $(ROUTED_DEF) $(ECO_DEF)
+	printf '%s  %s\n' $(RELEASE_3_BASE_SHA) $(ROUTED_DEF) $(RELEASE_3_ECO_SHA) $(ECO_DEF) | sha256sum -c -
+
+# The check must fail on a base DEF with one placement moved one site
+check-release-3-defs-bad: $(ROUTED_DEF)
+	rm -rf $(RELEASE_3_BAD) && mkdir -p $(RELEASE_3_BAD)
+	perl -pe 'if (!$$done && /^ *- \S+ \S+ \+ PLACED \( (\d+) (\d+) \)/) { my $$x = $$1 + 460; s/\( $$1 $$2 \)/( $$x $$2 )/; $$done = 1 }' \
+	    $(ROUTED_DEF) > $(RELEASE_3_BAD)/fdc.def
+	! cmp -s $(ROUTED_DEF) $(RELEASE_3_BAD)/fdc.def
+	if printf '%s  %s\n' $(RELEASE_3_BASE_SHA) $(RELEASE_3_BAD)/fdc.def | sha256sum -c - > $(RELEASE_3_BAD)/check.log 2>&1; then \
+	    echo "check-release-3-defs passed a moved cell"; exit 1; fi
+	cat $(RELEASE_3_BAD)/check.log

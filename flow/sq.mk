@@ -68,3 +68,15 @@ SQ_FOOTPRINT_RELEASE = 4.0 (run 038, commit d3544c0)
 sq-footprint:
 	$(PYTHON) scripts/footprint_def.py $(SQ_BUILD)/route/fdc.def --release "$(SQ_FOOTPRINT_RELEASE)" \
 	    --target sq-footprint --out $(SQ_FOOTPRINT_DEF)
+
+# ===================================================================
+# Port slack table of the integration notes
+# ===================================================================
+# Setup and hold at 10.0 ns from the derivative's sign-off run, given
+# with the target (make sq-port-table PORT_TABLE_RUN=039)
+.PHONY: sq-port-table
+
+sq-port-table:
+	$(PYTHON) scripts/port_table.py --fast-setup $(SQ_SIGNOFF)/timing/func/ss_100C_1v60/sta.tsv \
+	    --base-hold $(SQ_SIGNOFF)/timing/func/ff_n40C_1v95/sta.tsv --run "$(PORT_TABLE_RUN)" \
+	    --target sq-port-table --out doc/port_slack_sq.inc

@@ -199,7 +199,7 @@ def def_nets(path):
 # ===================================================================
 # The layout copies each gate to every clock tap that has its registers
 # and names the copy <gate>_<column>_<row>.
-GATE_COPY = re.compile(r"(.+)_(west|middle|east)_(north|channel|south)$")
+GATE_COPY = re.compile(r"(.+)_(west|middle|east)_(north|channel_a|channel_b|channel|middle|south)$")
 TAP_ROOT = re.compile(r"clk_[a-z]+_tap(_(west|middle|east)_(north|channel|south))?$")
 CLOCK_BUFFER = re.compile(r"sky130_fd_sc_hd__clk(buf|dlybuf\w*)_\d+$")
 REGISTER_CLOCK_PINS = ("CLK", "CLK_N")

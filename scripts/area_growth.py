@@ -32,7 +32,8 @@ NAMED_CAUSES = (
     (r"remap\d+$", "setup repair, rebuilt logic"),
     (r"clone\d+$", "setup repair, gate clones"),
     (r"hold\d+$", "hold cells"),
-    (r"ANTENNA_|diode\d+$", "antenna diodes"),
+    (r"ANTENNA_|diode\d+$|macro_diode_\d+$", "antenna diodes"),
+    (r"macro_scan_buffer_\d+$", "scan buffers at macro inputs"),
     (r"antbuf\d+$|antload\d+$", "antenna repair buffers"),
     (r"rst_(core|fe)_\d+_", "reset trees"),
     (r"spare_\d+_", "spare cells"),
@@ -59,7 +60,8 @@ FLOP = re.compile(r"sky130_fd_sc_hd__(e?df\w+)_(\d+)$")
 CAUSE_ORDER = (
     "scan flop swap", "port buffers", "design repair buffers", TIE_CAUSE,
     "timing buffers", "setup repair, rebuilt logic", "setup repair, gate clones",
-    "clock tree", "reset trees", "spare cells", "hold cells", "antenna diodes", "antenna repair buffers",
+    "clock tree", "reset trees", "spare cells", "scan buffers at macro inputs", "hold cells", "antenna diodes",
+    "antenna repair buffers",
     "resizing", "resizing to another function", "removed buffers and inverters",
     "removed logic", "taps", "fill",
 )

@@ -50,42 +50,14 @@ repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -few_cells
 repair_timing -hold  -hold_margin 0.10
 
-# Sign-off takes a wire's side area on met4 against 400 wherever the
-# driver's diffusion joins the net only through that layer, while the
-# router credits the diffusion and allows about 2,950. A macro input
-# reached over a met4 bridge then fails sign-off alone (run 038, a state
-# macro's data input at 1,153), so every macro data and control input
-# gets a diode just outside the macro's halo.
-set diodes 0
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set macro_box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        if {[[$iterm getNet] getSigType] eq "CLOCK" || [string match clk* [[$iterm getMTerm] getName]]} continue
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2 > ([$macro_box yMin] + [$macro_box yMax]) / 2 \
-            ? [$macro_box yMax] + 11000 : [$macro_box yMin] - 14000}]
-        set diode [odb::dbInst_create [ord::get_db_block] $diode_master macro_diode_$diodes]
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        set net [$iterm getNet]
-        set held [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        [$diode findITerm DIODE] connect $net
-        $net setDoNotTouch $held
-        incr diodes
-    }
-}
-puts "route: $diodes diodes at macro inputs"
 detailed_placement
 global_route -end_incremental
 
 # The SRAM LEF copy gives each macro input a gate area, so nets into
-# the macros are repaired here too.
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+# the macros are repaired here too. With the macro input registers at
+# their pins a 15% margin keeps sign-off's check clean, where 3.0's 30%
+# added about 900 um2 of antenna repeaters on the square (run 038).
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 15
 check_placement -verbose
 
 # ===================================================================
