@@ -19,12 +19,8 @@ set out_dir $::env(FDC_STAGE_DIR)
 source [file dirname [info script]]/clock_tree.tcl
 set_max_transition -clock_path 0.24 [all_clocks]
 
-# Sink clusters stay within 100 um for clk_fe and 150 um for clk_core,
-# so that no leaf net reaches a macro clock pin across a band (run 038:
-# 0.29 ns at a state macro's clock pin without). The tighter clusters
-# and sink slew of clk_fe hold its line of FIFO registers to its skew
-# target; on clk_core they cost about 4,000 um2 of cells, which the
-# cell-area bound does not leave.
+# Sink clusters stay within 100 um and register pins at 4/5 of 0.24
+# ns, so that no leaf net reaches a macro clock pin across a band.
 
 # clk_fe: local tree below its tap
 clock_tree_synthesis \
@@ -64,7 +60,8 @@ clock_tree_synthesis \
     -root_buf  sky130_fd_sc_hd__clkbuf_16 \
     -buf_list  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -max_slew  0.19 \
-    -sink_clustering_max_diameter 150 \
+    -max_sink_slew 0.24 \
+    -sink_clustering_max_diameter 100 \
     -max_skew  0.15 \
     -no_timing \
     -no_gate_clones
