@@ -832,3 +832,72 @@ run that shows it and its result.
        include, the testbench notes and the release 3.0 notes; the mutant
        figures of runs 034, 036 and 037.
      - passed: the five places call it the late case's twin; the draw gives 27 of 30 and 16 of 20 at 13.0 and 12.5 ns as in run 034, and 27 of 30 and 15 of 20 at 10.0 ns with and without the extra runs (runs 036 and 037), mutant 91 being the new survivor there
+
+8 Release 4.0 plan review
+=========================
+
+The plan of the square derivative (specification, section 19) was read
+once against the requirements, the macro's pin edges and release 3.0's
+figures. The band stack, pin pitches, utilization, drop and the loop
+distances were recomputed and held. Two paths were expected to grow
+(weights to the combiner in the end columns, the output stage to the
+north pins) and were read at the first placement (run 038). The
+findings are listed in the table below, each with its fix, the test or
+run that shows it and its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - AA1
+     - One set of layout scripts for both layouts would rebuild release
+       3.0's tree and grid with other cells and places, so 3.0's routed
+       DEF would move from run 034's and the ECO revision's script would
+       run on another database; left at 3.0's values, the square would
+       get a tree that reached 0.294 ns, not 0.27 ns.
+     - serious
+     - Release 3.0's scripts and settings are frozen. The derivative has
+       its own floorplan, grid, placement, clock tree and routing files
+       (``flow/sq/``), which call 3.0's procedures; the flow takes the
+       stage scripts as variables whose defaults are 3.0's, so 3.0's
+       stage keys are unchanged.
+     - ``make check-release-3-defs`` in ``make signoff`` from a clean
+       checkout: the base and ECO revision DEFs against run 034's
+       SHA-256 (both 2aa50734..., since the ECO rounds touch no cell at
+       12.5 ns), and its bad input with one cell moved one site.
+     - passed in the working checkout (run 039): both DEFs matched run 034's SHA-256 and the moved cell failed; not yet run from a clean checkout
+   * - AA2
+     - Skew targets restated from the new tree cannot fail, and the
+       extra skew would come out of the banks' 5.0 ns read window.
+     - minor
+     - The square's slew target (0.27 ns at ss) and release 3.0's skew
+       and port targets were written in the specification before the
+       tree was built and are not loosened. The latency targets of the
+       square were written from the first routed trees (run 038), with
+       about 6% above their means.
+     - ``make sq-check-clock-slew`` on the derivative's routed
+       extraction, and ``make sq-check-clock-skew-bad``: the clock
+       buffer above the latest butterfly registers (middle spine,
+       channel B copy of their gate) made a ``clkbuf_2``.
+     - passed (run 039): slew 0.257 ns at ss, skew 0.356, 0.204 and 0.147 ns, port registers 0.162, 0.106 and 0.073 ns; the fault read 0.734 ns and failed
+   * - AA3
+     - The first limits draft froze only the ports, so a wrong band
+       height or a swapped R0/MX would pass both the placement and the
+       check.
+     - minor
+     - ``fdc_sq.limits.toml`` freezes ports, pins, pin order and outline
+       against the derivative's footprint (``signoff/footprint/fdc_sq.def``,
+       cut from run 038's routed layout by ``make sq-footprint``). The
+       floorplan and scan check holds the square to the figures of
+       section 19 (``--layout square``), not to the file that placed it.
+     - ``fdc-sq``'s ``frozen`` check and ``make sq-frozen-footprint-bad``
+       (``fe_valid`` moved one track); ``make sq-check-floorplan-bad``
+       and ``sq-check-floorplan-routed-bad`` with ``u_bank2`` turned
+       from MX to R0.
+     - passed (run 039): ``frozen`` passed and failed on the moved pin; both floorplan bad inputs failed on ``u_bank2``'s orientation

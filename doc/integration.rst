@@ -423,6 +423,43 @@ The output stage now takes ``dm_ready`` into registers through one gate
 (a skid buffer), with the handshake of the FDC interface unchanged. The
 10.0 ns grade is signed off with the two others (release run 037).
 
+9.4 Release 4.0: square derivative
+----------------------------------
+
+The derivative ``fdc-sq`` is release 3.0's netlist on a square outline
+for a host chip whose slot for the block is square, handed off at 10.0 ns
+under ``build/fdc_sq/handoff`` with the same set of views as the other
+revisions (section 10). Its die is 2,516.2 x 2,518.7 um (6.338 mm2). The
+pins keep their edges and order, on new spans, which are listed below as
+pin centres from the block's lower left corner (routed layout of run
+039).
+
+.. figure-source: build/fdc_sq/route/fdc.def (run 039)
+
+=====  =====  =================================================  ====  ======================
+Edge   Layer  Ports                                              Pins  Span, um
+=====  =====  =================================================  ====  ======================
+North  met2   ``dm_data[31:0]``, ``dm_valid``, ``dm_last``,      35    x 926.21 to 1,589.53
+              ``dm_ready``
+South  met2   ``fe_data[96:0]``, ``fe_valid``                    98    x 507.15 to 2,008.59
+East   met3   ``st_block_drop``, ``st_cfg_error``,               4     y 1,203.94 to 1,279.42
+              ``st_fifo_overflow``, ``st_overrun``
+West   met3   ``clk_core``, ``rst_core_n``, ``clk_fe``,          6     y 1,193.74 to 1,216.86
+              ``rst_fe_n``, ``scan_en``, ``scan_mode``
+West   met3   ``scan_in[7:0]``                                   8     y 1,221.62 to 1,253.58
+West   met3   ``scan_out[7:0]``                                  8     y 1,257.66 to 1,289.62
+=====  =====  =================================================  ====  ======================
+
+The supplies enter at the west and east ends of the met5 straps, as in
+section 3, over a width of 2,516 um instead of 4,333 um. The worst port
+slack of the derivative in its sign-off run is given in the table below,
+setup at the slow corner and hold at the fast corner, in the functional
+mode. The table is written by ``make sq-port-table PORT_TABLE_RUN=039``
+from sign-off's timing tables, and the note on inputs below the 3.0 table
+applies to it too.
+
+.. include:: port_slack_sq.inc
+
 10 Hand-off views
 =================
 

@@ -1315,3 +1315,152 @@ copies, three added combiner cycles and two in the weights): they met
 557,263 um2 and logic and clock by 0.55 mW at 13.0 ns against the same
 stages closed by repair (run 030). That version was not taken, and the
 combiner and weights are as in release 2.0.
+
+19 Release 4.0: square derivative
+=================================
+
+The derivative ``fdc-sq`` serves a host chip whose slot for the block is
+square, with the front end below it, the demodulator above it and the
+clock and test controller to its west. It is release 3.0's RTL and
+synthesized netlist (10.0 ns) on a square outline of the same die area,
+and it ships at the 100 MHz grade. The three configurations of release
+3.0 keep their layout, which rebuilds unchanged.
+
+19.1 Floorplan
+--------------
+
+The core is 2,496 x 2,496 um before snapping to the placement grid, and
+the die adds the 10 um margin of section 13. The macros keep R0 or MX, so
+that their data pins stay on the long edges, and a row of four (2,732 um)
+does not fit the width. They stand in four rows of two, each row 1,516.6
+um wide with a gap of 150 um between its macros, centred in the core.
+The bands from south to north and their sizes in the current layout
+(run 038) are given in the table below. Strips and channels snap to
+whole rows.
+
+==================  ===========================================  ===========  ==============
+Band                Contents                                     Target (um)  Layout (um)
+==================  ===========================================  ===========  ==============
+South strip         input FIFO, ``u_ib*`` write registers        50           49.0
+Row 1, R0           ``u_ib0`` (west), ``u_ib1`` (east)           416.5        416.5
+Channel A           loader, tracker lanes, weights               300          298.8
+Row 2, MX           ``u_ts0`` (west), ``u_ts1`` (east)           416.5        416.5
+Middle strip        state and bank 0/1 write registers, trunk    100          100.3
+Row 3, R0           ``u_bank0`` (west), ``u_bank1`` (east)       416.5        416.5
+Channel B           butterflies, crossbar, output stage          330          328.7
+Row 4, MX           ``u_bank2`` (west), ``u_bank3`` (east)       416.5        416.5
+North strip         ``u_bank2``/``u_bank3`` write registers      50           54.0
+==================  ===========================================  ===========  ==============
+
+Port 1 (the read port) lies on the north edge in R0 and on the south edge
+in MX, so the input buffers and the state macros read into channel A and
+all four banks into channel B. The columns of free core at the ends of
+the rows (489.4 um each) join the channels and strips and hold what the
+channels cannot, such as the combiner, coefficient and parser logic.
+The outline is summarized in the table below.
+
+==================================  ================================
+Size                                Value (run 038)
+==================================  ================================
+Die                                 2,516.2 x 2,518.7 um (6.338 mm2)
+Core                                2,496.0 x 2,497.0 um (6.232 mm2)
+Aspect ratio                        1.001 (at most 1.10)
+Gaps between macros                 150.4 um
+Free core beyond each macro row     489.4 um
+==================================  ================================
+
+The front-end pins are spread along the south edge under row 1, the
+demodulator pins along the north edge above the middle of row 4 (one
+macro width about its centre), and the clock, reset and scan pins on the
+west edge and the status pins on the east edge, both over the height of
+the middle strip. Each group is in bit order, bit 0 at its west or south
+end. The pitch is 15.5 um for the 98 front-end pins and 4.6 um for the
+22 pins on the west edge. Keep-outs, routing layers, scan
+chains and the rules for synchronizers are those of section 13.
+
+The floorplan and scan check holds the square layout to the figures of
+this section: die area 6.25 to 6.38 mm2, aspect ratio at most 1.10, the
+orientation of each row, strips of 45 to 60 um, channel A of 290 to 310
+um, a middle strip of 95 to 110 um, channel B of 320 to 340 um, gaps of
+135 to 165 um, row ends of 470 to 510 um and the pin edges and spans
+above.
+
+19.2 Clock trees
+----------------
+
+``clk_core`` enters on the west edge at the middle strip. A trunk runs
+along the middle strip to the middle gap, where three drivers lead along
+the strip to each of three spines: the west row ends, the middle gap and
+the east row ends. Each spine carries a tap for each band, reached
+through three drivers along the spine, so every tap lies nine hand cells
+from the pin. Every hand line is cut into stages of at most 450 um. The
+tree builder grows each tap's tree through a copy of each clock gate
+whose registers the tap serves. An outer strip with fewer than 100 sinks
+of a spine joins the spine's channel tap. ``clk_fe`` runs down the west
+edge and east along the south strip to a single tap at the middle of its
+registers, because a straight line would cross the input buffers, and
+the builder grows its tree below the tap. Both builder calls keep sink
+clusters within 100 um and register pins at 4/5 of 0.24 ns. The branches of both
+trees are balanced after placement and again on the global routes by
+the size of their cells (section 14), to 0.03 ns of the mean for
+``clk_core`` and 0.02 ns for ``clk_fe``. On the global routes every
+clock buffer or gate copy whose net reaches a load over 0.20 ns by
+estimate is then made one size larger, and the balance is trimmed once
+more, because the extraction reads up to 1.26 times that estimate on the
+builder's longest nets (run 038).
+
+The slew and skew targets below were fixed in the plan before the first
+tree was built and are not loosened. The worst clock slew at ss is 0.27 ns, a tenth below the
+SDC's 0.30 ns, because release 3.0's tree reached 0.294 ns. The skew
+targets over all sinks and at the port registers are those of release
+3.0 (section 14). The latency targets are the square's own. The trees
+are about 3.5 mm from pin to the farthest tap, as in release 3.0, but
+in 450 um stages, and ``clk_fe`` runs about 2.4 mm to the FIFO; the
+targets were set from the stage counts of the first routed tree (run
+038) with about 6% above its means.
+
+================  ===================================  ========  ========  ========
+Clock             Target                               ss        tt        ff
+================  ===================================  ========  ========  ========
+both              Clock slew, at most                  0.27 ns   0.30 ns   0.30 ns
+``clk_core``      Mean latency, at most                5.20 ns   2.90 ns   1.95 ns
+``clk_core``      Skew over all sinks, at most         0.40 ns   0.25 ns   0.17 ns
+``clk_core``      Port registers about their mean      0.20 ns   0.12 ns   0.08 ns
+``clk_fe``        Mean latency, at most                4.80 ns   2.70 ns   1.80 ns
+``clk_fe``        Skew over all sinks, at most         0.10 ns   0.06 ns   0.04 ns
+``clk_fe``        Port registers about their mean      0.08 ns   0.05 ns   0.035 ns
+================  ===================================  ========  ========  ========
+
+19.3 Macro inputs
+-----------------
+
+The write ports of the state macros face the middle strip, while the
+tracker lanes that write them stand in channel A. Left to the placer,
+their registers stay in the row ends and each data input is reached by a
+long met4 stretch, which sign-off's antenna check holds to a side-area
+ratio of 400 without credit for the driver's diffusion (run 038). Every
+register that alone drives a macro input (328 of them) is therefore kept
+from the placer's repair, placed just outside the macro's halo at its
+pin after the first global placement and fixed there, and a buffer
+beside it takes its scan load. The registers' own inputs carry the
+distance instead, with a full cycle for it.
+
+19.4 Power grid, spares and resets
+----------------------------------
+
+The grid keeps the plan of section 14: met5 straps across the whole
+width, fed only at the west and east ends, 10 um every 50 um over the
+two channels and 5 um every 100 um elsewhere, and met4 straps of 1.6 um
+every 50 um wherever cells stand between the macros. The straps are
+2.5 mm long instead of 4.3 mm.
+
+The block carries 468 spare cells in 39 clusters of 12, with the mix of
+section 13.2: 25 along the bands over the whole core width (4 in each
+outer strip, 6 in each channel, 5 in the middle strip), 8 in the row
+ends beside each macro row, and two beside each control unit. The core
+reset tree runs from its synchronizer to the middle gap, to a driver on
+each spine and in each band of the spine, and to leaf buffers of at most
+16 sinks; the front-end reset trees stay local, as in release 3.0. The
+core reset spreads over 2.285 ns at ss on the current layout (run 039),
+over the 1.5 ns of section 14, because the middle spine's channel B
+driver feeds over 30 leaves; this is open.

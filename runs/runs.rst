@@ -24,7 +24,9 @@ release 3.0, laid out at 10.0 ns; 028a ran without setup repair, and
 holds the trials of the clock tree trim (033b to 033e are in its
 record); 035 is the clean checkout with the release bars, 036 the
 function checks of the rewritten ``reset_both`` case, and 037 the release
-run from a clean checkout.
+run from a clean checkout. Runs 038 on are of the square derivative
+``fdc-sq`` at 10.0 ns; 038 holds the steps of its first layouts and 039
+its sign-off and the area trials (both in their records).
 
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================
 Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Overflow  DRC       Cell area (um2)
@@ -110,4 +112,8 @@ Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Ov
                reset_both case
 037   74a1d7a  make signoff, release   +2.999, +2.764,  0.000      +0.086     0         0         516,117
                bars, clean checkout    +0.729
+038   63d3e47  square, routed, macro   +0.313 router    0.000      +0.034     0         0 router  529,847
+               input registers fixed
+039   fb3e571  square, sign-off,       +0.320           0.000      +0.017     0         0         527,734
+               cell area over bound
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================
