@@ -169,9 +169,12 @@ The items below are open.
   the placement or routing settings, so the skew target of 0.40 ns holds
   with 0.044 ns to spare (run 039).
 * Hold closes with +0.017 ns at ff, less than release 3.0's +0.086 ns.
-* ``make signoff`` from a clean checkout, the ``--record`` and
-  ``--release`` runs of ``fdc-sq`` and ``make handoff`` of the derivative
-  were not run; ``make sq-handoff`` was not run either.
+* ``make signoff`` from a clean checkout and the ``--record`` and
+  ``--release`` runs of ``fdc-sq`` were not run. ``make sq-handoff``
+  wrote the derivative's views from run 039's layout and ``make
+  sq-handoff-check`` passed; the hand-off abstract takes the macro grid's
+  met5 straps over the outer macro rows, which stop short of both die
+  edges, as obstructions without pin ends.
 * The reading of the two growing paths uses the placed layout of the
   final floorplan (run 038), not the very first placement, whose reports
   were replaced.

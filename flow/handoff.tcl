@@ -126,7 +126,11 @@ if {$view eq "abstract"} {
                         lappend holes [list $px0 $sy0 $px1 $sy1]
                     }
                 }
-                if {[llength $holes] != 2} {
+                # A strap that stops short of both die edges, as the
+                # macro grid's over the square's outer macro rows, has no
+                # pin end and is an obstruction whole.
+                set inside [expr {$sx0 > [lindex $die 0] && $sx1 < [lindex $die 2]}]
+                if {[llength $holes] != 2 && !($inside && ![llength $holes])} {
                     error "handoff: met5 strap of $net_name at y [expr {$sy0 / double($dbu)}] has [llength $holes] pin ends, not 2"
                 }
                 lappend straps {*}[cover_minus $strap $holes]
