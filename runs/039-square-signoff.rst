@@ -59,6 +59,8 @@ w1     t14, ``clk_core`` sink slew aim, scan buffers       519,457     0.435    
 a2     run 038's tree, t14's routing (commit fb3e571)      527,734     0.356       0.076     met; sign-off below
 r1     a2, core reset tree over five columns instead of    523,112     0.300       0.113     ``clk_core`` port registers
        the three spines                                                                      0.211 ns, ``clk_fe`` over
+r2     r1 with reset leaves of at most 12 pins             527,351     0.439       0.192     reset 1.77 ns; skew over
+r3     a2, core reset tree over seven columns              524,838     0.505       0.175     reset 1.47 ns; skew over
 =====  ==================================================  ==========  ==========  ========  ============================
 
 Only t14 met the area bound with every clock target, by 4 um2, and
@@ -93,7 +95,8 @@ because channel B and the middle gap hold the butterflies and the
 combiner. Trial r1 spread the core reset over five columns, which brought
 the spread to 1.56 ns on the router's extraction, moved the cell area
 under the bound (523,112 um2), and left the clock's port registers and
-``clk_fe`` over their targets. The clock check of a2 on the routed
+``clk_fe`` over their targets; seven columns (r3) met the spread
+(1.47 ns) and missed both the area and the clock targets. The clock check of a2 on the routed
 extraction is given in the table below.
 
 ==============  ===================================  ========  ========  ========
