@@ -429,7 +429,9 @@ The output stage now takes ``dm_ready`` into registers through one gate
 The derivative ``fdc-sq`` is release 3.0's netlist on a square outline
 for a host chip whose slot for the block is square, handed off at 10.0 ns
 under ``build/fdc_sq/handoff`` with the same set of views as the other
-revisions (section 10). Its die is 2,516.2 x 2,518.7 um (6.338 mm2). The
+revisions (section 10). It is not signed off yet: its cell area is over
+its own bound (README, section 5), so its views are for floorplanning
+the host chip, not for tape-out. Its die is 2,516.2 x 2,518.7 um (6.338 mm2). The
 pins keep their edges and order, on new spans, which are listed below as
 pin centres from the block's lower left corner (routed layout of run
 039).
