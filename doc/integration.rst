@@ -242,7 +242,7 @@ running, and a core reset alone empties the FIFO write side (FDC interface,
 section 5).
 
 The reset pins carry no input delay. The block bounds the path from each
-reset pin to its synchronizers by 12.5 ns and checks no hold on it, so the
+reset pin to its synchronizers by 10.0 ns and checks no hold on it, so the
 chip must only deliver a clean level. In scan mode the reset pins reach the
 registers straight, past the synchronizers, and the tester must hold them
 steady during shift.

@@ -50,10 +50,10 @@ of each branch, branch b in bits 24b + 23 to 24b, with the 12-bit I in the
 upper 12 bits and the 12-bit Q in the lower 12 bits. With the tag at 1 the
 word is one word of a configuration packet (FDC specification, section 10).
 
-The front end sends at most one sample word every 40 ``clk_core`` cycles on
-average. Words of any kind may arrive on consecutive ``clk_fe`` edges.
-Words are read from the FIFO as soon as they arrive, so at these rates the
-FIFO never fills. If a word arrives while the FIFO holds eight words, it is
+The front end sends at most one sample word every 40 (64 with one butterfly
+unit) ``clk_core`` cycles on average. Words of any kind may arrive on
+consecutive ``clk_fe`` edges. Words are read from the FIFO as soon as they
+arrive, so at these rates the FIFO never fills. If a word arrives while the FIFO holds eight words, it is
 discarded and ``st_fifo_overflow`` is set. While the core reset (as seen in
 ``clk_fe``) or the front-end reset is asserted, words are discarded without
 setting the flag.
@@ -75,15 +75,16 @@ values. ``dm_valid`` never depends combinationally on ``dm_ready``.
 
 Each processed block gives exactly 128 words, in block order. A block that
 was dropped (``st_block_drop``) or cut off by a synchronization packet gives
-none. The demodulator may hold ``dm_ready`` low for up to one block period
-and a half after the block's first word is valid (precisely: until the load
-of the block after next begins). Beyond that, the block's words that had not
-been read from the banks are sent as zero words, the block still ends with
+none. The demodulator must take a block's last word before the load of the
+block after next begins, about 6,270 core cycles (1.2 block periods) after
+the block's first word is valid at the stated rate. Beyond that, the
+block's words that had not been read from the banks are sent as zero words, the block still ends with
 ``dm_last`` after 128 words, and ``st_overrun`` is set.
 
 With ``dm_ready`` held high, the last word of a block (``dm_last``) is sent
-at most 5,120 ``clk_core`` cycles after the block's 128th sample word was
-transferred on ``fe_data``; the design reaches it in about 4,000.
+at most 5,120 (8,192 with one butterfly unit) ``clk_core`` cycles after
+the block's 128th sample word was transferred on ``fe_data``; the design
+reaches it in about 4,000.
 
 4 Status flags
 ==============

@@ -280,7 +280,10 @@ its 128th sample word. The figure is the same at every word rate and clock
 grade of this specification (every block of the workload at 13.0 and
 12.5 ns, and of its 2.5 Msps stream at 10.0 ns, gave 4,096). The
 test cases that cut a block by a core reset are written against it
-(FDC reference model, section 2).
+(FDC reference model, section 2). With one butterfly unit
+(``NUM_BUTTERFLIES`` = 1) the front end sends at most one sample word every
+64 core cycles on average, and ``dm_last`` is transferred at the 6,656th
+edge.
 
 6.1 Loading
 -----------
@@ -415,10 +418,10 @@ They are computed once per block, at its start, from registers c_prev
 * a2 = rnd(a * a, 15);
 * Q = min(2^40 - 1, qfix(q) + rnd(a2 * Q_prev, 15)).
 
-After a pilot block c_prev = 32768 and Q_prev = 0; after any other block
-c_prev = c and Q_prev = Q. The tracker uses C2 = the float of
-rnd(c * c, 15) (coefficient to float) and QF = the float of Q (block sum to
-float).
+After a processed pilot block c_prev = 32768 and Q_prev = 0; after any
+other block, a dropped one included, c_prev = c and Q_prev = Q. The tracker
+uses C2 = the float of rnd(c * c, 15) (coefficient to float) and QF = the
+float of Q (block sum to float).
 
 8.3 Predict and update
 ----------------------
@@ -618,7 +621,8 @@ The demodulator must take the whole block before the load of the block
 after next begins, since that load overwrites the same half. If it has not,
 the samples of the block that have not yet been read from the banks are
 sent as zeros, so ``dm_last`` still ends the block after 128 samples, and
-``st_overrun`` is set when the first such zero is sent. Samples already in
+``st_overrun`` is set as the first such zero enters the output FIFO, up to
+10 words before it reaches the port. Samples already in
 the FIFO are sent as read. Up to 255 finished blocks can wait for the
 output; every block older than the two newest is sent as zeros.
 
