@@ -12,6 +12,7 @@ module fdc_output_tb;
   int errors = 0;
   int seed;
   string test;
+  bit    long_stall = 0;
 
   logic         out_block_ready = 1'b0;
   logic         out_block_half = 1'b0;
@@ -145,7 +146,7 @@ module fdc_output_tb;
     end
     was_stalled = dm_valid && !dm_ready && rst_n;
     held_word = {dm_valid, dm_last, dm_data};
-    if (rst_n && dm_valid && dm_ready) begin
+    if (rst_n && dm_valid && dm_ready && !long_stall) begin
       logic [31:0] expected;
       if (blocks.size() == 0) begin
         $display("ERROR %0t: word with no block", $time);
@@ -291,17 +292,7 @@ module fdc_output_tb;
     rst_n = 1'b1;
   endtask
 
-  initial begin
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("test=%s", test)) test = "all";
-    void'($urandom(seed));
-    #0.2;
-    rst_n = 1'b0;
-    repeat (3) @(negedge clk);
-    rst_n = 1'b1;
-    fill_half(0);
-    fill_half(1);
-
+  task automatic run_mixed();
     // Ready held high, then random backpressure: no overrun
     run_blocks(4);
     ready_rate = 30;
@@ -381,6 +372,140 @@ module fdc_output_tb;
       $display("ERROR: %0d overrun pulses for %0d zero words", overruns, zeros);
       errors++;
     end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Long stall
+  // -------------------------------------------------------------------------
+
+  // At most 255 finished blocks wait. A block that finishes at the limit
+  // displaces a waiting zero-filled block, so min(N, 255) blocks are sent
+  // after a stall over N blocks, the two newest last with their own words.
+  localparam int QUEUE_LIMIT = 255;
+
+  int stall_blocks     = 0;
+  int expected_blocks  = 0;
+  int sent_blocks      = 0;
+  int sent_word        = 0;
+  bit sent_zeroed      = 0;
+  int own_words        = 0;
+  int zero_words       = 0;
+  int long_errors      = 0;
+
+  function automatic void long_error(string message);
+    errors++;
+    long_errors++;
+    if (long_errors <= 20) $display("ERROR %0t: %s", $time, message);
+  endfunction
+
+  // Block 0 is read into the FIFO before its deadline passes, so the first
+  // block sent may open with its own words. Every later word of an old
+  // block must be zero.
+  always @(posedge clk) begin
+    if (long_stall && rst_n && dm_valid && dm_ready) begin
+      int          newest;
+      logic [31:0] expected;
+      newest = sent_blocks - (expected_blocks - 2);
+      if (sent_blocks >= expected_blocks) begin
+        long_error($sformatf("block %0d word %0d sent after the %0d expected blocks",
+                             sent_blocks, sent_word, expected_blocks));
+      end else if (newest >= 0) begin
+        expected = blocks[stall_blocks - 2 + newest].words[sent_word];
+        if (dm_data != expected) begin
+          long_error($sformatf("block %0d (made as %0d) word %0d is %h, expected %h", sent_blocks,
+                               stall_blocks - 2 + newest, sent_word, dm_data, expected));
+        end
+      end else begin
+        expected = blocks[0].words[sent_word];
+        if (dm_data == 32'd0) begin
+          zero_words++;
+          sent_zeroed = 1;
+        end else if (sent_blocks == 0 && !sent_zeroed && dm_data == expected) begin
+          own_words++;
+        end else begin
+          long_error($sformatf("block %0d word %0d is %h, expected zero", sent_blocks, sent_word, dm_data));
+        end
+      end
+      if (dm_last != (sent_word == 127)) begin
+        long_error($sformatf("block %0d dm_last %b at word %0d", sent_blocks, dm_last, sent_word));
+      end
+      sent_word++;
+      if (sent_word == 128) begin
+        sent_word = 0;
+        sent_zeroed = 0;
+        sent_blocks++;
+      end
+    end
+  end
+
+  task automatic run_long_stall();
+    int drain_limit;
+    int drain_cycles;
+    if (!$value$plusargs("blocks=%d", stall_blocks) || stall_blocks < 3) begin
+      $display("ERROR: long_stall needs +blocks=N with N of 3 or more");
+      errors++;
+      return;
+    end
+    expected_blocks = stall_blocks < QUEUE_LIMIT ? stall_blocks : QUEUE_LIMIT;
+    long_stall = 1;
+
+    // Stall over every block at a short period
+    stall = 1;
+    ready_rate = 100;
+    period = 300;
+    run_blocks(stall_blocks);
+    repeat (period) @(posedge clk);
+    if (dm_valid !== 1'b1 || sent_blocks != 0 || sent_word != 0) begin
+      $display("ERROR: stream not held by the stall");
+      errors++;
+    end
+
+    // Release and drain
+    stall = 0;
+    drain_limit = 256 * (expected_blocks + 4);
+    drain_cycles = 0;
+    while (out_busy && drain_cycles < drain_limit) begin
+      @(posedge clk);
+      drain_cycles++;
+    end
+    repeat (period) @(posedge clk);
+    if (out_busy) begin
+      $display("ERROR: output still busy %0d cycles after the stall", drain_cycles);
+      errors++;
+    end
+
+    if (sent_blocks != expected_blocks || sent_word != 0) begin
+      $display("ERROR: %0d blocks and %0d words sent, expected %0d blocks", sent_blocks, sent_word, expected_blocks);
+      errors++;
+    end
+    if (overruns == 0) begin
+      $display("ERROR: no overrun pulse after the stall");
+      errors++;
+    end
+    $display("long stall over %0d blocks: %0d blocks sent of %0d expected, %0d own and %0d zero words in old blocks, overrun pulses %0d, drain %0d cycles",
+             stall_blocks, sent_blocks, expected_blocks, own_words, zero_words, overruns, drain_cycles);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", test)) test = "all";
+    void'($urandom(seed));
+    #0.2;
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    fill_half(0);
+    fill_half(1);
+
+    if (test == "all") begin
+      run_mixed();
+    end else if (test == "long_stall") begin
+      run_long_stall();
+    end else begin
+      $display("ERROR: unknown test %s", test);
+      errors++;
+    end
+
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;

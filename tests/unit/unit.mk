@@ -42,6 +42,9 @@ unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_BUILD)/$(bench)/bench)
 	for test in normal fast drop; do \
 	    $(call unit_run,$(UNIT_BUILD)/fdc_input_loader_tb/bench,+test=$$test +seed=1,$$test); \
 	done
+	for blocks in 254 255 256 257 262; do \
+	    $(call unit_run,$(UNIT_BUILD)/fdc_output_tb/bench,+test=long_stall +blocks=$$blocks +seed=1 +verilator+seed+1,stall$$blocks); \
+	done
 	@echo "unit: all runs passed"
 
 # The late load start of the r1 run must trip the slot overwrite check, and
