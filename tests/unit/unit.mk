@@ -17,7 +17,21 @@ UNIT_fdc_input_loader_tb   := -DFUNCTIONAL -DUNIT_DELAY= rtl/fdc_input.sv rtl/fd
                               rtl/fdc_ctrl.sv rtl/fdc_sram.sv rtl/fdc_cg.sv $(UNIT_SRAM) \
                               $(UNIT_CELLS)/primitives.v $(UNIT_CELLS)/sky130_fd_sc_hd.v
 
-UNIT_BENCHES := fdc_fe_fifo_tb fdc_parser_tb fdc_output_tb fdc_input_loader_tb
+# Whole block, with the project's SRAM model, which also stops a run where
+# port 1 reads the word that port 0 writes at the same edge
+UNIT_DROP_RTL     := $(addprefix rtl/,fdc.sv fdc_bfly.sv fdc_cg.sv fdc_coef.sv fdc_combiner.sv \
+                       fdc_ctrl.sv fdc_fe_fifo.sv fdc_fft_seq.sv fdc_fp10_add.sv fdc_fp10_from_fix.sv \
+                       fdc_fp10_mul.sv fdc_fp10_mulp.sv fdc_fp10_mulr.sv fdc_fp10_qfix.sv \
+                       fdc_fp10_recip.sv fdc_fp10_rtab.sv fdc_fp10_sint.sv fdc_fp10_tofix.sv \
+                       fdc_input.sv fdc_loader.sv fdc_output.sv fdc_parser.sv fdc_pilot_rom.sv \
+                       fdc_rst_sync.sv fdc_sram.sv fdc_sync.sv fdc_tracker.sv fdc_weights.sv \
+                       fdc_weights_gtab.sv fdc_xbar.sv fdc_twiddle.svh)
+UNIT_fdc_drop_tb  := -DFUNCTIONAL -DUNIT_DELAY= -Irtl $(filter %.sv,$(UNIT_DROP_RTL)) \
+                     tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
+                     $(UNIT_CELLS)/primitives.v $(UNIT_CELLS)/sky130_fd_sc_hd.v
+UNIT_DROP_VECTORS := $(UNIT_BUILD)/fdc_drop_tb/drop_stim.hex
+
+UNIT_BENCHES := fdc_fe_fifo_tb fdc_parser_tb fdc_output_tb fdc_input_loader_tb fdc_drop_tb
 
 .PHONY: unit unit-bad
 
@@ -26,6 +40,12 @@ $(UNIT_BUILD)/%/bench: $(UNIT_DIR)/%.sv
 	verilator $(UNIT_FLAGS) --top-module $* -Mdir $(@D) -o bench $< $(UNIT_$*) > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
 
+$(UNIT_BUILD)/fdc_drop_tb/bench: $(UNIT_DROP_RTL) tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+
+# Dropped-block vectors, written by the model at build time
+$(UNIT_DROP_VECTORS): $(UNIT_DIR)/drop_case.py model/fdc_model.py model/gen_cases.py
+	$(MODEL_PYTHON) $< --out $(@D)
+
 # Each run must end with BENCH PASS and no failed assertion
 define unit_run
 	$(1) $(2) +verilator+rand+reset+2 2>&1 | grep -v "Reading\|Writing" > $(1).$(3).log; \
@@ -33,7 +53,7 @@ define unit_run
 	    || { echo "unit: $(1) $(2) failed"; tail -5 $(1).$(3).log; exit 1; }
 endef
 
-unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_BUILD)/$(bench)/bench)
+unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_BUILD)/$(bench)/bench) $(UNIT_DROP_VECTORS)
 	for seed in 1 2 3 4; do \
 	    $(call unit_run,$(UNIT_BUILD)/fdc_fe_fifo_tb/bench,+seed=$$seed +verilator+seed+$$seed,$$seed); \
 	    $(call unit_run,$(UNIT_BUILD)/fdc_parser_tb/bench,+seed=$$seed +verilator+seed+$$seed,$$seed); \
@@ -45,6 +65,7 @@ unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_BUILD)/$(bench)/bench)
 	for blocks in 254 255 256 257 262; do \
 	    $(call unit_run,$(UNIT_BUILD)/fdc_output_tb/bench,+test=long_stall +blocks=$$blocks +seed=1 +verilator+seed+1,stall$$blocks); \
 	done
+	$(call unit_run,$(UNIT_BUILD)/fdc_drop_tb/bench,+test=drop +vectors=$(UNIT_BUILD)/fdc_drop_tb,drop)
 	@echo "unit: all runs passed"
 
 # The late load start of the r1 run must trip the slot overwrite check, and
