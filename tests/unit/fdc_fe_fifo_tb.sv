@@ -226,6 +226,291 @@ module fdc_fe_fifo_tb;
     settle_and_check(core && fe ? "both resets" : core ? "core reset" : "front-end reset");
   endtask
 
+  // -------------------------------------------------------------------------
+  // Front-end reset with skewed clears
+  // -------------------------------------------------------------------------
+
+  // The reset tree reaches the write side's flops at different times. Each
+  // case clears one group of them clear_skew before a clk_fe edge and the
+  // rest, through rst_fe_n, clear_skew after it, or the rest first and the
+  // group last. fe_valid is high at that edge and the core reset stays
+  // released, so the flag must stay low.
+  realtime clear_skew = 0.020;
+  realtime core_guard = 0.150;
+
+  // Group bits: stage[1], stage[0] of the read pointer synchronizer, then
+  // wr_gray and wr_bin
+  logic [15:0] held_value;
+
+  int         skew_cases [2] = '{0, 0};
+  int         skew_hits  [2] = '{0, 0};
+  bit [127:0] skew_states[2] = '{'0, '0};
+  int         misses_shown = 0;
+
+  // Flag monitor
+  bit skew_watch = 1'b0;
+  bit flag_seen  = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (skew_watch && overflow) flag_seen = 1'b1;
+  end
+
+  // Core clock phase
+  realtime core_rise   = 0.0;
+  realtime core_period = 0.0;
+  int      fe_rises    = 0;
+
+  always @(posedge clk_core) begin
+    core_period = $realtime - core_rise;
+    core_rise   = $realtime;
+  end
+
+  always @(posedge clk_fe) fe_rises++;
+
+  function automatic logic [3:0] gray(logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [15:0] write_side();
+    return {dut.u_rd_gray_sync.stage[1], dut.u_rd_gray_sync.stage[0], dut.wr_gray, dut.wr_bin};
+  endfunction
+
+  // The case edge is kept clear of clk_core edges. Otherwise the read side
+  // can sample a partly cleared write pointer before the reset pin moves,
+  // and the pointer jump check above, which assumes one reset time, fires.
+  function automatic bit clear_of_core(realtime edge_time);
+    realtime phase;
+    phase = edge_time - core_rise;
+    phase = phase - core_period * $floor(phase / core_period);
+    return phase > core_guard && core_period - phase > core_guard;
+  endfunction
+
+  task automatic push_words(int unsigned count);
+    for (int unsigned i = 0; i < count; i++) begin
+      @(negedge clk_fe);
+      sent_seq = sent_seq + 1;
+      fe_valid = 1'b1;
+      fe_data  = {1'b0, 32'd0, epoch, sent_seq};
+    end
+    @(negedge clk_fe);
+    fe_valid = 1'b0;
+    fe_data  = {97{1'bx}};
+  endtask
+
+  task automatic hold_group(logic [15:0] group);
+    if (group[3:0] != 0)   force dut.wr_bin = held_value[3:0];
+    if (group[7:4] != 0)   force dut.wr_gray = held_value[7:4];
+    if (group[11:8] != 0)  force dut.u_rd_gray_sync.stage[0] = held_value[11:8];
+    if (group[15:12] != 0) force dut.u_rd_gray_sync.stage[1] = held_value[15:12];
+  endtask
+
+  // Called with the write side in reset, so zero is the value the flops hold
+  task automatic clear_group(logic [15:0] group);
+    if (group[3:0] != 0) begin
+      release dut.wr_bin;
+      dut.wr_bin = '0;
+    end
+    if (group[7:4] != 0) begin
+      release dut.wr_gray;
+      dut.wr_gray = '0;
+    end
+    if (group[11:8] != 0) begin
+      release dut.u_rd_gray_sync.stage[0];
+      dut.u_rd_gray_sync.stage[0] = '0;
+    end
+    if (group[15:12] != 0) begin
+      release dut.u_rd_gray_sync.stage[1];
+      dut.u_rd_gray_sync.stage[1] = '0;
+    end
+  endtask
+
+  // Core reset of minimum length to clear the flag
+  task automatic clear_flag();
+    @(negedge clk_fe);
+    epoch++;
+    rst_core_port_n = 1'b0;
+    #125;
+    @(negedge clk_fe);
+    rst_core_port_n = 1'b1;
+    repeat (4) @(posedge clk_fe);
+    repeat (4) @(posedge clk_core);
+    if (overflow) begin
+      $display("ERROR %0t: core reset left the overflow flag", $time);
+      errors++;
+    end
+    flag_seen = 1'b0;
+  endtask
+
+  task automatic skew_case(logic [3:0] write_pointer, int unsigned held, bit group_late,
+                           logic [15:0] group);
+    logic [3:0]  read_pointer;
+    logic [15:0] state;
+    logic [15:0] expected;
+    int unsigned words_before;
+    int          tries;
+    int          rises;
+    string       order;
+
+    if (group_late) order = "last";
+    else order = "first";
+
+    // Words read through, then words held with the reader stalled
+    read_pointer = write_pointer - 4'(held);
+    words_before = received;
+    read_rate = 100;
+    push_words(read_pointer);
+    repeat (12) @(posedge clk_core);
+    repeat (3) @(posedge clk_fe);
+    if (received - words_before != read_pointer) begin
+      $display("ERROR %0t: %0d of %0d words read before the reset", $time,
+               received - words_before, read_pointer);
+      errors++;
+    end
+    read_rate = 0;
+    repeat (2) @(posedge clk_core);
+    push_words(held);
+    repeat (2) @(posedge clk_fe);
+
+    state    = write_side();
+    expected = {gray(read_pointer), gray(read_pointer), gray(write_pointer), write_pointer};
+    if (state !== expected) begin
+      $display("ERROR %0t: write side %h, expected %h", $time, state, expected);
+      errors++;
+    end
+
+    tries = 0;
+    while (!clear_of_core($realtime + 2 * fe_half) && tries < 20) begin
+      @(posedge clk_fe);
+      tries++;
+    end
+    if (tries == 20) begin
+      $display("ERROR %0t: no clk_fe edge clear of clk_core", $time);
+      errors++;
+    end
+
+    // Skewed clears around the edge
+    @(negedge clk_fe);
+    sent_seq = sent_seq + 1;
+    fe_valid = 1'b1;
+    fe_data  = {1'b0, 32'd0, epoch, sent_seq};
+    rises    = fe_rises;
+    #(fe_half - clear_skew);
+    epoch++;
+    if (group_late) begin
+      held_value = state & group;
+      hold_group(group);
+      rst_fe_port_n = 1'b0;
+      #(2 * clear_skew);
+      clear_group(group);
+    end else begin
+      held_value = state & ~group;
+      hold_group(group);
+      #(2 * clear_skew);
+      rst_fe_port_n = 1'b0;
+      #0.001;
+      clear_group(group);
+    end
+    if (fe_rises != rises + 1 || write_side() !== '0) begin
+      $display("ERROR %0t: clears missed the edge (%0d edges, write side %h)", $time,
+               fe_rises - rises, write_side());
+      errors++;
+    end
+
+    // Reset of minimum length, then wait for the flag to cross
+    @(negedge clk_fe);
+    fe_valid = 1'b0;
+    fe_data  = {97{1'bx}};
+    #(125.0 - fe_half);
+    @(negedge clk_fe);
+    rst_fe_port_n = 1'b1;
+    repeat (4) @(posedge clk_fe);
+
+    skew_cases[group_late]++;
+    if (flag_seen) begin
+      skew_hits[group_late]++;
+      skew_states[group_late][{write_pointer, 3'(held)}] = 1'b1;
+      errors++;
+      if (misses_shown < 8) begin
+        $display("ERROR %0t: overflow after a front-end reset: write pointer %0d, %0d words held, group %h cleared %s",
+                 $time, write_pointer, held, group, order);
+      end
+      misses_shown++;
+      clear_flag();
+    end
+  endtask
+
+  task automatic reset_skew_test();
+    logic [15:0] live;
+    logic [15:0] group;
+    logic [3:0]  read_pointer;
+    bit          skip;
+
+    manual = 1'b1;
+    gap_allowed = 1'b0;
+
+    // Control: the ninth word with the reader stalled sets the flag
+    read_rate = 0;
+    repeat (2) @(posedge clk_core);
+    push_words(8);
+    repeat (6) @(posedge clk_core);
+    if (overflow) begin
+      $display("ERROR %0t: control: flag set with eight words held", $time);
+      errors++;
+    end
+    push_words(1);
+    repeat (6) @(posedge clk_core);
+    if (!overflow) begin
+      $display("ERROR %0t: control: the ninth word did not set the flag", $time);
+      errors++;
+    end else begin
+      $display("reset_skew: control: the ninth word set the flag");
+    end
+    clear_flag();
+    skew_watch = 1'b1;
+
+    // Every state that is not full, both orders. Clearing a flop that is
+    // already zero changes nothing, so groups are taken from the set bits:
+    // every subset of the bits that full compares, then whole registers.
+    for (int write_pointer = 0; write_pointer < 16; write_pointer++) begin
+      for (int held = 0; held < 8; held++) begin
+        read_pointer = 4'(write_pointer - held);
+        live = {gray(read_pointer), gray(read_pointer), gray(4'(write_pointer)), 4'(write_pointer)};
+        for (int group_late = 0; group_late < 2; group_late++) begin
+          for (int bits = 0; bits < 256; bits++) begin
+            group = {4'(bits >> 4), 4'b0, 4'(bits), 4'b0};
+            if ((group & ~live) == 0) begin
+              skew_case(4'(write_pointer), held, group_late[0], group);
+            end
+          end
+          for (int registers = 0; registers < 16; registers++) begin
+            group = '0;
+            skip  = !registers[0] && !registers[2];
+            for (int r = 0; r < 4; r++) begin
+              if (registers[r]) begin
+                group[4*r +: 4] = live[4*r +: 4];
+                skip |= live[4*r +: 4] == 0;
+              end
+            end
+            if (!skip) begin
+              skew_case(4'(write_pointer), held, group_late[0], group);
+            end
+          end
+        end
+      end
+    end
+
+    $display("reset_skew: group cleared first: %0d cases, %0d set the flag, in %0d of 128 states",
+             skew_cases[0], skew_hits[0], $countones(skew_states[0]));
+    $display("reset_skew: group cleared last:  %0d cases, %0d set the flag, in %0d of 128 states",
+             skew_cases[1], skew_hits[1], $countones(skew_states[1]));
+    $display("reset_skew: %0d cases, %0d set the flag, in %0d of 128 states for either order",
+             skew_cases[0] + skew_cases[1], skew_hits[0] + skew_hits[1],
+             $countones(skew_states[0] | skew_states[1]));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "all";
     #0.2;
@@ -235,6 +520,7 @@ module fdc_fe_fifo_tb;
     rst_core_port_n = 1'b1;
     rst_fe_port_n   = 1'b1;
     repeat (5) @(posedge clk_fe);
+    if (test == "reset_skew") reset_skew_test();
 
     // Normal traffic at full front-end rate, reader at full rate
     writing = 1'b1;
@@ -343,7 +629,8 @@ module fdc_fe_fifo_tb;
   end
 
   initial begin
-    #2ms;
+    if ($test$plusargs("test=reset_skew")) #40ms;
+    else #2ms;
     $display("BENCH FAIL (watchdog)");
     $finish;
   end

@@ -66,17 +66,24 @@ unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_BUILD)/$(bench)/bench) $(UNIT_DROP_
 	    $(call unit_run,$(UNIT_BUILD)/fdc_output_tb/bench,+test=long_stall +blocks=$$blocks +seed=1 +verilator+seed+1,stall$$blocks); \
 	done
 	$(call unit_run,$(UNIT_BUILD)/fdc_drop_tb/bench,+test=drop +vectors=$(UNIT_BUILD)/fdc_drop_tb,drop)
+	$(call unit_run,$(UNIT_BUILD)/fdc_fe_fifo_tb/bench,+test=reset_skew +seed=1 +verilator+seed+1,reset_skew)
 	@echo "unit: all runs passed"
 
-# The late load start of the r1 run must trip the slot overwrite check, and
-# a skid buffer that loses its word must fail the output testbench
-unit-bad: $(UNIT_BUILD)/fdc_input_loader_tb/bench $(UNIT_BUILD)/fdc_output_bad/bench
+# The late load start of the r1 run must trip the slot overwrite check, a
+# skid buffer that loses its word must fail the output testbench, and a FIFO
+# whose overflow flag never sets must fail the control of the reset_skew run
+unit-bad: $(UNIT_BUILD)/fdc_input_loader_tb/bench $(UNIT_BUILD)/fdc_output_bad/bench \
+          $(UNIT_BUILD)/fdc_fe_fifo_noflag/bench
 	if $(UNIT_BUILD)/fdc_input_loader_tb/bench +test=r1 +seed=1 2>&1 \
 	    | grep -q "^BENCH PASS"; then echo "unit-bad: r1 passed"; exit 1; fi
 	@echo "unit-bad: r1 failed as it must"
 	if $(UNIT_BUILD)/fdc_output_bad/bench +seed=1 +verilator+seed+1 2>&1 \
 	    | grep -q "^BENCH PASS"; then echo "unit-bad: output with a broken skid buffer passed"; exit 1; fi
 	@echo "unit-bad: output with a broken skid buffer failed as it must"
+	if ! $(UNIT_BUILD)/fdc_fe_fifo_noflag/bench +test=reset_skew +seed=1 +verilator+seed+1 2>&1 \
+	    | grep -q "control: the ninth word did not set the flag"; then \
+	    echo "unit-bad: FIFO without an overflow flag passed the control"; exit 1; fi
+	@echo "unit-bad: FIFO without an overflow flag failed the control as it must"
 
 # Output stage whose skid register never takes the popped word
 $(UNIT_BUILD)/fdc_output_bad/bench: $(UNIT_DIR)/fdc_output_tb.sv rtl/fdc_output.sv
@@ -84,4 +91,13 @@ $(UNIT_BUILD)/fdc_output_bad/bench: $(UNIT_DIR)/fdc_output_tb.sv rtl/fdc_output.
 	sed 's/skid_word <= head_word;/skid_word <= skid_word;/' rtl/fdc_output.sv > $(@D)/fdc_output.sv
 	! cmp -s rtl/fdc_output.sv $(@D)/fdc_output.sv
 	verilator $(UNIT_FLAGS) --top-module fdc_output_tb -Mdir $(@D) -o bench $< $(@D)/fdc_output.sv > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+# Front-end FIFO whose overflow flag never sets
+$(UNIT_BUILD)/fdc_fe_fifo_noflag/bench: $(UNIT_DIR)/fdc_fe_fifo_tb.sv rtl/fdc_fe_fifo.sv
+	mkdir -p $(@D)
+	sed "s/overflow_fe <= 1'b1;/overflow_fe <= 1'b0;/" rtl/fdc_fe_fifo.sv > $(@D)/fdc_fe_fifo.sv
+	! cmp -s rtl/fdc_fe_fifo.sv $(@D)/fdc_fe_fifo.sv
+	verilator $(UNIT_FLAGS) --top-module fdc_fe_fifo_tb -Mdir $(@D) -o bench $< $(@D)/fdc_fe_fifo.sv \
+	    rtl/fdc_sync.sv rtl/fdc_rst_sync.sv > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
