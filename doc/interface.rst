@@ -78,8 +78,10 @@ was dropped (``st_block_drop``) or cut off by a synchronization packet gives
 none. The demodulator must take a block's last word before the load of the
 block after next begins, about 6,270 core cycles (1.2 block periods) after
 the block's first word is valid at the stated rate. Beyond that, the
-block's words that had not been read from the banks are sent as zero words, the block still ends with
-``dm_last`` after 128 words, and ``st_overrun`` is set.
+block's words that had not been read from the banks are sent as zero
+words, the block still ends with ``dm_last`` after 128 words, and
+``st_overrun`` is set. A block that finishes while 255 blocks wait takes
+the place of one of the zero-filled blocks, which is not sent.
 
 With ``dm_ready`` held high, the last word of a block (``dm_last``) is sent
 at most 5,120 (8,192 with one butterfly unit) ``clk_core`` cycles after

@@ -623,8 +623,9 @@ the samples of the block that have not yet been read from the banks are
 sent as zeros, so ``dm_last`` still ends the block after 128 samples, and
 ``st_overrun`` is set as the first such zero enters the output FIFO, up to
 10 words before it reaches the port. Samples already in
-the FIFO are sent as read. Up to 255 finished blocks can wait for the
-output; every block older than the two newest is sent as zeros.
+the FIFO are sent as read. Every block older than the two newest is sent
+as zeros. A block that finishes while 255 blocks wait takes the place of
+one of the zero-filled blocks, which is not sent, and sets ``st_overrun``.
 
 12 Units
 ========
@@ -713,7 +714,7 @@ Gate                       Registers                                     Bits   
 ``u_cg_comb``              weights and combiner                          1,828  ``cg_en_comb``             9.2%
 ``u_cg_load``              loader                                        204    ``cg_en_load``             8.9%
 ``u_cg_out``               output stage                                  377    ``cg_en_out``              12.3%
-``u_coef.u_cg_busy``       every register of the unit                    372    busy or block start        2.18%
+``u_coef.u_cg_busy``       every register of the unit                    372    busy, block start or drop  2.18%
 ``u_parser.u_cg_packet``   check sum, payload, pending configuration     226    ``tag_valid``              0.01%
 ``u_parser.u_cg_active``   active configuration                          65     apply with a packet        0.001%
                                                                                 pending

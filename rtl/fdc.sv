@@ -149,6 +149,8 @@ module fdc #(
   logic [7:0]  cfg_period_next;
   logic [15:0] cfg_a;
   logic [9:0]  cfg_q;
+  logic [15:0] cfg_a_next;
+  logic [9:0]  cfg_q_next;
   logic [9:0]  cfg_r;
   logic [9:0]  cfg_p0;
   logic [9:0]  cfg_noise;
@@ -216,6 +218,8 @@ module fdc #(
     .cfg_period_next (cfg_period_next),
     .cfg_a           (cfg_a),
     .cfg_q           (cfg_q),
+    .cfg_a_next      (cfg_a_next),
+    .cfg_q_next      (cfg_q_next),
     .cfg_r           (cfg_r),
     .cfg_p0          (cfg_p0),
     .cfg_noise       (cfg_noise),
@@ -349,6 +353,7 @@ module fdc #(
   // =========================================================================
 
   logic       blk_start;
+  logic       blk_drop;
   logic       active_half;
   logic       active_pilot;
   logic       load_start;
@@ -376,6 +381,7 @@ module fdc #(
     .blk_pilot        (blk_pilot),
     .cfg_apply        (cfg_apply),
     .blk_start        (blk_start),
+    .blk_drop         (blk_drop),
     .active_half      (active_half),
     .active_pilot     (active_pilot),
     .load_start       (load_start),
@@ -542,9 +548,10 @@ module fdc #(
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .blk_start (blk_start),
+    .blk_drop  (blk_drop),
     .blk_pilot (active_pilot),
-    .cfg_a     (cfg_a),
-    .cfg_q     (cfg_q),
+    .cfg_a     (cfg_a_next),
+    .cfg_q     (cfg_q_next),
     .coef_c    (coef_c),
     .coef_c2   (coef_c2),
     .coef_qf   (coef_qf),

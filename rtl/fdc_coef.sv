@@ -8,6 +8,7 @@ module fdc_coef (
     input  logic        scan_en,
 
     input  logic        blk_start,
+    input  logic        blk_drop,
     input  logic        blk_pilot,
     input  logic [15:0] cfg_a,
     input  logic [9:0]  cfg_q,
@@ -45,6 +46,9 @@ module fdc_coef (
 
     logic [15:0] c_prev;
     logic [39:0] q_prev;
+    logic [15:0] block_a;
+    logic [9:0]  block_q;
+    logic        dropped;
     logic [15:0] a2;
     logic [15:0] c_next;
     logic [9:0]  c2_next;
@@ -68,12 +72,12 @@ module fdc_coef (
     always_comb begin
         case (step)
             STEP_A2: begin
-                first_multiplicand = 40'(cfg_a);
-                first_multiplier = cfg_a;
+                first_multiplicand = 40'(block_a);
+                first_multiplier = block_a;
             end
             STEP_C: begin
                 first_multiplicand = 40'(c_prev);
-                first_multiplier = cfg_a;
+                first_multiplier = block_a;
             end
             STEP_C2: begin
                 first_multiplicand = 40'(c_next);
@@ -126,7 +130,7 @@ module fdc_coef (
     );
 
     fdc_fp10_qfix u_q_fix (
-        .x      (cfg_q),
+        .x      (block_q),
         .result (q_fix)
     );
 
@@ -160,7 +164,7 @@ module fdc_coef (
     logic busy_enable;
     logic clk_busy;
 
-    assign busy_enable = (state != IDLE) | blk_start;
+    assign busy_enable = (state != IDLE) | blk_start | blk_drop;
 
     fdc_cg u_cg_busy (
         .clk         (clk),
@@ -179,15 +183,17 @@ module fdc_coef (
             count <= '0;
             c_prev <= 16'h8000;
             q_prev <= '0;
+            dropped <= 1'b0;
             coef_c <= 16'h8000;
             coef_c2 <= 10'h1e0;
             coef_qf <= '0;
         end else begin
             case (state)
                 IDLE: begin
-                    if (blk_start) begin
+                    if (blk_start || blk_drop) begin
                         state <= LOAD;
                         step <= STEP_A2;
+                        dropped <= blk_drop;
                     end
                 end
                 LOAD: begin
@@ -227,12 +233,17 @@ module fdc_coef (
                         state <= FINISH;
                     end
                 end
+                // A dropped block advances c_prev and Q_prev like any block
+                // without an update and leaves the scalars of the block in
+                // process alone
                 default: begin
-                    coef_c <= c_next;
-                    coef_c2 <= c2_next;
-                    coef_qf <= q_float;
-                    c_prev <= blk_pilot ? 16'h8000 : c_next;
-                    q_prev <= blk_pilot ? 40'd0 : q_next;
+                    if (!dropped) begin
+                        coef_c <= c_next;
+                        coef_c2 <= c2_next;
+                        coef_qf <= q_float;
+                    end
+                    c_prev <= (blk_pilot && !dropped) ? 16'h8000 : c_next;
+                    q_prev <= (blk_pilot && !dropped) ? 40'd0 : q_next;
                     state <= IDLE;
                 end
             endcase
@@ -244,6 +255,15 @@ module fdc_coef (
     // =======================================================================
     // Datapath
     // =======================================================================
+    // The settings that take effect at the start are held for the whole
+    // computation, since a packet may complete during it
+    always_ff @(posedge clk_busy) begin
+        if (state == IDLE) begin
+            block_a <= cfg_a;
+            block_q <= cfg_q;
+        end
+    end
+
     always_ff @(posedge clk_busy) begin
         case (state)
             LOAD: begin
@@ -307,7 +327,7 @@ module fdc_coef (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
         end else begin
-            start_while_busy: assert (!(blk_start && state != IDLE));
+            start_while_busy: assert (!((blk_start || blk_drop) && state != IDLE));
         end
     end
 

@@ -15,6 +15,7 @@ module fdc_ctrl (
   // Block start
   output logic       cfg_apply,
   output logic       blk_start,
+  output logic       blk_drop,
   output logic       active_half,
   output logic       active_pilot,
 
@@ -87,6 +88,7 @@ module fdc_ctrl (
       block_parity    <= 1'b0;
       cfg_apply       <= 1'b0;
       blk_start       <= 1'b0;
+      blk_drop        <= 1'b0;
       active_half     <= 1'b0;
       active_pilot    <= 1'b0;
       load_start      <= 1'b0;
@@ -109,6 +111,7 @@ module fdc_ctrl (
     end else begin
       cfg_apply       <= 1'b0;
       blk_start       <= 1'b0;
+      blk_drop        <= blk_done & (state != Idle);
       load_start      <= 1'b0;
       fft_start       <= 1'b0;
       comb_start      <= 1'b0;

@@ -38,6 +38,7 @@ module fdc_fe_fifo (
   logic       full;
   logic       push;
   logic [3:0] wr_bin_next;
+  logic       discard;
   logic       overflow_fe;
 
   assign write_rst_n = fe_rst_n & fe_core_rst_n;
@@ -72,12 +73,22 @@ module fdc_fe_fifo (
     end
   end
 
-  // Overflow flag, cleared only by the core reset. While the write side is
-  // in reset, full is low, so discarded words never set it.
+  // Overflow flag, cleared only by the core reset. The pointers clear with
+  // skew when the write side enters reset, so full can read 1 at that edge.
+  // The discard is therefore registered in the write side's own reset,
+  // which clears a value caught at that edge before the flag takes it.
+  always_ff @(posedge clk_fe or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      discard <= 1'b0;
+    end else begin
+      discard <= fe_valid & full;
+    end
+  end
+
   always_ff @(posedge clk_fe or negedge fe_core_rst_n) begin
     if (!fe_core_rst_n) begin
       overflow_fe <= 1'b0;
-    end else if (fe_valid & full) begin
+    end else if (discard) begin
       overflow_fe <= 1'b1;
     end
   end

@@ -36,9 +36,16 @@ module fdc_output (
   // two newest queued blocks can be live, so any older block is sent as
   // zeros. The two tests of the count that the read request needs are
   // kept in registers, so that the request reaches the banks early.
+  //
+  // The count stops at 255. A block that finishes while 255 wait takes
+  // the place of one zero-filled block, which is never sent: the count
+  // holds and the head's half flips, so that the halves of the two
+  // newest entries stay right.
   logic [7:0] queued;
   logic       queue_occupied;
   logic       queue_short;
+  logic       queue_full;
+  logic       queue_limit;
   logic       head_half;
   logic [1:0] live;
   logic [6:0] word_index;
@@ -48,38 +55,43 @@ module fdc_output (
   logic       issue_zero;
   logic       issue_last;
 
-  assign head_live = live[head_half] & queue_short;
-  assign issue_last = issue & (word_index == 7'd127);
+  assign head_live   = live[head_half] & queue_short;
+  assign issue_last  = issue & (word_index == 7'd127);
+  assign queue_limit = out_block_ready & ~issue_last & queue_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queued         <= '0;
       queue_occupied <= 1'b0;
       queue_short    <= 1'b1;
+      queue_full     <= 1'b0;
       head_half      <= 1'b0;
       word_index     <= '0;
     end else begin
-      case ({out_block_ready, issue_last})
+      case ({out_block_ready & ~queue_limit, issue_last})
         2'b10: begin
           queued         <= queued + 8'd1;
           queue_occupied <= 1'b1;
           queue_short    <= queued <= 8'd1;
+          queue_full     <= queued == 8'd254;
         end
         2'b01: begin
           queued         <= queued - 8'd1;
           queue_occupied <= queued != 8'd1;
           queue_short    <= queued <= 8'd3;
+          queue_full     <= 1'b0;
         end
         default: begin
           queued         <= queued;
           queue_occupied <= queue_occupied;
           queue_short    <= queue_short;
+          queue_full     <= queue_full;
         end
       endcase
 
       if (out_block_ready && !queue_occupied) begin
         head_half <= out_block_half;
-      end else if (issue_last) begin
+      end else if (issue_last || queue_limit) begin
         head_half <= ~head_half;
       end
 
@@ -156,7 +168,7 @@ module fdc_output (
     if (!rst_n) begin
       out_overrun <= 1'b0;
     end else begin
-      out_overrun <= issue_zero;
+      out_overrun <= issue_zero | queue_limit;
     end
   end
 
@@ -286,9 +298,10 @@ module fdc_output (
     end else begin
       fifo_bound: assert (!(push && !fifo_pop && fifo_count == 4'd8));
       skid_copy: assert (skid_valid || skid_word == {dm_last, dm_data});
-      queue_flags: assert (queue_occupied == (queued != 8'd0) && queue_short == (queued <= 8'd2));
+      queue_flags: assert (queue_occupied == (queued != 8'd0) && queue_short == (queued <= 8'd2) &&
+                           queue_full == (queued == 8'd255));
       reserved_count: assert (reserved == fifo_count + 4'(flight_valid[0]) + 4'(flight_valid[1]));
-      queue_bound: assert (!(out_block_ready && queued == 8'd255));
+      queue_bound: assert (!(out_block_ready && !queue_limit && !issue_last && queued == 8'd255));
     end
   end
 

@@ -21,6 +21,8 @@ module fdc_parser (
   output logic [7:0]  cfg_period_next,
   output logic [15:0] cfg_a,
   output logic [9:0]  cfg_q,
+  output logic [15:0] cfg_a_next,
+  output logic [9:0]  cfg_q_next,
   output logic [9:0]  cfg_r,
   output logic [9:0]  cfg_p0,
   output logic [9:0]  cfg_noise,
@@ -253,6 +255,9 @@ module fdc_parser (
     end
   end
 
+  // Settings that take effect at a block start in this cycle
   assign cfg_period_next = pending ? pend_period : cfg_period;
+  assign cfg_a_next      = pending ? pend_a : cfg_a;
+  assign cfg_q_next      = pending ? pend_q : cfg_q;
 
 endmodule

@@ -17,6 +17,8 @@ module fdc_parser_tb;
   logic [7:0]  cfg_period_next;
   logic [15:0] cfg_a;
   logic [9:0]  cfg_q;
+  logic [15:0] cfg_a_next;
+  logic [9:0]  cfg_q_next;
   logic [9:0]  cfg_r;
   logic [9:0]  cfg_p0;
   logic [9:0]  cfg_noise;

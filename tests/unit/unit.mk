@@ -71,9 +71,28 @@ unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_BUILD)/$(bench)/bench) $(UNIT_DROP_
 
 # The late load start of the r1 run must trip the slot overwrite check, a
 # skid buffer that loses its word must fail the output testbench, and a FIFO
-# whose overflow flag never sets must fail the control of the reset_skew run
+# whose overflow flag never sets must fail the control of the reset_skew run.
+# The RTL as it was before three of its faults were mended must fail the
+# runs written for them: a dropped block that leaves the block scalars
+# alone, a queue count that wraps at 256 waiting blocks, and an overflow
+# flag that takes the full compare straight at a front-end reset.
 unit-bad: $(UNIT_BUILD)/fdc_input_loader_tb/bench $(UNIT_BUILD)/fdc_output_bad/bench \
-          $(UNIT_BUILD)/fdc_fe_fifo_noflag/bench
+          $(UNIT_BUILD)/fdc_fe_fifo_noflag/bench $(UNIT_BUILD)/fdc_drop_unmended/bench \
+          $(UNIT_BUILD)/fdc_output_wrap/bench $(UNIT_BUILD)/fdc_fe_fifo_direct/bench $(UNIT_DROP_VECTORS)
+	$(UNIT_BUILD)/fdc_drop_unmended/bench +test=drop +vectors=$(UNIT_BUILD)/fdc_drop_tb +verilator+rand+reset+2 \
+	    > $(UNIT_BUILD)/fdc_drop_unmended/bench.drop.log 2>&1 || true
+	! grep -q "^BENCH PASS" $(UNIT_BUILD)/fdc_drop_unmended/bench.drop.log \
+	    || { echo "unit-bad: scalars that skip a dropped block passed"; exit 1; }
+	grep -q "^block 3: 128 of 128 words match" $(UNIT_BUILD)/fdc_drop_unmended/bench.drop.log \
+	    && grep -q "^block 5: 0 of 128 words match" $(UNIT_BUILD)/fdc_drop_unmended/bench.drop.log \
+	    || { echo "unit-bad: scalars that skip a dropped block failed before the drop"; exit 1; }
+	@echo "unit-bad: scalars that skip a dropped block failed as they must"
+	if $(UNIT_BUILD)/fdc_output_wrap/bench +test=long_stall +blocks=257 +seed=1 +verilator+seed+1 2>&1 \
+	    | grep -q "^BENCH PASS"; then echo "unit-bad: a wrapping queue count passed"; exit 1; fi
+	@echo "unit-bad: a wrapping queue count failed as it must"
+	if $(UNIT_BUILD)/fdc_fe_fifo_direct/bench +test=reset_skew +seed=1 +verilator+seed+1 2>&1 \
+	    | grep -q "^BENCH PASS"; then echo "unit-bad: an overflow flag that takes full straight passed"; exit 1; fi
+	@echo "unit-bad: an overflow flag that takes full straight failed as it must"
 	if $(UNIT_BUILD)/fdc_input_loader_tb/bench +test=r1 +seed=1 2>&1 \
 	    | grep -q "^BENCH PASS"; then echo "unit-bad: r1 passed"; exit 1; fi
 	@echo "unit-bad: r1 failed as it must"
@@ -97,6 +116,32 @@ $(UNIT_BUILD)/fdc_output_bad/bench: $(UNIT_DIR)/fdc_output_tb.sv rtl/fdc_output.
 $(UNIT_BUILD)/fdc_fe_fifo_noflag/bench: $(UNIT_DIR)/fdc_fe_fifo_tb.sv rtl/fdc_fe_fifo.sv
 	mkdir -p $(@D)
 	sed "s/overflow_fe <= 1'b1;/overflow_fe <= 1'b0;/" rtl/fdc_fe_fifo.sv > $(@D)/fdc_fe_fifo.sv
+	! cmp -s rtl/fdc_fe_fifo.sv $(@D)/fdc_fe_fifo.sv
+	verilator $(UNIT_FLAGS) --top-module fdc_fe_fifo_tb -Mdir $(@D) -o bench $< $(@D)/fdc_fe_fifo.sv \
+	    rtl/fdc_sync.sv rtl/fdc_rst_sync.sv > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+# Block scalars that a dropped block does not advance
+$(UNIT_BUILD)/fdc_drop_unmended/bench: $(UNIT_DIR)/fdc_drop_tb.sv $(UNIT_DROP_RTL) tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+	mkdir -p $(@D)
+	sed 's/if (blk_start || blk_drop) begin/if (blk_start) begin/' rtl/fdc_coef.sv > $(@D)/fdc_coef.sv
+	! cmp -s rtl/fdc_coef.sv $(@D)/fdc_coef.sv
+	verilator $(UNIT_FLAGS) --top-module fdc_drop_tb -Mdir $(@D) -o bench $< \
+	    $(patsubst rtl/fdc_coef.sv,$(@D)/fdc_coef.sv,$(UNIT_fdc_drop_tb)) > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+# Queue count that wraps past 255 waiting blocks
+$(UNIT_BUILD)/fdc_output_wrap/bench: $(UNIT_DIR)/fdc_output_tb.sv rtl/fdc_output.sv
+	mkdir -p $(@D)
+	sed "s/assign queue_limit = .*;/assign queue_limit = 1'b0;/" rtl/fdc_output.sv > $(@D)/fdc_output.sv
+	! cmp -s rtl/fdc_output.sv $(@D)/fdc_output.sv
+	verilator $(UNIT_FLAGS) --top-module fdc_output_tb -Mdir $(@D) -o bench $< $(@D)/fdc_output.sv > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+# Overflow flag that samples the full compare of the write side directly
+$(UNIT_BUILD)/fdc_fe_fifo_direct/bench: $(UNIT_DIR)/fdc_fe_fifo_tb.sv rtl/fdc_fe_fifo.sv
+	mkdir -p $(@D)
+	sed 's/end else if (discard) begin/end else if (fe_valid \& full) begin/' rtl/fdc_fe_fifo.sv > $(@D)/fdc_fe_fifo.sv
 	! cmp -s rtl/fdc_fe_fifo.sv $(@D)/fdc_fe_fifo.sv
 	verilator $(UNIT_FLAGS) --top-module fdc_fe_fifo_tb -Mdir $(@D) -o bench $< $(@D)/fdc_fe_fifo.sv \
 	    rtl/fdc_sync.sv rtl/fdc_rst_sync.sv > $(@D)/build.log 2>&1 \
