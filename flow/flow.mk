@@ -80,7 +80,7 @@ $(eval $(call stage_key,gds,$(ROUTED_DEF) flow/gds.py $(SRAM_LEF),gds))
 # ===================================================================
 # Synthesis
 # ===================================================================
-# The square derivative takes release 3.0's netlist as it stands
+# The square derivative takes the base layout's netlist as it stands
 ifdef SYNTH_FROM
 $(SYNTH_NETLIST): $(SYNTH_FROM)/fdc.v
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -300,7 +300,6 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory check-sync-configs || status=1; \
-	$(MAKE) --no-print-directory -k check-release-3-defs check-release-3-defs-bad || status=1; \
 	$(MAKE) --no-print-directory sq-gds || status=1; \
 	$(SIGNOFF) run signoff/fdc_sq.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory sq-signoff-checks || status=1; \

@@ -215,9 +215,10 @@ sync-mtbf-bad-base:
 # ===================================================================
 # Release 3.0 layouts
 # ===================================================================
-# Release 3.0's layout scripts are frozen, so the base and ECO revision
-# DEFs must rebuild byte-equal to run 034's (SHA-256 of each; the ECO
-# rounds touched no cell at 12.5 ns, so both are the same file).
+# At the commits of release 3.0's RTL (up to cff5883) the base and ECO
+# revision DEFs must rebuild byte-equal to run 034's (SHA-256 of each; the
+# ECO rounds touched no cell at 12.5 ns, so both are the same file). The
+# mended RTL gives another layout, so make signoff no longer runs this.
 RELEASE_3_BASE_SHA = 2aa5073431b03aa84a6abf8994a426bc4a5018b1bb34c371527ef82dee52e9e6
 RELEASE_3_ECO_SHA  = 2aa5073431b03aa84a6abf8994a426bc4a5018b1bb34c371527ef82dee52e9e6
 RELEASE_3_BAD      = $(CHECK_DIR)/release_3_bad

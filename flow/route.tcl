@@ -32,7 +32,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^clk_(core|fe)_(trunk|column|row|tap)} [$inst getName]]} { lappend hand_cells [$inst getName] }
 }
 trim_clock_tree clk_core $hand_cells -global_routing
-repair_design -slew_margin 20 -cap_margin 10
+
+# Two clock-gate enables of the tracker's gate passed a 20% margin on the
+# global routes and read 1.63 ns of slew after extraction, so the margin
+# is 30%.
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -few_cells
 repair_timing -hold  -hold_margin 0.10
 detailed_placement
@@ -41,6 +45,14 @@ global_route -end_incremental
 # The SRAM LEF copy gives each macro input a gate area, so nets into
 # the macros are repaired here too.
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+
+# The antenna repair puts repeaters in place of many diodes, which change
+# the nets that they join, so the slew is repaired once more.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 10
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 
 # ===================================================================

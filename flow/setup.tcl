@@ -15,11 +15,13 @@ set_thread_count 8
 # ===================================================================
 # Run-time SRAM views
 # ===================================================================
-# The SRAM Liberty sets a 0.04 ns slew limit on its inputs that no cell
-# meets at the slow corner, so the copy sets 0.75 ns there, half the
-# cells' own limit that the SDC leaves on the logic. Its LEF has no
-# antenna data, so the copy gives each input a gate area and the router
-# protects those nets.
+# The SRAM Liberty's tables end at 0.04 ns, and it limits the address
+# and mask inputs to that slew, which no cell meets at the slow corner.
+# The copy holds every data, address, mask and select input to 0.75 ns,
+# half the cells' own limit that the SDC leaves on the logic. Layout
+# repair and sign-off both read this copy. Its LEF has no antenna data,
+# so the copy gives each input a gate area and the router protects those
+# nets.
 file mkdir $views_dir
 set sram_lib $views_dir/${sram_name}_TT_1p8V_25C.lib
 set sram_lef $views_dir/${sram_name}.lef
@@ -28,6 +30,11 @@ set channel [open $sram_dir/lib/${sram_name}_TT_1p8V_25C.lib]
 set text [read $channel]
 close $channel
 regsub -all -line {^(\s*)max_transition\s*:\s*0\.04\s*;\s*$} $text "\\1max_transition : 0.75 ;" text
+set inputs [regsub -all {((?:bus\(din0\)|pin\((?:csb0|csb1|web0)\))\{[^\{\}]*?\n(\s*)direction\s*:\s*input\s*;[^\n]*\n)} \
+    $text "\\1\\2max_transition : 0.75 ;\n" text]
+if {$inputs != 4 || [regexp {max_transition\s*:\s*0\.04} $text]} {
+    error "setup: SRAM Liberty copy holds $inputs of its 4 unlimited inputs to 0.75 ns"
+}
 set channel [open $sram_lib.tmp w]
 puts -nonewline $channel $text
 close $channel

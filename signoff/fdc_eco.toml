@@ -57,20 +57,20 @@ keep  = ["ports", "logic", "netlist", "clock_tree"]
 # ===========================================================================
 # Macros
 # ===========================================================================
-# Run-time copy of the SRAM LEF with a gate area on each input, made by the
-# layout setup, so that the antenna check sees the macro's inputs
+# Run-time copies of the SRAM views, made by the layout setup. The LEF
+# gives each input a gate area, so that the antenna check sees the
+# macro's inputs. The Liberty holds every data, address, mask and select
+# input to a 0.75 ns slew in place of the 0.04 ns at which its tables
+# end, which no cell meets at the slow corner.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "$base/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib   = "$base/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 model = "tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"
 
 # ===========================================================================
 # Timing
 # ===========================================================================
-[[timing.macro_pin]]
-name   = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
-reason = "the SRAM's typical view limits these inputs to a 0.04 ns slew, which no cell meets at the slow corner; they are held to the SDC's max transition"
-
 # scan_en = 0 blocks the scan inputs in the functional mode. This budget,
 # the same share as in the shift mode, gives them the input delay that
 # every input must have.

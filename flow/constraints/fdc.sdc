@@ -86,9 +86,10 @@ set_max_transition -clock_path 0.30 [all_clocks]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The logic takes the cells' own 1.5 ns limit. The SRAM inputs are held
-# to 0.75 ns by the layout's view of the macro, since their Liberty
-# tables end at 0.04 ns.
+# The logic takes the cells' own 1.5 ns limit. The SRAM's data, address,
+# mask and select inputs are held to 0.75 ns by the macro's Liberty view
+# that layout and sign-off read, because the timer takes no slew limit on
+# a pin or an instance.
 set_max_transition 1.5 [current_design]
 
 # Port budgets count from the mean clock arrival at the registers

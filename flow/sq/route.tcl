@@ -47,6 +47,31 @@ size_clock_drivers 0.20 -global_routing
 # and read 1.515 ns of slew after extraction against 1.5 ns with a 20%
 # margin on the global routes (run 038), so the square keeps 30%.
 repair_design -slew_margin 30 -cap_margin 10
+
+# The registers held at the macro pins drive a plain wire, which the
+# repair leaves alone, and the state macros' address pins lie up to
+# 190 um inside the row from them. The size of each whose pin is over
+# 70% of the SRAM's 0.75 ns input limit is raised instead, and the
+# legalizer may move it a few sites.
+set sized 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch]} continue
+    set driver ""
+    set macro_pin ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        } elseif {[[[$term getInst] getMaster] isBlock]} {
+            set macro_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
+        }
+    }
+    if {$driver eq "" || $macro_pin eq "" || ![[$driver getMaster] isSequential]} continue
+    if {[get_property [get_pins $macro_pin] slew_max] <= 0.525} continue
+    $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_4]
+    $driver setPlacementStatus PLACED
+    incr sized
+}
+puts "macro inputs: $sized registers sized up for the slew at their pins"
 repair_timing -setup -setup_margin 0.05 -few_cells
 repair_timing -hold  -hold_margin 0.10
 
