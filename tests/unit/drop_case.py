@@ -30,10 +30,20 @@ BRANCH_PHASES = (0.0, 70.0, -110.0, 160.0)
 LEAD_IN       = 16
 PAUSE_SAMPLES = 256
 
-BLOCKS_BEFORE = 4
-DROPPED_BLOCK = 4
-BLOCKS_AFTER  = 4
-PILOT_BLOCKS  = (2, 7)
+# Three cases: a data block dropped behind block 3, a data block dropped
+# behind the pilot block 2, and a pilot block dropped behind block 4 with
+# a packet that completes during it, so that its scalars take the new a
+# and q and the pilot makes no update.
+CASES = {
+    "drop":       dict(config=CONFIG, before=4, after=4, pilots=(2, 7), packet=None),
+    "pilot_busy": dict(config=CONFIG, before=3, after=5, pilots=(2, 7), packet=None),
+    "pilot_drop": dict(config=fdc.Config(period=3, a=0x7000, q=0x1C0, r=0x1E0, p0=0x3FF,
+                                         noise=0x1E0, mode=0),
+                       before=5, after=4, pilots=(2, 5, 8),
+                       packet=fdc.Config(period=3, a=0x5000, q=0x1D0, r=0x1E0, p0=0x3FF,
+                                         noise=0x1E0, mode=0)),
+}
+PACKET_AT = 64
 
 
 class Stream:
@@ -88,48 +98,81 @@ class Stream:
             self.send(self.sample_word())
 
 
-def build():
+def build(case):
     stream = Stream(SEED)
 
     # Configuration and synchronization
     stream.send(stream.sample_word(), at=LEAD_IN)
-    stream.packet(cases.config_packet(CONFIG))
+    stream.packet(cases.config_packet(case["config"]))
     stream.packet(cases.sync_packet())
 
-    # Blocks at the stated rate, then one on consecutive clk_fe edges
-    stream.paced(BLOCKS_BEFORE * fdc.SAMPLES_PER_BLOCK, stream.now + LEAD_IN)
-    stream.burst(fdc.SAMPLES_PER_BLOCK)
+    # Blocks at the stated rate, then one on consecutive clk_fe edges,
+    # with the case's packet inside it
+    stream.paced(case["before"] * fdc.SAMPLES_PER_BLOCK, stream.now + LEAD_IN)
+    if case["packet"] is None:
+        stream.burst(fdc.SAMPLES_PER_BLOCK)
+    else:
+        stream.burst(PACKET_AT)
+        stream.packet(cases.config_packet(case["packet"]))
+        stream.burst(fdc.SAMPLES_PER_BLOCK - PACKET_AT)
 
     # Pause, then the stated rate again
-    stream.paced(BLOCKS_AFTER * fdc.SAMPLES_PER_BLOCK,
+    stream.paced(case["after"] * fdc.SAMPLES_PER_BLOCK,
                  stream.now + 1 + math.floor(PAUSE_SAMPLES * cases.SAMPLE_INTERVAL))
     stream.entries.append((0, fdc.KIND_END, 0))
     return stream.entries
+
+
+class DroppingFdc(fdc.Fdc):
+    """The model with one block dropped at its start.
+
+    The model processes every block it forms. At the dropped block it
+    only applies a pending packet, forms the scalars with it, steps the
+    countdown and takes the block's half as the previous one; it neither
+    processes the block nor returns c_prev and Q_prev to 32768 and 0 when
+    the block is a pilot block."""
+
+    def __init__(self, dropped, **options):
+        self.dropped = dropped
+        super().__init__(**options)
+
+    def _block_start(self):
+        if self.block_count != self.dropped:
+            super()._block_start()
+            return
+        process, pilot_before = self.process, self.synced and self.countdown == 0
+        self.process = False
+        c_prev, q_prev = self.c_prev, self.q_prev
+        super()._block_start()
+        self.process = process
+        record = self.blocks[-1]
+        record["dropped"] = True
+        self.c_prev, self.q_prev = record["c"], record["q_sum"]
+        assert record["pilot"] == pilot_before
+        assert (c_prev, q_prev) != (record["c"], record["q_sum"])
 
 
 # ===========================================================================
 # Expected output
 # ===========================================================================
 
-def expected(entries):
-    model = fdc.run(entries, fdc.Fdc(trace=True))
+def expected(entries, case):
+    dropped = case["before"]
+    model = fdc.run(entries, DroppingFdc(dropped, trace=True))
     blocks = model.blocks
-    if len(blocks) != BLOCKS_BEFORE + 1 + BLOCKS_AFTER:
+    if len(blocks) != case["before"] + 1 + case["after"]:
         raise SystemExit(f"drop_case: the model formed {len(blocks)} blocks")
     pilots = tuple(record["index"] for record in blocks if record["pilot"])
-    if pilots != PILOT_BLOCKS:
-        raise SystemExit(f"drop_case: pilot blocks {pilots}, the scenario needs {PILOT_BLOCKS}")
+    if pilots != case["pilots"]:
+        raise SystemExit(f"drop_case: pilot blocks {pilots}, the scenario needs {case['pilots']}")
+    if case["packet"] is not None and blocks[dropped]["config"] != case["packet"]:
+        raise SystemExit("drop_case: the packet does not take effect at the dropped block")
 
     words = [item for item in model.output if item[0] == "word"]
-    kept = []
-    numbers = []
-    for record in blocks:
-        if record["index"] == DROPPED_BLOCK:
-            continue
-        first = record["index"] * fdc.SAMPLES_PER_BLOCK
-        kept += words[first:first + fdc.SAMPLES_PER_BLOCK]
-        numbers.append(record["index"])
-    return kept, numbers, blocks
+    numbers = [record["index"] for record in blocks if not record.get("dropped")]
+    if len(words) != len(numbers) * fdc.SAMPLES_PER_BLOCK:
+        raise SystemExit(f"drop_case: {len(words)} words for {len(numbers)} blocks")
+    return words, numbers, blocks
 
 
 def with_header(text):
@@ -141,10 +184,12 @@ def with_header(text):
 def main():
     parser = argparse.ArgumentParser(description="write the dropped-block testbench vectors")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--case", choices=sorted(CASES), default="drop")
     arguments = parser.parse_args()
 
-    entries = build()
-    words, numbers, blocks = expected(entries)
+    case = CASES[arguments.case]
+    entries = build(case)
+    words, numbers, blocks = expected(entries, case)
 
     os.makedirs(arguments.out, exist_ok=True)
     with open(os.path.join(arguments.out, "drop_stim.hex"), "w") as handle:
@@ -155,7 +200,7 @@ def main():
         handle.write(HEADER_LINE + "\n" + "".join(f"{number:x}\n" for number in numbers))
 
     scalars = "  ".join(f"{record['index']}:c={record['c']}" for record in blocks)
-    print(f"drop_case: {len(entries)} entries, {len(blocks)} blocks, block {DROPPED_BLOCK} dropped,"
+    print(f"drop_case: {arguments.case}: {len(entries)} entries, {len(blocks)} blocks, block {case['before']} dropped,"
           f" {len(words)} expected words")
     print(f"drop_case: {scalars}")
     return 0

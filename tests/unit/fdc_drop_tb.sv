@@ -98,7 +98,7 @@ module fdc_drop_tb;
   endfunction
 
   task automatic read_vectors();
-    vectors = "build/unit/fdc_drop_tb";
+    vectors = "build/unit/fdc_drop_tb/drop";
     void'($value$plusargs("vectors=%s", vectors));
     vectors_ok = file_exists({vectors, "/drop_stim.hex"})
                & file_exists({vectors, "/drop_expect.hex"})

@@ -29,7 +29,8 @@ UNIT_DROP_RTL     := $(addprefix rtl/,fdc.sv fdc_bfly.sv fdc_cg.sv fdc_coef.sv f
 UNIT_fdc_drop_tb  := -DFUNCTIONAL -DUNIT_DELAY= -Irtl $(filter %.sv,$(UNIT_DROP_RTL)) \
                      tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
                      $(UNIT_CELLS)/primitives.v $(UNIT_CELLS)/sky130_fd_sc_hd.v
-UNIT_DROP_VECTORS := $(UNIT_BUILD)/fdc_drop_tb/drop_stim.hex
+UNIT_DROP_CASES   := drop pilot_busy pilot_drop
+UNIT_DROP_VECTORS := $(foreach case,$(UNIT_DROP_CASES),$(UNIT_BUILD)/fdc_drop_tb/$(case)/drop_stim.hex)
 
 UNIT_BENCHES := fdc_fe_fifo_tb fdc_parser_tb fdc_output_tb fdc_input_loader_tb fdc_drop_tb
 
@@ -43,8 +44,8 @@ $(UNIT_BUILD)/%/bench: $(UNIT_DIR)/%.sv
 $(UNIT_BUILD)/fdc_drop_tb/bench: $(UNIT_DROP_RTL) tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 
 # Dropped-block vectors, written by the model at build time
-$(UNIT_DROP_VECTORS): $(UNIT_DIR)/drop_case.py model/fdc_model.py model/gen_cases.py
-	$(MODEL_PYTHON) $< --out $(@D)
+$(UNIT_BUILD)/fdc_drop_tb/%/drop_stim.hex: $(UNIT_DIR)/drop_case.py model/fdc_model.py model/gen_cases.py
+	$(MODEL_PYTHON) $< --case $* --out $(@D)
 
 # Each run must end with BENCH PASS and no failed assertion
 define unit_run
@@ -65,7 +66,9 @@ unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_BUILD)/$(bench)/bench) $(UNIT_DROP_
 	for blocks in 254 255 256 257 262; do \
 	    $(call unit_run,$(UNIT_BUILD)/fdc_output_tb/bench,+test=long_stall +blocks=$$blocks +seed=1 +verilator+seed+1,stall$$blocks); \
 	done
-	$(call unit_run,$(UNIT_BUILD)/fdc_drop_tb/bench,+test=drop +vectors=$(UNIT_BUILD)/fdc_drop_tb,drop)
+	for case in $(UNIT_DROP_CASES); do \
+	    $(call unit_run,$(UNIT_BUILD)/fdc_drop_tb/bench,+test=drop +vectors=$(UNIT_BUILD)/fdc_drop_tb/$$case,$$case); \
+	done
 	$(call unit_run,$(UNIT_BUILD)/fdc_fe_fifo_tb/bench,+test=reset_skew +seed=1 +verilator+seed+1,reset_skew)
 	@echo "unit: all runs passed"
 
@@ -79,7 +82,7 @@ unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_BUILD)/$(bench)/bench) $(UNIT_DROP_
 unit-bad: $(UNIT_BUILD)/fdc_input_loader_tb/bench $(UNIT_BUILD)/fdc_output_bad/bench \
           $(UNIT_BUILD)/fdc_fe_fifo_noflag/bench $(UNIT_BUILD)/fdc_drop_unmended/bench \
           $(UNIT_BUILD)/fdc_output_wrap/bench $(UNIT_BUILD)/fdc_fe_fifo_direct/bench $(UNIT_DROP_VECTORS)
-	$(UNIT_BUILD)/fdc_drop_unmended/bench +test=drop +vectors=$(UNIT_BUILD)/fdc_drop_tb +verilator+rand+reset+2 \
+	$(UNIT_BUILD)/fdc_drop_unmended/bench +test=drop +vectors=$(UNIT_BUILD)/fdc_drop_tb/drop +verilator+rand+reset+2 \
 	    > $(UNIT_BUILD)/fdc_drop_unmended/bench.drop.log 2>&1 || true
 	! grep -q "^BENCH PASS" $(UNIT_BUILD)/fdc_drop_unmended/bench.drop.log \
 	    || { echo "unit-bad: scalars that skip a dropped block passed"; exit 1; }
