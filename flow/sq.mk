@@ -12,13 +12,15 @@ SQ_VARS   = FDC_BUILD=$(SQ_BUILD) SYNTH_FROM=$(FDC_BUILD)/synth CORE_PERIOD=10.0
     CLOCK_TREE_TCL=flow/sq/clock_tree.tcl CTS_TCL=flow/sq/cts.tcl ROUTE_TCL=flow/sq/route.tcl ROUTE_EXTRA=flow/sq/clock_sizing.tcl LAYOUT_EXTRA=flow/sq/bands.tcl SLEW_LAYOUT=square \
     FLOORPLAN_LAYOUT=square FLOORPLAN_BAD_MACRO=u_bank2 FLOORPLAN_BAD_ORIENT=FS FLOORPLAN_BAD_TURNED=N
 
-# Own checks read the derivative's sign-off folder
+# Own checks read the derivative's sign-off folder. The skew check's
+# fault is a clkbuf_2 above the latest registers of clk_core (the parser's
+# packet registers behind their gate copy in the west column, run 040).
 SQ_SIGNOFF     = build/signoff/fdc-sq
 SQ_CHECK_VARS  = SIGNOFF_TIMING=$(SQ_SIGNOFF)/timing SIGNOFF_PARASITICS=$(SQ_SIGNOFF)/parasitics \
     POWER_SIGNOFF=$(SQ_SIGNOFF) POWER_LIMITS=signoff/fdc_sq.limits.toml POWER_CASE=workload_fast \
     POWER_PLUSARGS="+test=workload +case=workload_fast +seed=1 +period_ns=10.0" \
     GATE_SLACK_SIGNOFF=$(SQ_SIGNOFF) GATE_SLACK_PERIODS=10.0 FROZEN_TOML=signoff/fdc_sq.toml EARLY_TOML=signoff/fdc_sq.toml \
-    SKEW_BAD_CELL=clkbuf_4_2_0_u_cg_bfly_u_gate_middle_channel_b_gclk SKEW_BAD_MASTER=sky130_fd_sc_hd__clkbuf_2
+    SKEW_BAD_CELL=clkbuf_leaf_2_u_parser_u_cg_packet_u_gate_west_channel_a_gclk SKEW_BAD_MASTER=sky130_fd_sc_hd__clkbuf_2
 
 sq-%: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory $(SQ_VARS) $(SQ_CHECK_VARS) $*
