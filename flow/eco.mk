@@ -197,11 +197,13 @@ eco-signoff: $(ECO_GDS)
 # The ECO's own rounds, check and equivalence, run by make again in a
 # folder of their own on a signed-off base at a shorter period, and with
 # the hold uncertainty of every clock raised so that both setup and hold
-# repair run. A trial makes no revision. The release 3.0 base closes at
-# 10.0 ns, so its trial runs below that period. Another base may need
-# other values, and the check's item exercised fails where round 0 does
-# not miss both setup and hold.
-ECO_TRIAL_PERIOD           ?= 9.15
+# repair run. A trial makes no revision. The base closes at 10.0 ns, so
+# its trial runs below that period. Another base may need other values,
+# and the check's item exercised fails where round 0 does not miss both
+# setup and hold. Run 040's base, with +0.450 ns at 10.0 ns where release
+# 3.0's had +0.729 ns, missed setup by 0.375 ns at 28 endpoints at 9.15 ns,
+# which the rounds could not repair, and by 0.084 ns at 9.45 ns.
+ECO_TRIAL_PERIOD           ?= 9.45
 ECO_TRIAL_HOLD_UNCERTAINTY ?= 0.18
 ECO_TRIAL_BUILD            ?= $(if $(filter command line,$(origin ECO_BUILD)),$(ECO_BUILD),build/fdc_trial)
 ECO_TRIAL = test "$(abspath $(ECO_TRIAL_BUILD))" != "$(abspath build/fdc_eco)" \
