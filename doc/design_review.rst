@@ -867,11 +867,11 @@ run that shows it and its result.
        (``flow/sq/``), which call 3.0's procedures; the flow takes the
        stage scripts as variables whose defaults are 3.0's, so 3.0's
        stage keys are unchanged.
-     - ``make check-release-3-defs`` in ``make signoff`` from a clean
-       checkout: the base and ECO revision DEFs against run 034's
+     - ``make check-release-3-defs`` from a clean checkout of release
+       3.0's RTL: the base and ECO revision DEFs against run 034's
        SHA-256 (both 2aa50734..., since the ECO rounds touch no cell at
        12.5 ns), and its bad input with one cell moved one site.
-     - passed in the working checkout (run 039): both DEFs matched run 034's SHA-256 and the moved cell failed; not yet run from a clean checkout
+     - passed at commit cff5883 in a clean clone (run 040): both DEFs matched run 034's SHA-256 and the moved cell failed. The mended RTL of run 040 gives another layout, so ``make signoff`` no longer runs the check, which holds for commits up to cff5883
    * - AA2
      - Skew targets restated from the new tree cannot fail, and the
        extra skew would come out of the banks' 5.0 ns read window.
@@ -885,7 +885,7 @@ run that shows it and its result.
        extraction, and ``make sq-check-clock-skew-bad``: the clock
        buffer above the latest butterfly registers (middle spine,
        channel B copy of their gate) made a ``clkbuf_2``.
-     - passed (run 039): slew 0.257 ns at ss, skew 0.356, 0.204 and 0.147 ns, port registers 0.162, 0.106 and 0.073 ns; the fault read 0.734 ns and failed
+     - passed (run 039): slew 0.257 ns at ss, skew 0.356, 0.204 and 0.147 ns, port registers 0.162, 0.106 and 0.073 ns; the fault read 0.734 ns and failed. Failed on the mended netlist (run 040): ``clk_fe`` 5.295 ns of mean latency and 0.153 ns of skew at ss against 4.80 and 0.10 ns, while ``clk_core`` met its targets; the fault, moved to the buffer above the latest ``clk_core`` group, is not reached; listed in ``signoff/pending``
    * - AA3
      - The first limits draft froze only the ports, so a wrong band
        height or a swapped R0/MX would pass both the placement and the

@@ -402,13 +402,14 @@ bounds the crossings and the reset inputs by 10.0 ns. The 10.0 ns grade
 also needs the demodulator to take the faster output stream: a block
 takes the same 4,096 core cycles at every clock, 40.96 us at 10.0 ns.
 
-The block's worst port slack of the 10.0 ns and 13.0 ns sets in the
-release run 037 is given in the table below, with setup at the slow corner
-and hold at the fast corner of the 13.0 ns set, in the functional mode.
-The table is written from sign-off's timing tables by ``make port-table
-PORT_TABLE_RUN=037``, and run 034's reports give the same figures. Run
-032, before the clock tree trim, gave +1.174 ns for ``dm_ready`` at
-10.0 ns.
+The views of the current revision come from the layout of run 040,
+which mends three faults of release 3.0's RTL on the same footprint
+(FDC release 3.0 notes, section 8); release 3.0's own views (release run
+037) keep those faults. The block's worst port slack of the 10.0 ns and
+13.0 ns sets in run 040 is given in the table below, with setup at the
+slow corner and hold at the fast corner of the 13.0 ns set, in the
+functional mode. The table is written from sign-off's timing tables by
+``make port-table PORT_TABLE_RUN=040``.
 
 .. include:: port_slack.inc
 
@@ -421,12 +422,13 @@ figures have no such gap, because each output is an endpoint.
 
 The output stage now takes ``dm_ready`` into registers through one gate
 (a skid buffer), with the handshake of the FDC interface unchanged. The
-10.0 ns grade is signed off with the two others (release run 037).
+10.0 ns grade is signed off with the two others (run 040; release run 037
+for release 3.0).
 
 9.4 Release 4.0: square derivative
 ----------------------------------
 
-The derivative ``fdc-sq`` is release 3.0's netlist on a square outline
+The derivative ``fdc-sq`` is the base layout's netlist on a square outline
 for a host chip whose slot for the block is square, handed off at 10.0 ns
 under ``build/fdc_sq/handoff`` with the same set of views as the other
 revisions (section 10). It is not signed off yet: its cell area is over
@@ -456,7 +458,7 @@ The supplies enter at the west and east ends of the met5 straps, as in
 section 3, over a width of 2,516 um instead of 4,333 um. The worst port
 slack of the derivative in its sign-off run is given in the table below,
 setup at the slow corner and hold at the fast corner, in the functional
-mode. The table is written by ``make sq-port-table PORT_TABLE_RUN=039``
+mode. The table is written by ``make sq-port-table PORT_TABLE_RUN=040``
 from sign-off's timing tables, and the note on inputs below the 3.0 table
 applies to it too.
 

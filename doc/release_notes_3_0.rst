@@ -355,3 +355,30 @@ The items below are open or known limits of release 3.0.
   check resting on random cycles for 259 points (run 034), the transform sequencer
   and crossbar on the free clock.
 
+
+8 Faults found after the release
+================================
+
+The faults below were found in release 3.0 after its release run. The
+RTL, constraints and layout of run 040 (commit aa0941d) mend them, and
+the block was laid out once more and signed off at the three clocks
+(README, section 5). Release 3.0's own layout keeps them.
+
+======  ======================================================================
+Fault   Description
+======  ======================================================================
+F1      A dropped block did not advance the block scalars: ``fdc_coef``
+        formed c and Q only for a processed block, so the block after a
+        drop predicted from one block too few (FDC specification, section
+        8.2), and so did every block up to the next pilot update.
+F2      More than 255 finished blocks waiting: the output unit's count of
+        waiting blocks wrapped at 256, and an old block then came out with
+        a newer block's words (FDC interface, section 3).
+F3      A front-end reset next to a ``clk_fe`` edge that takes a word could
+        set ``st_fifo_overflow``, which only a core reset clears: the flag
+        sampled the FIFO's full compare while the write side's reset
+        cleared its pointers with skew.
+F4      The SRAM address and mask inputs were checked at the SDC's 1.5 ns
+        by sign-off, where the specification holds the SRAM inputs to
+        0.75 ns (section 15); the data inputs reached 1.235 ns at ss.
+======  ======================================================================

@@ -1151,9 +1151,11 @@ output registers through one gate. At 10.0 ns the path misses by
 
 Logic nets are held to the cells' own 1.5 ns transition limit. The SRAM
 inputs, whose Liberty tables end at 0.04 ns, are held to 0.75 ns by the
-layout's view of the macro. Release 1.0 held every net to 0.75 ns, and
-its repair buffers for that limit were the largest single cause of its
-area growth.
+copy of the macro's Liberty that layout and sign-off read, because the
+timer takes no slew limit on a pin. The worst of them reads 0.347 ns at
+ss (``u_bank0`` data input, run 040). Release 1.0 held every net to
+0.75 ns, and its repair buffers for that limit were the largest single
+cause of its area growth.
 
 Release 2.0's base kept a setup margin at 13.0 ns of at least 0.5 ns at
 sign-off, because its ECO revision ran the same layout 0.5 ns faster. The
@@ -1466,6 +1468,6 @@ ends beside each macro row, and two beside each control unit. The core
 reset tree runs from its synchronizer to the middle gap, to a driver on
 each spine and in each band of the spine, and to leaf buffers of at most
 16 sinks; the front-end reset trees stay local, as in release 3.0. The
-core reset spreads over 2.285 ns at ss on the current layout (run 039),
+core reset spreads over 2.242 ns at ss on the current layout (run 040),
 over the 1.5 ns of section 14, because the middle spine's channel B
 driver feeds over 30 leaves; this is open.

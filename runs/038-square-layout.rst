@@ -54,7 +54,7 @@ a      first tree, ``clk_fe`` trunk straight to its     0.281 ns     0.401 ns   
 b      ``clk_fe`` trunk down the west edge and along    0.276 ns     0.395 ns     0.184 ns
        the south strip
 c      channels keep their own taps, ``clk_fe`` trim    0.291 ns     0.330 ns     0.170 ns
-d      sink clusters within 100 um, register pins at   0.264 ns     0.372 ns     0.152 ns
+d      sink clusters within 100 um, register pins at    0.264 ns     0.372 ns     0.152 ns
        4/5 of 0.24 ns
 e      drivers over 0.20 ns on global routes sized      0.247 ns     0.345 ns     0.131 ns
        up, trim again

@@ -35,7 +35,7 @@ sign-off's ``antenna`` and ``electrical`` checks. The trial scripts were
 working copies and are not committed.
 
 =====  ==================================================  ==========  ==========  ========  ============================
-Trial  Change                                              Cell area   ``clk_core``  ``clk_fe``  Result
+Trial  Change                                              Cell area   clk_core    clk_fe    Result
 =====  ==================================================  ==========  ==========  ========  ============================
 i      no macro input diodes; ``clk_core`` without sink    525,891     0.422       0.130     skew over
        clusters or sink slew aim

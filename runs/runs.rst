@@ -26,7 +26,9 @@ record); 035 is the clean checkout with the release bars, 036 the
 function checks of the rewritten ``reset_both`` case, and 037 the release
 run from a clean checkout. Runs 038 on are of the square derivative
 ``fdc-sq`` at 10.0 ns; 038 holds the steps of its first layouts and 039
-its sign-off and the area trials (both in their records).
+its sign-off and the area trials (both in their records). Run 040 is the
+layout of the mended RTL, made and recorded by ``make signoff`` from a
+clean checkout, with the square derivative laid out from its netlist.
 
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================
 Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Overflow  DRC       Cell area (um2)
@@ -116,4 +118,10 @@ Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Ov
                input registers fixed
 039   fb3e571  square, sign-off,       +0.320           0.000      +0.017     0         0         527,734
                cell area over bound
+040   aa0941d  make signoff, mended    +2.650, +2.390,  0.000      +0.092     0         0         517,276
+               RTL, three clocks,      +0.450
+               recorded
+040   aa0941d  square in the same      +0.671           0.000      +0.042     0         0         524,882
+               run, cell area and
+               clk_fe over
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================

@@ -1,49 +1,49 @@
 name,figure,value
 fdc,bench_block_cycles,4096
-fdc,cell_area_um2,516117
+fdc,cell_area_um2,517276
 fdc,core_area_um2,6.20583e+06
 fdc,die_area_um2,6.32925e+06
-fdc,excepted_endpoints,2604
+fdc,excepted_endpoints,2612
 fdc,exceptions,14
-fdc,hold_slack_ns,0.086376
-fdc,logic_clock_power_mw,25.5087
+fdc,hold_slack_ns,0.092123
+fdc,logic_clock_power_mw,24.7039
 fdc,max_delays_ns,10
 fdc,period_ns,13
-fdc,power_mw,99.7019
-fdc,setup_slack_ns,2.99916
-fdc,synth_cells,41949
-fdc,timed_endpoints,34437
-fdc,wire_length_um,2.73896e+06
+fdc,power_mw,98.9022
+fdc,setup_slack_ns,2.64972
+fdc,synth_cells,42182
+fdc,timed_endpoints,34569
+fdc,wire_length_um,2.64695e+06
 fdc-eco,bench_block_cycles,4096
-fdc-eco,cell_area_um2,516117
+fdc-eco,cell_area_um2,517276
 fdc-eco,core_area_um2,6.20583e+06
 fdc-eco,die_area_um2,6.32925e+06
-fdc-eco,excepted_endpoints,2604
+fdc-eco,excepted_endpoints,2612
 fdc-eco,exceptions,14
-fdc-eco,hold_slack_ns,0.086376
-fdc-eco,logic_clock_power_mw,25.831
+fdc-eco,hold_slack_ns,0.092123
+fdc-eco,logic_clock_power_mw,25.0105
 fdc-eco,max_delays_ns,10
 fdc-eco,period_ns,12.5
-fdc-eco,power_mw,101.384
-fdc-eco,setup_slack_ns,2.76417
-fdc-eco,synth_cells,41949
-fdc-eco,timed_endpoints,34437
-fdc-eco,wire_length_um,2.73896e+06
+fdc-eco,power_mw,100.569
+fdc-eco,setup_slack_ns,2.38972
+fdc-eco,synth_cells,42182
+fdc-eco,timed_endpoints,34569
+fdc-eco,wire_length_um,2.64695e+06
 fdc-fast,bench_block_cycles,4096
-fdc-fast,cell_area_um2,516117
+fdc-fast,cell_area_um2,517276
 fdc-fast,core_area_um2,6.20583e+06
 fdc-fast,die_area_um2,6.32925e+06
-fdc-fast,excepted_endpoints,2604
+fdc-fast,excepted_endpoints,2612
 fdc-fast,exceptions,14
-fdc-fast,hold_slack_ns,0.086376
-fdc-fast,logic_clock_power_mw,32.6084
+fdc-fast,hold_slack_ns,0.092123
+fdc-fast,logic_clock_power_mw,31.5171
 fdc-fast,max_delays_ns,10
 fdc-fast,period_ns,10
-fdc-fast,power_mw,117.017
-fdc-fast,setup_slack_ns,0.728914
-fdc-fast,synth_cells,41949
-fdc-fast,timed_endpoints,34437
-fdc-fast,wire_length_um,2.73896e+06
+fdc-fast,power_mw,115.932
+fdc-fast,setup_slack_ns,0.45013
+fdc-fast,synth_cells,42182
+fdc-fast,timed_endpoints,34569
+fdc-fast,wire_length_um,2.64695e+06
 fdc-metal,bench_block_cycles,4096
 fdc-metal,cell_area_um2,477026
 fdc-metal,core_area_um2,6.20583e+06
@@ -74,3 +74,18 @@ fdc-metal-eco,setup_slack_ns,0.238243
 fdc-metal-eco,synth_cells,38260
 fdc-metal-eco,timed_endpoints,31197
 fdc-metal-eco,wire_length_um,2.61652e+06
+fdc-sq,bench_block_cycles,4096
+fdc-sq,cell_area_um2,524882
+fdc-sq,core_area_um2,6.23231e+06
+fdc-sq,die_area_um2,6.3376e+06
+fdc-sq,excepted_endpoints,2612
+fdc-sq,exceptions,14
+fdc-sq,hold_slack_ns,0.0418
+fdc-sq,logic_clock_power_mw,33.4079
+fdc-sq,max_delays_ns,10
+fdc-sq,period_ns,10
+fdc-sq,power_mw,117.819
+fdc-sq,setup_slack_ns,0.670646
+fdc-sq,synth_cells,42182
+fdc-sq,timed_endpoints,34579
+fdc-sq,wire_length_um,2.73353e+06
