@@ -38,6 +38,10 @@ module fdc_fe_fifo (
   logic       full;
   logic       push;
   logic [3:0] wr_bin_next;
+  logic [3:0] wr_bin_after;
+  logic [3:0] wr_gray_after;
+  logic [2:0] wr_addr;
+  logic       write_en;
   logic       discard;
   logic       overflow_fe;
 
@@ -53,9 +57,10 @@ module fdc_fe_fifo (
     .q     (rd_gray_fe)
   );
 
-  assign full        = (wr_gray == {~rd_gray_fe[3:2], rd_gray_fe[1:0]});
-  assign push        = fe_valid & ~full;
-  assign wr_bin_next = wr_bin + 4'd1;
+  assign push          = fe_valid & ~full;
+  assign wr_bin_next   = wr_bin + 4'd1;
+  assign wr_bin_after  = push ? wr_bin_next : wr_bin;
+  assign wr_gray_after = wr_bin_after ^ (wr_bin_after >> 1);
 
   always_ff @(posedge clk_fe or negedge write_rst_n) begin
     if (!write_rst_n) begin
@@ -67,16 +72,37 @@ module fdc_fe_fifo (
     end
   end
 
+  // The words are written only while the write side is out of reset, at
+  // the slot of an address register and under a full flag that have no
+  // asynchronous clear. At the edge where a reset lands, the pointers and
+  // the read pointer synchronizer clear with skew, but the address and the
+  // flag hold still, so that edge can only write the free slot that the
+  // read side has not been shown. The full flag compares the pointer after
+  // this edge with the read pointer before it, so it frees a slot one
+  // clk_fe edge later than the pointers show it, and never too early.
   always_ff @(posedge clk_fe) begin
-    if (push) begin
-      entry[wr_bin[2:0]] <= fe_data;
+    if (!write_rst_n) begin
+      wr_addr <= '0;
+      full    <= 1'b0;
+    end else begin
+      if (push) begin
+        wr_addr <= wr_addr + 3'd1;
+      end
+      full <= (wr_gray_after == {~rd_gray_fe[3:2], rd_gray_fe[1:0]});
     end
   end
 
-  // Overflow flag, cleared only by the core reset. The pointers clear with
-  // skew when the write side enters reset, so full can read 1 at that edge.
-  // The discard is therefore registered in the write side's own reset,
-  // which clears a value caught at that edge before the flag takes it.
+  assign write_en = push & write_rst_n;
+
+  always_ff @(posedge clk_fe) begin
+    if (write_en) begin
+      entry[wr_addr] <= fe_data;
+    end
+  end
+
+  // Overflow flag, cleared only by the core reset. The discard is
+  // registered in the write side's own reset, which clears a value caught
+  // at the edge where that reset lands before the flag takes it.
   always_ff @(posedge clk_fe or negedge write_rst_n) begin
     if (!write_rst_n) begin
       discard <= 1'b0;
