@@ -71,9 +71,12 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # Balance by the size of the builder's cells and the gate copies below
-# the hand levels (clock_trim.tcl)
+# the hand levels (clock_trim.tcl). A branch early by more than 0.10 ns
+# that no size can slow gets a buffer in front: u_ts1's east_south port
+# gate was 0.14 ns early with no size left and set the routed skew at
+# every corner (run 041).
 source [file dirname [info script]]/clock_trim.tcl
-trim_clock_tree clk_core $hand_cells -placement
+trim_clock_tree clk_core $hand_cells -placement 0.05 0.20 8 0.10
 detailed_placement
 
 # Port budgets count from the registers' mean clock arrival, which

@@ -31,7 +31,7 @@ set hand_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^clk_(core|fe)_(trunk|column|row|tap)} [$inst getName]]} { lappend hand_cells [$inst getName] }
 }
-trim_clock_tree clk_core $hand_cells -global_routing
+trim_clock_tree clk_core $hand_cells -global_routing 0.05 0.20 8 0.10
 
 # Two clock-gate enables of the tracker's gate passed a 20% margin on the
 # global routes and read 1.63 ns of slew after extraction, so the margin
