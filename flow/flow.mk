@@ -388,14 +388,14 @@ check-clock-slew-bad: $(ROUTED_CONNECTIONS)
 
 # The check must fail on skew once the root buffer behind one gate copy
 # of the latest group (the input buffer u_ib1's write registers in run
-# 040) is two sizes smaller; one size smaller read 0.403 ns, too close to
-# the target to show the check. Placement estimates already put
+# 041) is three sizes smaller; two sizes smaller read 0.359 ns, under the
+# target. Placement estimates already put
 # the unedited layout over the skew target, so the bad layout is timed
 # with the routed layout's own extraction at ss instead, and that layout
 # must pass first. The swapped cell keeps its pin names, so the routed
 # parasitics still fit its nets.
 SKEW_BAD_CELL   = clkbuf_0_u_ib1_u_cg_port_u_gate_west_south_gclk
-SKEW_BAD_MASTER = sky130_fd_sc_hd__clkbuf_4
+SKEW_BAD_MASTER = sky130_fd_sc_hd__clkbuf_2
 
 check-clock-skew-bad: $(ROUTED_CONNECTIONS)
 	mkdir -p $(CHECK_DIR)
