@@ -103,9 +103,10 @@ Flag                    Set when
 ``st_block_drop``       a block is complete while the previous one is still processed
 ======================  =============================================================
 
-``st_fifo_overflow`` is set in ``clk_fe`` and reaches ``clk_core`` through a
-two-stage synchronizer, so it rises up to three ``clk_core`` cycles after
-the event.
+``st_fifo_overflow`` is set in ``clk_fe`` one cycle after the discard,
+unless a reset of the FIFO write side comes first, and reaches ``clk_core``
+through a two-stage synchronizer, so it rises up to one ``clk_fe`` cycle and
+three ``clk_core`` cycles after the event.
 
 5 Resets
 ========
