@@ -66,16 +66,20 @@ overflow flag. The contents of the tracker-state macros are not cleared.
 Instead the tracker replaces them by the initial state (section 8.3) until
 the first pilot update after the reset has written every bin.
 
-A front-end reset clears the FIFO write side at once. In ``clk_core`` the
-level of ``rst_fe_n`` passes through a two-stage synchronizer and acts as a
-synchronous clear. While the clear is active the FIFO read side is held
-empty with its read pointer at zero, and no word is read. The partial block
-in the input buffers is abandoned, the next block starts with zeros as its
-previous half, and the parser waits for a sample word before it accepts a
-header. The write pointer reaches ``clk_core`` through four stages, two more
-than the clear, so the clear is always seen before the pointer jumps to zero.
-Processing of a block that was complete before the reset continues, and the
-output is not affected.
+A front-end reset clears the FIFO write side at once. No word is written
+into the FIFO while either reset holds the write side. The slot address and
+the full flag of the write side have no asynchronous clear, so at the edge
+where a reset lands only the free slot after the last word written can
+change, and the clear reaches the read side before any pointer that shows
+that slot. In ``clk_core`` the level of ``rst_fe_n`` passes through a
+two-stage synchronizer and acts as a synchronous clear. While the clear is
+active the FIFO read side is held empty with its read pointer at zero, and
+no word is read. The partial block in the input buffers is abandoned, the
+next block starts with zeros as its previous half, and the parser waits for
+a sample word before it accepts a header. The write pointer reaches
+``clk_core`` through four stages, two more than the clear, so the clear is
+always seen before the pointer jumps to zero. Processing of a block that was
+complete before the reset continues, and the output is not affected.
 
 The first block after either reset uses zeros for the previous half of its
 window. No pilot update is made after a core reset until a synchronization
