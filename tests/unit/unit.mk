@@ -70,6 +70,7 @@ unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_BUILD)/$(bench)/bench) $(UNIT_DROP_
 	    $(call unit_run,$(UNIT_BUILD)/fdc_drop_tb/bench,+test=drop +vectors=$(UNIT_BUILD)/fdc_drop_tb/$$case,$$case); \
 	done
 	$(call unit_run,$(UNIT_BUILD)/fdc_fe_fifo_tb/bench,+test=reset_skew +seed=1 +verilator+seed+1,reset_skew)
+	$(call unit_run,$(UNIT_BUILD)/fdc_fe_fifo_tb/bench,+test=reset_write +seed=1 +verilator+seed+1,reset_write)
 	@echo "unit: all runs passed"
 
 # The late load start of the r1 run must trip the slot overwrite check, a
@@ -79,9 +80,24 @@ unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_BUILD)/$(bench)/bench) $(UNIT_DROP_
 # runs written for them: a dropped block that leaves the block scalars
 # alone, a queue count that wraps at 256 waiting blocks, and an overflow
 # flag that takes the full compare straight at a front-end reset.
+#
+# The FIFO write side's reset mend has three parts, and each undone alone
+# must fail its reset_write sub-case. A write enable without the reset
+# term is seen only with the read side's reset 10.0 ns late (the bound on
+# the reset paths) and the last word before the reset in slot 0, at 13.0
+# and 12.5 ns. With the held address, words driven in reset reach slot 0
+# only from the second clk_fe edge of the reset. The read side is cleared
+# before that edge when the pin reaches both sides together, and at
+# 10.0 ns even with the read side 10.0 ns late, so no case catches that
+# part there. The slot address from wr_bin fails the pointer skew cases
+# with the pointer bits cleared first, and a combinational full flag fails
+# the full skew cases with wr_gray and the read pointer synchronizer
+# cleared first.
 unit-bad: $(UNIT_BUILD)/fdc_input_loader_tb/bench $(UNIT_BUILD)/fdc_output_bad/bench \
           $(UNIT_BUILD)/fdc_fe_fifo_noflag/bench $(UNIT_BUILD)/fdc_drop_unmended/bench \
-          $(UNIT_BUILD)/fdc_output_wrap/bench $(UNIT_BUILD)/fdc_fe_fifo_direct/bench $(UNIT_DROP_VECTORS)
+          $(UNIT_BUILD)/fdc_output_wrap/bench $(UNIT_BUILD)/fdc_fe_fifo_direct/bench $(UNIT_DROP_VECTORS) \
+          $(UNIT_BUILD)/fdc_fe_fifo_ungated/bench $(UNIT_BUILD)/fdc_fe_fifo_pointer_address/bench \
+          $(UNIT_BUILD)/fdc_fe_fifo_comb_full/bench
 	$(UNIT_BUILD)/fdc_drop_unmended/bench +test=drop +vectors=$(UNIT_BUILD)/fdc_drop_tb/drop +verilator+rand+reset+2 \
 	    > $(UNIT_BUILD)/fdc_drop_unmended/bench.drop.log 2>&1 || true
 	! grep -q "^BENCH PASS" $(UNIT_BUILD)/fdc_drop_unmended/bench.drop.log \
@@ -106,6 +122,20 @@ unit-bad: $(UNIT_BUILD)/fdc_input_loader_tb/bench $(UNIT_BUILD)/fdc_output_bad/b
 	    | grep -q "control: the ninth word did not set the flag"; then \
 	    echo "unit-bad: FIFO without an overflow flag passed the control"; exit 1; fi
 	@echo "unit-bad: FIFO without an overflow flag failed the control as it must"
+	$(call fifo_bad_run,ungated,late read reset at 13.0 ns: word [0-9]* taken.*driven while the reset held,a FIFO that writes while its write side is held)
+	$(call fifo_bad_run,pointer_address,pointer skew at 13.0 ns: landing word [0-9]* taken with [0-9]* words,a FIFO that writes at the slot of wr_bin)
+	$(call fifo_bad_run,comb_full,full skew at 13.0 ns: landing word [0-9]* taken with [0-9]* words,a FIFO with a combinational full flag)
+
+# The reset_write run of a FIFO bench built with one part of the mend undone
+# must fail with the given message
+define fifo_bad_run
+	$(UNIT_BUILD)/fdc_fe_fifo_$(1)/bench +test=reset_write +seed=1 +verilator+seed+1 +verilator+rand+reset+2 \
+	    2>&1 | grep -v "Reading\|Writing" > $(UNIT_BUILD)/fdc_fe_fifo_$(1)/reset_write.log
+	! grep -q "^BENCH PASS" $(UNIT_BUILD)/fdc_fe_fifo_$(1)/reset_write.log \
+	    && grep -q "^ERROR .*: reset_write: $(2)" $(UNIT_BUILD)/fdc_fe_fifo_$(1)/reset_write.log \
+	    || { echo "unit-bad: $(3) passed reset_write"; exit 1; }
+	@echo "unit-bad: $(3) failed reset_write as it must"
+endef
 
 # Output stage whose skid register never takes the popped word
 $(UNIT_BUILD)/fdc_output_bad/bench: $(UNIT_DIR)/fdc_output_tb.sv rtl/fdc_output.sv
@@ -146,6 +176,36 @@ $(UNIT_BUILD)/fdc_fe_fifo_direct/bench: $(UNIT_DIR)/fdc_fe_fifo_tb.sv rtl/fdc_fe
 	mkdir -p $(@D)
 	sed 's/end else if (discard) begin/end else if (fe_valid \& full) begin/' rtl/fdc_fe_fifo.sv > $(@D)/fdc_fe_fifo.sv
 	! cmp -s rtl/fdc_fe_fifo.sv $(@D)/fdc_fe_fifo.sv
+	verilator $(UNIT_FLAGS) --top-module fdc_fe_fifo_tb -Mdir $(@D) -o bench $< $(@D)/fdc_fe_fifo.sv \
+	    rtl/fdc_sync.sv rtl/fdc_rst_sync.sv > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+# Front-end FIFO with one part of the write side's reset mend undone: the
+# write enable without the reset term, the slot address from wr_bin, and a
+# combinational full flag
+$(UNIT_BUILD)/fdc_fe_fifo_ungated/bench: $(UNIT_DIR)/fdc_fe_fifo_tb.sv rtl/fdc_fe_fifo.sv
+	mkdir -p $(@D)
+	sed 's/assign write_en = push & write_rst_n;/assign write_en = push;/' rtl/fdc_fe_fifo.sv > $(@D)/fdc_fe_fifo.sv
+	! cmp -s rtl/fdc_fe_fifo.sv $(@D)/fdc_fe_fifo.sv
+	verilator $(UNIT_FLAGS) --top-module fdc_fe_fifo_tb -Mdir $(@D) -o bench $< $(@D)/fdc_fe_fifo.sv \
+	    rtl/fdc_sync.sv rtl/fdc_rst_sync.sv > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+$(UNIT_BUILD)/fdc_fe_fifo_pointer_address/bench: $(UNIT_DIR)/fdc_fe_fifo_tb.sv rtl/fdc_fe_fifo.sv
+	mkdir -p $(@D)
+	sed 's/entry\[wr_addr\] <= fe_data;/entry[wr_bin[2:0]] <= fe_data;/' rtl/fdc_fe_fifo.sv > $(@D)/fdc_fe_fifo.sv
+	! cmp -s rtl/fdc_fe_fifo.sv $(@D)/fdc_fe_fifo.sv
+	verilator $(UNIT_FLAGS) --top-module fdc_fe_fifo_tb -Mdir $(@D) -o bench $< $(@D)/fdc_fe_fifo.sv \
+	    rtl/fdc_sync.sv rtl/fdc_rst_sync.sv > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+$(UNIT_BUILD)/fdc_fe_fifo_comb_full/bench: $(UNIT_DIR)/fdc_fe_fifo_tb.sv rtl/fdc_fe_fifo.sv
+	mkdir -p $(@D)
+	sed -e "/^ *full *<= 1'b0;/d" -e '/^ *full <= (wr_gray_after == /d' \
+	    -e 's/^  assign write_en = push & write_rst_n;/  assign full = (wr_gray == {~rd_gray_fe[3:2], rd_gray_fe[1:0]});\n&/' \
+	    rtl/fdc_fe_fifo.sv > $(@D)/fdc_fe_fifo.sv
+	! cmp -s rtl/fdc_fe_fifo.sv $(@D)/fdc_fe_fifo.sv
+	! grep -q "full *<=" $(@D)/fdc_fe_fifo.sv && grep -q "^  assign full = " $(@D)/fdc_fe_fifo.sv
 	verilator $(UNIT_FLAGS) --top-module fdc_fe_fifo_tb -Mdir $(@D) -o bench $< $(@D)/fdc_fe_fifo.sv \
 	    rtl/fdc_sync.sv rtl/fdc_rst_sync.sv > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
