@@ -151,10 +151,10 @@ gate-duty-bad: $(GATE_DUTY)
 # is of the layout of release 2.0's first commit, run 024), the gates and
 # their tap copies from the gated layout, and the enable duty from the
 # RTL workload. Registers that the RTL added since take their power from
-# the gated layout's own report (run 040's). The gated layout's own power
+# the gated layout's own report (run 041's). The gated layout's own power
 # run is optional.
 CLOCK_BASE_REPORT ?= runs/024-register-power.txt
-CLOCK_ADDED_REPORT ?= runs/040-register-power.txt
+CLOCK_ADDED_REPORT ?= runs/041-register-power.txt
 GATED_NETLIST     ?= $(POWER_NETLIST)
 GATED_SIGNOFF     ?= $(POWER_SIGNOFF)
 CLOCK_INVENTORY_RPT = $(POWER_DIR)/clock_inventory.rpt
