@@ -200,10 +200,10 @@ eco-signoff: $(ECO_GDS)
 # repair run. A trial makes no revision. The base closes at 10.0 ns, so
 # its trial runs below that period. Another base may need other values,
 # and the check's item exercised fails where round 0 does not miss both
-# setup and hold. Run 040's base, with +0.450 ns at 10.0 ns where release
-# 3.0's had +0.729 ns, missed setup by 0.375 ns at 28 endpoints at 9.15 ns,
-# which the rounds could not repair, and by 0.084 ns at 9.45 ns.
-ECO_TRIAL_PERIOD           ?= 9.45
+# setup and hold. Run 041's base met setup at 9.45 ns (+0.303 ns), and at
+# 9.10 ns it missed setup by 0.037 ns at 5 endpoints, which round 1
+# repaired; run 040's base could not be repaired at 9.15 ns (0.375 ns).
+ECO_TRIAL_PERIOD           ?= 9.10
 ECO_TRIAL_HOLD_UNCERTAINTY ?= 0.18
 ECO_TRIAL_BUILD            ?= $(if $(filter command line,$(origin ECO_BUILD)),$(ECO_BUILD),build/fdc_trial)
 ECO_TRIAL = test "$(abspath $(ECO_TRIAL_BUILD))" != "$(abspath build/fdc_eco)" \
