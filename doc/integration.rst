@@ -402,14 +402,14 @@ bounds the crossings and the reset inputs by 10.0 ns. The 10.0 ns grade
 also needs the demodulator to take the faster output stream: a block
 takes the same 4,096 core cycles at every clock, 40.96 us at 10.0 ns.
 
-The views of the current revision come from the layout of run 040,
-which mends three faults of release 3.0's RTL on the same footprint
+The views of the current revision come from the layout of run 041,
+which mends four faults of release 3.0's RTL on the same footprint
 (FDC release 3.0 notes, section 8); release 3.0's own views (release run
 037) keep those faults. The block's worst port slack of the 10.0 ns and
-13.0 ns sets in run 040 is given in the table below, with setup at the
+13.0 ns sets in run 041 is given in the table below, with setup at the
 slow corner and hold at the fast corner of the 13.0 ns set, in the
 functional mode. The table is written from sign-off's timing tables by
-``make port-table PORT_TABLE_RUN=040``.
+``make port-table PORT_TABLE_RUN=041``.
 
 .. include:: port_slack.inc
 
@@ -422,7 +422,7 @@ figures have no such gap, because each output is an endpoint.
 
 The output stage now takes ``dm_ready`` into registers through one gate
 (a skid buffer), with the handshake of the FDC interface unchanged. The
-10.0 ns grade is signed off with the two others (run 040; release run 037
+10.0 ns grade is signed off with the two others (run 041; release run 037
 for release 3.0).
 
 9.4 Release 4.0: square derivative

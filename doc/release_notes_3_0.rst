@@ -360,9 +360,10 @@ The items below are open or known limits of release 3.0.
 ================================
 
 The faults below were found in release 3.0 after its release run. The
-RTL, constraints and layout of run 040 (commit aa0941d) mend them, and
-the block was laid out once more and signed off at the three clocks
-(README, section 5). Release 3.0's own layout keeps them.
+RTL, constraints and layout of run 040 (commit aa0941d) mend F1 to F4,
+and those of run 041 mend F5; after each the block was laid out once
+more and signed off at the three clocks (README, section 5). Release
+3.0's own layout keeps them.
 
 ======  ======================================================================
 Fault   Description
@@ -381,4 +382,9 @@ F3      A front-end reset next to a ``clk_fe`` edge that takes a word could
 F4      The SRAM address and mask inputs were checked at the SDC's 1.5 ns
         by sign-off, where the specification holds the SRAM inputs to
         0.75 ns (section 15); the data inputs reached 1.235 ns at ss.
+F5      A word driven on a ``clk_fe`` edge while a reset held the FIFO write
+        side was written into slot 0, and the read side, cleared two core
+        edges after the pin, could take it in place of the last word
+        written before the reset; inside a configuration packet it set
+        ``st_cfg_error`` (FDC interface, section 5).
 ======  ======================================================================

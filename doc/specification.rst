@@ -961,12 +961,13 @@ and the tree builder adds the rest:
   sink is more than 0.05 ns early gets a smaller cell, a late one a larger
   cell, and a move stands only if the branch's centre comes nearer the
   mean and the estimated slew at the cell's loads stays within 0.20 ns.
-  A branch that stays more than 0.15 ns early, which no size slows within
-  that bound, is one stage short and gets one ``clkbuf_8`` in front. The
-  trim runs after the tree on placement estimates and again on the global
-  routes before repair. On the release 3.0 layout it resizes 72 cells and
-  adds two buffers, and every register and macro clock pin is 10 to 13
-  cells from the pin.
+  A branch that stays more than 0.10 ns early (0.15 ns in release 3.0),
+  which no size slows within that bound, is one stage short and gets one
+  ``clkbuf_8`` in front. The trim runs after the tree on placement
+  estimates and again on the global routes before repair. On the release
+  3.0 layout it resizes 72 cells and adds two buffers, and every register
+  and macro clock pin is 10 to 13 cells from the pin. On the current
+  layout (run 041) it adds seven buffers.
 
 The tree is balanced for skew alone, without regard to the data paths,
 because skew on purpose would move the port registers and the SRAM read
@@ -1156,8 +1157,8 @@ output registers through one gate. At 10.0 ns the path misses by
 Logic nets are held to the cells' own 1.5 ns transition limit. The SRAM
 inputs, whose Liberty tables end at 0.04 ns, are held to 0.75 ns by the
 copy of the macro's Liberty that layout and sign-off read, because the
-timer takes no slew limit on a pin. The worst of them reads 0.347 ns at
-ss (``u_bank0`` data input, run 040). Release 1.0 held every net to
+timer takes no slew limit on a pin. The worst of them reads 0.399 ns at
+ss (``u_bank0`` data input, run 041). Release 1.0 held every net to
 0.75 ns, and its repair buffers for that limit were the largest single
 cause of its area growth.
 
@@ -1472,6 +1473,6 @@ ends beside each macro row, and two beside each control unit. The core
 reset tree runs from its synchronizer to the middle gap, to a driver on
 each spine and in each band of the spine, and to leaf buffers of at most
 16 sinks; the front-end reset trees stay local, as in release 3.0. The
-core reset spreads over 2.242 ns at ss on the current layout (run 040),
+core reset spreads over 1.916 ns at ss on the current layout (run 041),
 over the 1.5 ns of section 14, because the middle spine's channel B
 driver feeds over 30 leaves; this is open.

@@ -29,6 +29,9 @@ run from a clean checkout. Runs 038 on are of the square derivative
 its sign-off and the area trials (both in their records). Run 040 is the
 layout of the mended RTL, made and recorded by ``make signoff`` from a
 clean checkout, with the square derivative laid out from its netlist.
+Run 041 is the layout of the FIFO's write-side mend, made the same way;
+041a is its first layout, whose clock skew missed the targets at tt and
+ff.
 
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================
 Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Overflow  DRC       Cell area (um2)
@@ -122,6 +125,14 @@ Run   Commit   Stage                   WNS (ns)         TNS (ns)   Hold (ns)  Ov
                RTL, three clocks,      +0.450
                recorded
 040   aa0941d  square in the same      +0.671           0.000      +0.042     0         0         524,882
+               run, cell area and
+               clk_fe over
+041a  715038e  routed at 10.0 ns,      +0.564 router    0.000      +0.093     0         0 router  not measured
+               clock skew over
+041   eb32f56  make signoff, FIFO      +3.011, +2.776,  0.000      +0.102     0         0         515,663
+               mend, three clocks,     +0.838
+               recorded
+041   eb32f56  square in the same      +0.371           0.000      +0.018     0         0         526,153
                run, cell area and
                clk_fe over
 ====  =======  ======================  ===============  =========  =========  ========  ========  ===================

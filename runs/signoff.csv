@@ -1,49 +1,49 @@
 name,figure,value
 fdc,bench_block_cycles,4096
-fdc,cell_area_um2,517276
+fdc,cell_area_um2,515663
 fdc,core_area_um2,6.20583e+06
 fdc,die_area_um2,6.32925e+06
-fdc,excepted_endpoints,2612
+fdc,excepted_endpoints,4172
 fdc,exceptions,14
-fdc,hold_slack_ns,0.092123
-fdc,logic_clock_power_mw,24.7039
+fdc,hold_slack_ns,0.101836
+fdc,logic_clock_power_mw,25.155
 fdc,max_delays_ns,10
 fdc,period_ns,13
-fdc,power_mw,98.9022
-fdc,setup_slack_ns,2.64972
-fdc,synth_cells,42182
-fdc,timed_endpoints,34569
-fdc,wire_length_um,2.64695e+06
+fdc,power_mw,99.3569
+fdc,setup_slack_ns,3.01112
+fdc,synth_cells,42112
+fdc,timed_endpoints,34585
+fdc,wire_length_um,2.70383e+06
 fdc-eco,bench_block_cycles,4096
-fdc-eco,cell_area_um2,517276
+fdc-eco,cell_area_um2,515663
 fdc-eco,core_area_um2,6.20583e+06
 fdc-eco,die_area_um2,6.32925e+06
-fdc-eco,excepted_endpoints,2612
+fdc-eco,excepted_endpoints,4172
 fdc-eco,exceptions,14
-fdc-eco,hold_slack_ns,0.092123
-fdc-eco,logic_clock_power_mw,25.0105
+fdc-eco,hold_slack_ns,0.101836
+fdc-eco,logic_clock_power_mw,25.4709
 fdc-eco,max_delays_ns,10
 fdc-eco,period_ns,12.5
-fdc-eco,power_mw,100.569
-fdc-eco,setup_slack_ns,2.38972
-fdc-eco,synth_cells,42182
-fdc-eco,timed_endpoints,34569
-fdc-eco,wire_length_um,2.64695e+06
+fdc-eco,power_mw,101.033
+fdc-eco,setup_slack_ns,2.77612
+fdc-eco,synth_cells,42112
+fdc-eco,timed_endpoints,34585
+fdc-eco,wire_length_um,2.70383e+06
 fdc-fast,bench_block_cycles,4096
-fdc-fast,cell_area_um2,517276
+fdc-fast,cell_area_um2,515663
 fdc-fast,core_area_um2,6.20583e+06
 fdc-fast,die_area_um2,6.32925e+06
-fdc-fast,excepted_endpoints,2612
+fdc-fast,excepted_endpoints,4172
 fdc-fast,exceptions,14
-fdc-fast,hold_slack_ns,0.092123
-fdc-fast,logic_clock_power_mw,31.5171
+fdc-fast,hold_slack_ns,0.101836
+fdc-fast,logic_clock_power_mw,32.1198
 fdc-fast,max_delays_ns,10
 fdc-fast,period_ns,10
-fdc-fast,power_mw,115.932
-fdc-fast,setup_slack_ns,0.45013
-fdc-fast,synth_cells,42182
-fdc-fast,timed_endpoints,34569
-fdc-fast,wire_length_um,2.64695e+06
+fdc-fast,power_mw,116.54
+fdc-fast,setup_slack_ns,0.838332
+fdc-fast,synth_cells,42112
+fdc-fast,timed_endpoints,34585
+fdc-fast,wire_length_um,2.70383e+06
 fdc-metal,bench_block_cycles,4096
 fdc-metal,cell_area_um2,477026
 fdc-metal,core_area_um2,6.20583e+06
@@ -75,17 +75,17 @@ fdc-metal-eco,synth_cells,38260
 fdc-metal-eco,timed_endpoints,31197
 fdc-metal-eco,wire_length_um,2.61652e+06
 fdc-sq,bench_block_cycles,4096
-fdc-sq,cell_area_um2,524882
+fdc-sq,cell_area_um2,526153
 fdc-sq,core_area_um2,6.23231e+06
 fdc-sq,die_area_um2,6.3376e+06
-fdc-sq,excepted_endpoints,2612
+fdc-sq,excepted_endpoints,4172
 fdc-sq,exceptions,14
-fdc-sq,hold_slack_ns,0.0418
-fdc-sq,logic_clock_power_mw,33.4079
+fdc-sq,hold_slack_ns,0.018187
+fdc-sq,logic_clock_power_mw,33.5225
 fdc-sq,max_delays_ns,10
 fdc-sq,period_ns,10
-fdc-sq,power_mw,117.819
-fdc-sq,setup_slack_ns,0.670646
-fdc-sq,synth_cells,42182
-fdc-sq,timed_endpoints,34579
-fdc-sq,wire_length_um,2.73353e+06
+fdc-sq,power_mw,117.939
+fdc-sq,setup_slack_ns,0.371335
+fdc-sq,synth_cells,42112
+fdc-sq,timed_endpoints,34597
+fdc-sq,wire_length_um,2.83449e+06
